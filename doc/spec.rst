@@ -1,0 +1,382 @@
+ISU specification
+=================
+
+The ISU renames up to four operations a cycle and issues up to four a cycle to
+the execution spine of one core. It maps 32 logical registers onto 128
+physical tags, keeps up to 32 branch checkpoints of the map, and holds
+operations in four issue queues until their sources are ready. Every table is
+guarded by parity or a signature, and errors leave on an 8-bit report. The
+chip has eight cores with one ISU each.
+
+The block is one hardened partition, laid out flat on ASAP7 with signals and
+power grid on M1 to M7, and it runs on one clock, ``clk_core``, at 800 MHz
+(1.25 ns) at SS, 0.63 V, 100 C. The sign-off level, the top module and the
+configuration are all named ``isu``. There is no partition below it, because
+the wakeup loop spans all four queues and the rename loop spans the map, and a
+boundary inside either would put port budgets inside a one-cycle loop.
+
+What is seen at the ports, cycle by cycle, is specified in the interface
+document (doc/interface.rst). This document gives the structure, the sizes,
+the clocking and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - decode input
+     - ``isu_decode_in``
+     - two-group input buffer, ``dec_ready`` register, cut of a decode group
+       into rename groups at each branch, packet recognition, compares of
+       register numbers inside the group
+     - 2 x 4 x 112 bits
+   * - rename
+     - ``isu_rename``
+     - map read, group bypass, map write, parity generate and check, checkpoint
+       staging, epoch and speculative bit
+     - map of 32 x (7-bit tag + parity)
+   * - free list
+     - ``isu_freelist``
+     - circular list of 96 tags, four pops and four pushes a cycle, lap bits,
+       running signature and stored-XOR check
+     - 96 x 7 bits, pointers, signatures
+   * - checkpoint
+     - ``isu_checkpoint``, ``isu_ckpt_ram``
+     - allocation, in-order release, restore on mispredict, kill and release
+       to every holder of operations
+     - six ``fakeram_32x46``, 32 head lap bits in flip-flops
+   * - busy table
+     - ``isu_busy_table``
+     - one ready bit for each tag, set at allocation, cleared by the buses
+     - 128 bits
+   * - dispatch
+     - ``isu_dispatch``
+     - dispatch register, steering of each operation to its queue, one
+       dispatch a queue a cycle, busy-table read
+     - one rename group
+   * - issue queue (four copies)
+     - ``isu_issue_queue``, ``isu_payload_ram``
+     - entries with tags, ready bits, epoch and speculative bit, wakeup,
+       two-section oldest-ready select, result-tag bus with its hold register
+     - N entries in flip-flops, payload in two ``fakeregfile_32x46``
+   * - issue port (four copies)
+     - ``isu_issue_port``
+     - tag, flag and epoch registers of the port, squash of killed
+       operations, payload parity check
+     - 30 bits
+   * - error report
+     - ``isu_error_report``
+     - error classes, configuration registers, injection controls,
+       ``err_report`` register
+     - 8 bits, watermarks and limit
+   * - clock gate
+     - ``isu_clock_gate``
+     - wrapper around the kit's ICG, test enable from ``scan_en``
+     - none
+
+N, the number of entries of each issue queue (``IQ_ENTRIES``), is the sizing
+parameter. It is planned at 32 and may be set from 24 to 32 after the first
+synthesis to come nearest 50,000 placed standard cells. The payload SRAMs stay
+32 words deep at every N.
+
+The ideas follow "An HPS Implementation of VAX; Initial Design and Analysis":
+the alias table with backup copies swapped in one cycle (section 3.2.1), the
+tag-broadcast wakeup and the two-section oldest-first select of the node
+tables (section 3.3).
+
+Pipeline
+--------
+
+Cycle A is the cycle in which a decode group is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - A
+     - accept
+     - group written into the input buffer, compares of register numbers
+       inside the group
+   * - A+1
+     - rename
+     - map read, group bypass, map write, free tags popped, checkpoint staged,
+       one branch at most
+   * - A+2
+     - dispatch
+     - steering to the queues, busy-table read merged with the four buses of
+       the cycle, entry and payload written
+   * - A+3
+     - select
+     - wakeup and oldest-ready select, entry freed, destination tag of a
+       single-cycle operation on its bus, payload read address, issue
+       registers loaded
+   * - A+4
+     - issue
+     - ``iss{q}_op`` from the payload SRAM read port, the other fields from the
+       issue registers
+
+Decode to issue takes four cycles against the limit of seven. The three
+spare cycles cover a decode group that is renamed in several rename groups
+(up to four branches) and a group whose four operations steer to one queue,
+both of which leave by A+7. A rename group holds at most one branch, because
+the checkpoint SRAMs are single-port and take one write a cycle. The
+throughput target of four renamed and four issued a cycle is stated for
+decode groups with at most one branch that spread across the four queues.
+
+The payload leaves straight from the SRAM read port. Its path is the SRAM's
+clock-to-output (227 ps in the kit's typical view, 250 ps with the 10%
+derate that a typical-only view takes) and the wire to the pin, against the
+625 ps left by the output budget.
+
+Loops that close in one cycle
+-----------------------------
+
+Two loops cannot be pipelined without changing the latencies that the
+requirements fix.
+
+The wakeup loop runs from the ready flip-flops of an entry through the
+two-section select, the one-hot multiplexer of the destination tag, the
+result-tag bus across all four queues and the 7-bit compares of every source
+of every entry, back to the ready flip-flops. At N = 32 that is 1,024 compares
+of seven bits against four buses. The plan estimated 0.92 ns of logic and wire
+at SS in LVT for a bus of about 180 um with 256 loads, about 1.05 ns with
+derates and uncertainty, and about 1.34 ns in RVT. The queue band therefore
+uses LVT cells with SLVT on the loop, and every other condition of select (the
+hold-register mask, the read-clock enable, the watermark) is computed from
+flip-flops so that nothing late gates it.
+
+The rename loop runs from the map and the input buffer through the map read,
+the group bypass and the map write. The compares of register numbers inside a
+group are made in the accept cycle and stored beside the group, so rename
+only selects among tags.
+
+Storage
+-------
+
+The rename map, the free list, the busy table and every issue-queue tag and
+ready bit are flip-flops. The checkpoints sit in six single-port SRAMs and the
+issue payloads in eight 1R1W SRAMs.
+
+Each checkpoint holds the map (32 x 8 bits), the free-list head index
+(7 bits) and the popped-tag XOR P (7 bits), 270 bits in six 45-bit fields.
+Each field is stored with an even-parity bit in one 46-bit word of one SRAM,
+all six at the address given by the checkpoint's low five bits. The head's
+lap bit is kept in a 32-bit flip-flop vector beside the SRAMs. A checkpoint is
+written from a staging register in the cycle after its rename cycle.
+
+Each issue-queue payload is 92 bits in two 46-bit words: the low word holds
+operation bits 44 to 0 and a parity bit, and the high word holds operation
+bits 87 to 45, the branch and single flags and a parity bit.
+
+Sizes
+-----
+
+These are the planned estimates. The figures of the first synthesis replace
+them in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - flip-flops
+     - about 8,100: issue-queue entries 4,100, input buffer 900, stage and
+       issue registers 1,600, free list 700, map, busy table and checkpoint
+       staging 700
+   * - logic cells
+     - about 32,000, of which the 1,024 seven-bit wakeup compares take about
+       9,000
+   * - placed cells after scan, tree and repair
+     - about 45,000 to 50,000 at N = 32
+   * - standard-cell area
+     - about 6,000 um2 (a scan flip-flop is 0.36 um2)
+   * - SRAM area
+     - 1,226 um2 (six of 6.08 x 11.2 um and eight of 6.08 x 16.8 um)
+   * - core at 46% utilization
+     - about 15,700 um2, so a die of about 178 x 89 um
+   * - signal pins
+     - 1,040 on the south edge, a mean pitch of about 0.17 um
+
+Clocks, modes and reset
+-----------------------
+
+``clk_core`` is the only clock. It runs at 800 MHz, an eighth of the
+DDR5-6400 transfer rate, in a fixed ratio to the memory fabric. There are no
+asynchronous clocks and no crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Case analysis
+   * - func
+     - ``clk_core``
+     - 1.25 ns
+     - ``scan_en`` = 0
+   * - shift
+     - ``clk_core``
+     - 10 ns
+     - ``scan_en`` = 1
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Every
+flip-flop is a scan flip-flop in one of 16 chains of nearly equal length,
+stitched by location after global placement, with ``scan_in`` and
+``scan_out`` at the east end of the south edge. The kit's scan flip-flops have
+no asynchronous reset, which is why the reset is synchronous.
+
+Clock gating is used throughout, always through ``isu_clock_gate``. Storage
+that is written rarely is gated: issue-queue entry fields written only at
+allocation (one gate an entry), input-buffer entries, free-list entries, the
+checkpoint staging register, the issue registers and every SRAM clock, which
+is gated to its access cycles. Every gate takes ``scan_en`` on its test
+enable, and every gate enable is forced on while the reset is active, so that
+state behind a closed gate cannot keep its power-up value. The SRAM clock pins
+are driven from the register tree, not from a separate macro tree.
+
+``rst_n`` is synchronous and active low. It is registered at the edge, and the
+registered reset resets the control logic. The raw ``rst_n`` feeds the D input
+of the ``dec_ready`` and ``iss{q}_valid`` registers and gates the capture of
+``res*``, ``ret*`` and ``br*``, so that no port accepts a transfer while the
+logic behind it is in reset. Control registers are reset and data registers
+are not.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers in func mode. The
+outside driver is a BUFx2 RVT cell (BUFx4 on the clock), and each output
+drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Left inside the block
+   * - ``dec*``, ``br*``
+     - input 560 ps
+     - 690 ps
+   * - ``res*``, ``rst_n``
+     - input 625 ps
+     - 625 ps
+   * - ``ret*``
+     - input 500 ps
+     - 750 ps
+   * - ``dec_ready``
+     - output 560 ps
+     - 690 ps
+   * - ``iss*``
+     - output 625 ps
+     - 625 ps
+   * - ``err_report``
+     - output 440 ps
+     - 810 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - half the period in func, 40% of the shift period in shift
+     -
+
+Every input is registered at the block edge and every output comes from a
+register, except ``iss{q}_op``, so only the payload read path uses much of its
+budget.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall, with its long edge south, and its
+area is set from the first synthesis at 46% starting utilization. The outline
+is fixed at RTL freeze.
+
+All signal pins are on M3 and M5 on the south edge, about 250 for each slot.
+From west to east they run slot 0, slot 1, then ``clk_core``, ``rst_n`` and
+``dec_ready``, slot 2, slot 3, and at the east end ``br*``, ``err_report`` and
+scan. Within a slot the decode, issue, result-tag and retire pins stay
+together, and issue port q sits with slot q. There are no signal pins on the
+other edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (south to north)
+     - Contents
+   * - edge, about 15 um
+     - input and issue registers of each slot above its pins
+   * - payload, about 20 um
+     - the eight payload SRAMs, queue q's pair above slot q, pin edges facing
+       the queue's select logic
+   * - queues, about 30 um
+     - four queue columns, queue q above slot q, with the four result-tag
+       buses running east and west through the band
+   * - rename, to the north edge
+     - map, busy table, free list and checkpoint logic at the centre,
+       dispatch steering at the south side of the band, the six checkpoint
+       SRAMs on the north edge facing the map
+
+Decode data rise from each slot's input registers through the queue band to
+rename, and renamed operations come back down to any queue, because any slot
+may steer to any queue. These long buses and the result-tag buses are the
+routing risk, and without M8 and M9 the grid takes M6 and M7 tracks that the
+buses need.
+
+Power grid
+----------
+
+VDD and VSS enter only as M7 pins at both ends of each M7 strap, on the north
+and south edges, where the chip's vertical M7 grid meets the block. The rule
+of no pins on the other edges is read as a rule for signal interfaces, since
+the supply enters from the chip's M7 grid at the outline. The grid uses M1 and
+M2 rails under the rows, vertical M5 straps, horizontal M6 straps and vertical
+M7 straps over the full height, with macro grids on M5 over each SRAM's M4
+rails. The short side of the die runs north to south, so a strap carries
+current at most half the die height.
+
+The SRAM views that the flow and the sign-off read are built by script from
+the kit's, with their power groups removed and their timing unchanged, so
+that each SRAM counts exactly the specified 1 mW that the sign-off adds. The
+SRAM clocks are gated to their access cycles all the same.
+
+The static drop limit is 3% of the supply on each rail. The block is the only
+level with its own grid below the chip's M7 grid, and the chip's share of the
+budget is taken above the M7 pins.
+
+Verification
+------------
+
+The reference model (tb/isu_model.sv) was written from the interface
+document, and the self-checking testbench (tb/isu_tb.sv) compares the block
+with it in every cycle and checks end-to-end properties of its own. Its runs
+are listed in doc/verification.rst. The sustained workload prints the
+figures that the specification's limits hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``renamed_per_100_cycles``
+     - operations renamed in 1,000 steady cycles, divided by 10
+     - at least 400
+   * - ``issued_per_100_cycles``
+     - operations issued in the same window, divided by 10
+     - at least 400
+   * - ``decode_to_issue_cycles``
+     - issue cycle minus acceptance cycle of an operation with ready sources
+       into an empty queue, worst slot of its group
+     - at most 7
+   * - ``dependent_issue_gap_cycles``
+     - issue cycle of a consumer minus that of its single-cycle producer,
+       with nothing older ready in the consumer's queue and no held tag on
+       its bus
+     - exactly 1
+   * - ``mispredict_to_rename_cycles``
+     - rename cycle of the first correct-path group, offered from M+1, minus M
+     - at most 5
