@@ -1,0 +1,50 @@
+set thread_count 8
+
+# die, written once by flow/size_die.tcl from the first synthesis
+set die_width 0
+set die_height 0
+
+# floorplan
+set target_utilization 0.46
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set edge_band 15.12
+set payload_band 19.44
+set queue_band 30.24
+set macro_halo 0.54
+set macro_pin_halo 2.16
+set checkpoint_gap 4.32
+set checkpoint_centre_gap 12.96
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 14
+
+# pins
+set pin_layers {M3 M5}
+set pin_length 0.384
+set misc_pin_pitch 0.144
+set centre_pin_span 2.16
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set macro_strap_width 0.12
+set macro_strap_pitch 1.08
+set supply_pin_length 1.0
+set via67_cut_pitch 0.08
+
+# placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
+set route_adjustment 0.25
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+set scan_chains 16

@@ -1,0 +1,94 @@
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_DIR = build/kit
+
+FLOW_BUILD ?= build/flow
+FLOW_SETTINGS ?= flow/settings.tcl
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC ?= constraints/func.sdc
+
+TECH_LEF ?= $(KIT_DIR)/asap7_tech_m7.lef
+RC_FILE ?= $(KIT_DIR)/setRC.tcl
+SRAM_LIBS ?= $(KIT_DIR)/fakeram_32x46.lib $(KIT_DIR)/fakeregfile_32x46.lib
+SRAM_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# slow corner only; LVT first, so flops and clock buffers take it
+VT_FLAVOURS = LVT SLVT RVT
+STD_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+NETLIST = $(FLOW_BUILD)/synth/isu.v
+VIEWER = openroad
+
+SYNTH_ENV = SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_TOP=isu SYNTH_THREADS=$(SYNTH_THREADS) \
+    SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FUNC_SDC)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
+    SYNTH_LIBS="$(STD_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
+
+PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(NETLIST) \
+    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS)" \
+    LIBS="$(STD_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" RC_FILE=$(RC_FILE) SDC_FILES="$(FUNC_SDC)"
+
+VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
+COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC)
+
+# content stamps: a stage is redone when what it reads changes, not when its date does
+stamp = $(FLOW_BUILD)/stamps/$(1).md5
+define content_stamp
+$(call stamp,$(1)): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(STD_LIBS) $(SRAM_LIBS),$(SYNTH_VERSION) $(SYNTH_ENV)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION) $(PNR_ENV)))
+$(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl,$(PNR_VERSION) $(PNR_ENV)))
+$(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flow/place.tcl,$(PNR_VERSION) $(PNR_ENV)))
+
+.PHONY: synth die-size floorplan pdn global-place place early-def ci-flow picture
+
+synth: $(NETLIST)
+$(NETLIST): $(call stamp,synth)
+	@mkdir -p $(@D)
+	@echo "synthesis: $(FLOW_BUILD)/synth"
+	@$(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+	@cat $(FLOW_BUILD)/synth/summary.txt
+
+# run once, then commit the settings: the die stays frozen after that
+die-size: $(NETLIST)
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/size_die.tcl
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/1_floorplan.odb: $(call stamp,floorplan)
+	@echo "router: 1_floorplan"
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/floorplan.tcl > $(FLOW_BUILD)/1_floorplan.log 2>&1 || { tail -30 $(FLOW_BUILD)/1_floorplan.log; exit 1; }
+
+pdn: $(FLOW_BUILD)/2_pdn.odb
+$(FLOW_BUILD)/2_pdn.odb: $(call stamp,pdn)
+	@echo "router: 2_pdn"
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/pdn.tcl > $(FLOW_BUILD)/2_pdn.log 2>&1 || { tail -30 $(FLOW_BUILD)/2_pdn.log; exit 1; }
+
+global-place: $(FLOW_BUILD)/3_global_place.odb
+$(FLOW_BUILD)/3_global_place.odb: $(call stamp,global_place)
+	@echo "router: 3_global_place"
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/global_place.tcl > $(FLOW_BUILD)/3_global_place.log 2>&1 || { tail -30 $(FLOW_BUILD)/3_global_place.log; exit 1; }
+
+place: $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/4_place.odb: $(call stamp,place)
+	@echo "router: 4_place"
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/place.tcl > $(FLOW_BUILD)/4_place.log 2>&1 || { tail -30 $(FLOW_BUILD)/4_place.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+early-def: $(FLOW_BUILD)/place/isu.def
+$(FLOW_BUILD)/place/isu.def: $(FLOW_BUILD)/4_place.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/4_place.def $@
+
+ci-flow: $(FLOW_BUILD)/3_global_place.odb
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks.log 2>&1; status=$$?; cat $(FLOW_BUILD)/checks.log; exit $$status
