@@ -1,0 +1,56 @@
+# clk_core at 800 MHz
+set period 1250
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# the layout flow may set SCAN_EN_FREE to 1 to leave scan_en free, so that repair also
+# sees the shift paths. Sign-off always holds it.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)
+                        && ![info exists ::env(SIGNOFF_MODE)]}]
+if {!$scan_en_free} {
+    # scan_en is 0 in functional operation, which takes the scan multiplexers and the
+    # clock gates' test enables out of timing. shift.sdc times the scan paths.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/environment.sdc
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# decode
+set_input_delay {*}$outside -min 0 [get_ports {dec?_valid dec?_op[*]}]
+set_input_delay {*}$outside -max 560 [get_ports {dec?_valid dec?_op[*]}]
+set_output_delay {*}$outside -min 0 [get_ports dec_ready]
+set_output_delay {*}$outside -max 560 [get_ports dec_ready]
+
+# issue ports, iss?_op straight from the payload SRAMs
+set_output_delay {*}$outside -min 0 [get_ports iss*]
+set_output_delay {*}$outside -max 625 [get_ports iss*]
+
+# result tags
+set_input_delay {*}$outside -min 0 [get_ports {res?_valid res?_tag[*]}]
+set_input_delay {*}$outside -max 625 [get_ports {res?_valid res?_tag[*]}]
+
+# retire
+set_input_delay {*}$outside -min 0 [get_ports {ret?_valid ret?_tag[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {ret?_valid ret?_tag[*]}]
+
+# branch resolution
+set_input_delay {*}$outside -min 0 [get_ports {br_valid br_mispredict br_ckpt[*]}]
+set_input_delay {*}$outside -max 560 [get_ports {br_valid br_mispredict br_ckpt[*]}]
+
+# error report
+set_output_delay {*}$outside -min 0 [get_ports {err_report[*]}]
+set_output_delay {*}$outside -max 440 [get_ports {err_report[*]}]
+
+# reset and scan, half the period
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports {scan_out[*]}]
