@@ -3,17 +3,19 @@ KIT_VIEWS = build/kit
 KIT_TECH_LEF = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef
 KIT_RC = $(KIT_PLATFORM)/setRC.tcl
 
+SRAM_NAMES = fakeram_32x46 fakeregfile_32x46
+SRAM_VIEWS = $(SRAM_NAMES:%=$(KIT_VIEWS)/%.lib)
+
 TRIMMED_VIEWS = $(KIT_VIEWS)/asap7_tech_m7.lef $(KIT_VIEWS)/setRC.tcl
 KIT_LYT = $(KIT_PLATFORM)/KLayout/asap7.lyt
 STREAM_LEFS = $(KIT_VIEWS)/asap7_tech_m7.lef $(foreach vt,R L SL,$(KIT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(SRAM_NAMES:%=$(KIT_PLATFORM)/lef/%.lef)
-SRAM_NAMES = fakeram_32x46 fakeregfile_32x46
-SRAM_VIEWS = $(SRAM_NAMES:%=$(KIT_VIEWS)/%.lib)
 
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
-.PHONY: setup check-views
+.PHONY: setup check-views test-upper-metal-deck
 
 setup: $(TRIMMED_VIEWS) $(SRAM_VIEWS) $(KIT_VIEWS)/asap7_m7.lyt
 
@@ -43,3 +45,7 @@ check-views: setup
 	    || { cat $(KIT_VIEWS)/load_views.log; exit 1; }
 	@grep -E '^(stack|fake)' $(KIT_VIEWS)/load_views.log
 	$(PYTHON) tests/bad_views.py --kit $(KIT_PLATFORM) --views $(KIT_VIEWS) --out $(KIT_VIEWS)/bad
+
+# the own deck must flag one M8 shape and pass a clean layout
+test-upper-metal-deck:
+	$(PYTHON) tests/upper_metal.py $(KIT_VIEWS)/upper_metal --klayout $(KLAYOUT)
