@@ -311,8 +311,9 @@ freed at the end of the cycle.
 An operation selected in cycle S leaves on issue port q in cycle S + 1, with
 ``iss{q}_valid`` high, unless a mispredict kills it (see Mispredict). The other
 ``iss{q}`` fields show the operation last selected by queue q, and hold their
-value while ``iss{q}_valid`` is low, except ``iss{q}_op``, which is undefined
-until the first selection after reset.
+value while ``iss{q}_valid`` is low. They are undefined until the first
+selection after reset. A killed single-cycle operation selected in M + 1 still
+drives its destination tag on its bus in M + 1.
 
 Latencies
 ^^^^^^^^^
@@ -554,9 +555,11 @@ Reset
 when ``rst_n`` was low in cycle t, so a reset of n cycles on ``rst_n`` (cycles
 t to t + n - 1) holds the logic in reset in cycles t + 1 to t + n.
 
-* ``dec_ready`` is low in every cycle in which the logic is in reset, and
-  ``iss{q}_valid`` is low in those cycles too. A group accepted in cycle t, in
-  which ``rst_n`` is first low, is discarded and never renamed.
+* ``dec_ready`` is low in every cycle in which the logic is in reset.
+  ``iss{q}_valid`` is low in those cycles and in the cycle after the last of
+  them, so nothing selected while the logic is in reset leaves. A group
+  accepted in cycle t, in which ``rst_n`` is first low, is discarded and never
+  renamed.
 * ``res*``, ``ret*`` and ``br*`` given in a cycle in which ``rst_n`` is low
   are ignored.
 * In the first cycle with ``rst_n`` high again (t + n) inputs are taken
