@@ -73,8 +73,8 @@ module isu_model #(
 
   // model outputs, for the testbench's checks and figures:
   //   model_in_reset          the logic is in reset in this cycle, also before the first reset
-  //   model_iss_known[q]      iss{q} fields other than iss{q}_op hold a prediction (0 until a selection after reset)
-  //   model_iss_op_known[q]   iss{q}_op holds a prediction (0 from a reset until the next selection)
+  //   model_iss_known[q]      iss{q} fields other than iss{q}_op are defined (0 from a reset until the next selection)
+  //   model_iss_op_known[q]   iss{q}_op is defined, at present exactly when model_iss_known[q] is
   //   model_rename_valid[s]   slot s of the oldest buffered group is an operation renamed in this cycle
   //   model_rename_packet[s]  slot s is a configuration packet or reserved kind applied in this cycle
   //   model_rename_dst_valid  the operation of slot s takes a tag
@@ -947,8 +947,7 @@ module isu_model #(
     else commit_normal();
     issue_valid = next_issue_valid;
 
-    // Whether the queues select while in reset is not defined, so the iss fields
-    // are left unpredicted from the first reset edge until the next selection.
+    // iss fields undefined from a reset until the next selection
     if (!rst_n) begin
       issue_known = '0;
       issue_op_known = '0;
