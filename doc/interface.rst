@@ -152,8 +152,9 @@ Rename groups
 
 The oldest accepted group with slots left is renamed in rename groups. A
 rename group is the remaining slots of that decode group up to and including
-the first remaining slot that holds an operation with the branch flag, or all
-remaining slots when none does. A decode group with k branches is therefore
+the first remaining slot that holds an operation (kind 0) with the branch
+flag, or all remaining slots when none does. The branch flag of a packet or a
+reserved kind is ignored. A decode group with k branches is therefore
 renamed as k or k + 1 rename groups, in consecutive cycles when nothing
 stalls. A rename group is renamed in one cycle R, at the earliest the cycle
 after its decode group was accepted (R = A + 1).
@@ -164,7 +165,7 @@ cycle R:
 * the number of free tags is at least the number of operations in the rename
   group with a valid destination;
 * when it holds a branch, the number of checkpoints in use is below the
-  checkpoint limit;
+  checkpoint limit (a release in cycle R does not count);
 * when it holds a configuration packet (or a reserved kind), no checkpoint is
   in use;
 * the dispatch register is empty or every operation left in it is dispatched
@@ -207,8 +208,10 @@ the head is 0 with lap 0 and the tail is 0 with lap 1, so 96 tags are free.
 Rename pops one tag from the head for each destination of the rename group.
 Retirement pushes tags at the tail: each valid ``ret{s}`` of cycle t is pushed
 at the end of cycle t + 1, in slot order, and the tag can be popped from cycle
-t + 2. A push that would make the list hold more than 96 tags is dropped and
-reported as a free-list overflow. The block always accepts ``ret{s}``. The
+t + 2. A push that would make the list hold more than 96 tags at the end of
+the cycle (the tags free at the start of the cycle, less the cycle's pops,
+plus the earlier pushes of the cycle) is dropped and reported as a free-list
+overflow. The block always accepts ``ret{s}``. The
 spine returns a tag only when the operation that replaced it retires, and it
 never returns a tag of a killed operation.
 
@@ -352,7 +355,8 @@ Release
 ^^^^^^^
 
 A correct resolution is ``br_valid`` high with ``br_mispredict`` low and
-``br_ckpt`` the number of a checkpoint in use. Resolutions may come in any
+``br_ckpt`` the number of a checkpoint in use. A resolution given in cycle t
+is judged against the checkpoints in use at the start of cycle t + 1. Resolutions may come in any
 order. The oldest checkpoint in use is released in the first cycle, from the
 cycle after its resolution was registered (its resolution's cycle + 2), in
 which it is resolved, at most one a cycle. When checkpoint c is released in
@@ -393,7 +397,9 @@ earliest. A second mispredict in M + 1 on an older checkpoint k' repeats the
 sequence from M + 1, and rename resumes in M + 4.
 
 Only operations that leave on ``iss*`` in M + 1 can be killed ones. The spine
-drops those by the rule above, using ``iss{q}_epoch`` and ``iss{q}_spec``. The
+drops those by the rule above, using ``iss{q}_epoch`` and ``iss{q}_spec``. From
+M + 1 on the spine gives no resolution of checkpoint k or of a younger one,
+since their branches were killed. The
 spine drives no ``res*`` tag of a killed operation from M + 1 on, and returns
 no tag on ``ret*`` before every operation that may still read it has issued.
 
@@ -439,7 +445,10 @@ checkpoint is in use, a packet is never applied on a wrong path.
      -
 
 A packet with an illegal command or an out-of-range value is ignored and
-reported as error class 5. Lowering the checkpoint limit below the number in
+reported as error class 5. Commands 3 and 6 invert, so two of them on the same
+bit in one group cancel. When the group of a command 3 also writes that map
+entry, the written value is stored with its parity inverted. A packet's own
+register fields read nothing from the map. Lowering the checkpoint limit below the number in
 use stops allocation until enough checkpoints are released. Lowering a
 watermark below the occupancy stops dispatch to that queue until entries
 leave. The watermark of every queue is N after reset.
@@ -564,8 +573,9 @@ t to t + n - 1) holds the logic in reset in cycles t + 1 to t + n.
   are ignored.
 * In the first cycle with ``rst_n`` high again (t + n) inputs are taken
   normally, and ``dec_ready`` is high from t + n + 1.
-* The reset returns every register of the Reset values table to its value,
-  whatever was in flight. ``err_report`` reads 0 from t + n + 1 at the latest.
+* The reset returns every register of the Reset values table to its value
+  at the end of the first cycle in reset (t + 1), whatever was in flight, so
+  ``err_report`` reads 0 from t + 2.
 
 .. list-table:: Reset values
    :header-rows: 1
