@@ -6,7 +6,11 @@ set_global_routing_layer_adjustment M2-M7 $route_adjustment
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $port_buffer
+
+# scan_en is held at 0 in func mode, which would hide its tree from the electrical repair
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
@@ -17,9 +21,29 @@ set reports $build/reports
 report_worst_slack -max > $reports/place_slack.txt
 report_tns >> $reports/place_slack.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout net} -digits 1 > $reports/place_paths.txt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/place_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
 report_design_area > $reports/place_area.txt
 report_cell_usage > $reports/place_cells.txt
+
+# flavour share of the logic, taps left out
+set flavours [dict create L 0 SL 0 R 0]
+set logic 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+        incr logic
+    }
+}
+set report [open $reports/place_flavours.txt w]
+dict for {flavour count} $flavours {
+    puts $report [format "%-3s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $logic}]]
+}
+close $report
 
 save_stage 4_place
 

@@ -91,4 +91,5 @@ $(FLOW_BUILD)/place/isu.def: $(FLOW_BUILD)/4_place.odb
 	cp $(FLOW_BUILD)/4_place.def $@
 
 ci-flow: $(FLOW_BUILD)/3_global_place.odb
-	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks.log 2>&1; status=$$?; cat $(FLOW_BUILD)/checks.log; exit $$status
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks.log || tail -20 $(FLOW_BUILD)/checks.log; exit $$status
