@@ -58,12 +58,14 @@ foreach net_name {VDD VSS} {
     puts "$net_name: $ends pins on M7"
 }
 
-# share of tracks that the straps take
+# share of tracks that the straps take, a VDD and a VSS strap a pitch
+set report [open $build/reports/pdn_tracks.txt w]
 foreach {layer width pitch} [list M5 $m5_width $m5_pitch M6 $m6_width $m6_pitch M7 $m7_width $m7_pitch] {
     set layer_pitch [dbu [[$tech findLayer $layer] getPitch]]
     set blocked [expr {2 * (ceil($width / $layer_pitch) + 1)}]
-    puts [format "%s straps: %.1f%% of tracks" $layer [expr {100.0 * $blocked * $layer_pitch / $pitch}]]
+    puts $report [format "%s straps %.3f um every %.2f um: %.1f%% of tracks" $layer $width $pitch [expr {100.0 * $blocked * $layer_pitch / $pitch}]]
 }
+close $report
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
