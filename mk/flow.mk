@@ -6,6 +6,7 @@ FLOW_BUILD ?= build/flow
 FLOW_SETTINGS ?= flow/settings.tcl
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 TECH_LEF ?= $(KIT_DIR)/asap7_tech_m7.lef
 RC_FILE ?= $(KIT_DIR)/setRC.tcl
@@ -79,10 +80,15 @@ $(FLOW_BUILD)/3_global_place.odb: $(call stamp,global_place)
 	@echo "router: 3_global_place"
 	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/global_place.tcl > $(FLOW_BUILD)/3_global_place.log 2>&1 || { tail -30 $(FLOW_BUILD)/3_global_place.log; exit 1; }
 
-place: $(FLOW_BUILD)/4_place.odb
+place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/reports/4_place.png
 $(FLOW_BUILD)/4_place.odb: $(call stamp,place)
 	@echo "router: 4_place"
 	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/place.tcl > $(FLOW_BUILD)/4_place.log 2>&1 || { tail -30 $(FLOW_BUILD)/4_place.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/place_slack.txt
+
+# the router draws no pictures
+$(FLOW_BUILD)/reports/4_place.png: $(FLOW_BUILD)/4_place.odb flow/picture.tcl
+	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
 early-def: $(FLOW_BUILD)/place/isu.def
@@ -91,5 +97,7 @@ $(FLOW_BUILD)/place/isu.def: $(FLOW_BUILD)/4_place.odb
 	cp $(FLOW_BUILD)/4_place.def $@
 
 ci-flow: $(FLOW_BUILD)/3_global_place.odb
-	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks.log 2>&1; status=$$?; \
-	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks.log || tail -20 $(FLOW_BUILD)/checks.log; exit $$status
+	@$(PNR_ENV) CHECK_ENDPOINTS=1 $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_func.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks_func.log || tail -20 $(FLOW_BUILD)/checks_func.log; exit $$status
+	@$(PNR_ENV) SDC_FILES="$(SHIFT_SDC)" CHECK_ENDPOINTS=0 $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_shift.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks_shift.log || tail -20 $(FLOW_BUILD)/checks_shift.log; exit $$status
