@@ -1,0 +1,432 @@
+class isu_scoreboard;
+
+  isu_op     ops [$];
+  int        order [$];
+  int        waiting [4][$];
+  string     failure;
+  int        checks;
+
+  // shadow rename state
+  bit [6:0]  map_tag [32];
+  int        map_producer [32];
+  bit [6:0]  free_tags [96];
+  int        head;
+  int        tail;
+  bit        in_use [128];
+  bit [5:0]  next_ckpt;
+  int        ckpt_owner [64];
+  int        live_ckpts [$];
+  int        shadow_next;
+
+  // result buses as the block drives them
+  bit        hold_full [4];
+  int        hold_op [4];
+  int        res_log [4][longint];
+  longint    last_hold_full [4];
+  int        recent_id [4][$];
+  longint    recent_cycle [4][$];
+
+  // groups in the block's input buffer, after the model's rename outputs
+  int        buffer_ids [$];
+  longint    buffer_accepted [$];
+  bit [3:0]  buffer_left [$];
+
+  // last mispredict taken by the block
+  longint    mispredict_cycle = -10;
+  longint    mispredict_before = -10;
+  bit [5:0]  mispredict_ckpt;
+
+  // figures
+  int        decode_to_issue = -1;
+  int        dependent_gap = -1;
+  int        gap_pairs;
+  int        decode_samples;
+  longint    last_issue_cycle;
+
+  function new();
+    reset(0);
+  endfunction
+
+  function void fail(string message);
+    if (failure == "") failure = message;
+  endfunction
+
+  function isu_op op_of(int id);
+    if (id < 0 || id >= ops.size()) return null;
+    return ops[id];
+  endfunction
+
+  function isu_op new_op();
+    isu_op op = new();
+    op.id = ops.size();
+    ops.push_back(op);
+    return op;
+  endfunction
+
+  // reset of the block: everything in flight is gone
+  function void reset(longint cycle);
+    foreach (order[i]) begin
+      isu_op op = ops[order[i]];
+      if (op.issue_count == 0 || op.kind != 0) op.flushed = 1;
+    end
+    order.delete();
+    for (int q = 0; q < 4; q++) begin
+      waiting[q].delete();
+      hold_full[q] = 0;
+      hold_op[q] = -1;
+      res_log[q].delete();
+      last_hold_full[q] = -10;
+      recent_id[q].delete();
+      recent_cycle[q].delete();
+    end
+    for (int r = 0; r < 32; r++) begin
+      map_tag[r] = 7'(r);
+      map_producer[r] = -1;
+    end
+    for (int i = 0; i < 96; i++) free_tags[i] = 7'(32 + i);
+    head = 0;
+    tail = 96;
+    for (int t = 0; t < 128; t++) in_use[t] = t < 32;
+    next_ckpt = 0;
+    foreach (ckpt_owner[n]) ckpt_owner[n] = -1;
+    live_ckpts.delete();
+    shadow_next = 0;
+    buffer_ids.delete();
+    buffer_accepted.delete();
+    buffer_left.delete();
+    mispredict_cycle = -10;
+    mispredict_before = -10;
+  endfunction
+
+  function int free_count();
+    return (tail - head + 192) % 192;
+  endfunction
+
+  // acceptance of a decode group in cycle A
+  function void accept(int ids [4], bit [3:0] valid, longint cycle, int group);
+    bit [3:0] left = 0;
+    int branches = 0;
+    for (int s = 0; s < 4; s++) begin
+      buffer_ids.push_back(valid[s] ? ids[s] : -1);
+      if (!valid[s]) continue;
+      left[s] = 1;
+      ops[ids[s]].accepted = cycle;
+      ops[ids[s]].group = group;
+      ops[ids[s]].slot = s;
+      ops[ids[s]].rename_index = branches;
+      if (ops[ids[s]].kind == 0 && ops[ids[s]].branch) branches++;
+      order.push_back(ids[s]);
+      if (ops[ids[s]].kind == 0) waiting[ops[ids[s]].queue].push_back(ids[s]);
+    end
+    buffer_accepted.push_back(cycle);
+    buffer_left.push_back(left);
+  endfunction
+
+  // the model's view of which slots of the oldest buffered group are renamed
+  function void renamed(bit [3:0] op_mask, bit [3:0] packet_mask, longint cycle);
+    bit [3:0] mask = op_mask | packet_mask;
+    if (mask == 0) return;
+    if (buffer_left.size() == 0) begin
+      fail($sformatf("the model renames slots %b with no group buffered", mask));
+      return;
+    end
+    if ((mask & ~buffer_left[0]) != 0) begin
+      fail($sformatf("the model renames slots %b of a group whose slots %b are left", mask, buffer_left[0]));
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      isu_op op;
+      if (!mask[s]) continue;
+      op = ops[buffer_ids[s]];
+      op.renamed = cycle;
+      if (op_mask[s] != (op.kind == 0))
+        fail($sformatf("the model renames %s as %s", op.describe(), op_mask[s] ? "an operation" : "a packet"));
+    end
+    buffer_left[0] &= ~mask;
+    if (buffer_left[0] == 0) pop_buffered();
+  endfunction
+
+  function void pop_buffered();
+    for (int s = 0; s < 4; s++) void'(buffer_ids.pop_front());
+    void'(buffer_accepted.pop_front());
+    void'(buffer_left.pop_front());
+  endfunction
+
+  function void flush_buffer();
+    while (buffer_left.size() > 0) pop_buffered();
+  endfunction
+
+  // shadow rename: every accepted operation, in order order, as far as tags allow
+  function void shadow_rename();
+    while (shadow_next < order.size()) begin
+      isu_op op = ops[order[shadow_next]];
+      if (op.wrong || op.flushed || op.kind != 0) begin
+        shadow_next++;
+        continue;
+      end
+      if (op.dst_valid && free_count() == 0) break;
+      op.src1_tag = map_tag[op.src1_reg];
+      op.src1_producer = map_producer[op.src1_reg];
+      op.src2_tag = map_tag[op.src2_reg];
+      op.src2_producer = map_producer[op.src2_reg];
+      op.dst_tag = 0;
+      if (op.dst_valid) begin
+        bit [6:0] tag = free_tags[head % 96];
+        head = (head + 1) % 192;
+        if (in_use[tag]) fail($sformatf("tag %0d would be given to %s while still in use", tag, op.describe()));
+        in_use[tag] = 1;
+        op.dst_tag = tag;
+        op.old_tag = map_tag[op.dst_reg];
+        map_tag[op.dst_reg] = tag;
+        map_producer[op.dst_reg] = op.id;
+      end
+      if (op.branch) begin
+        op.ckpt = next_ckpt;
+        op.epoch = next_ckpt;
+        op.epoch_owner = op.id;
+        ckpt_owner[next_ckpt] = op.id;
+        next_ckpt++;
+        op.ckpt_map = map_tag;
+        op.ckpt_producer = map_producer;
+        op.ckpt_head = head;
+        live_ckpts.push_back(op.id);
+      end else begin
+        op.epoch = next_ckpt - 1;
+        op.epoch_owner = ckpt_owner[6'(next_ckpt - 1)];
+      end
+      op.shadow_done = 1;
+      shadow_next++;
+    end
+  endfunction
+
+  // retirement returns a tag to the tail of the shadow list
+  function void push_tag(bit [6:0] tag);
+    if (!in_use[tag]) fail($sformatf("tag %0d returned while free", tag));
+    if (free_count() == 96) fail($sformatf("tag %0d returned to a full list", tag));
+    in_use[tag] = 0;
+    free_tags[tail % 96] = tag;
+    tail = (tail + 1) % 192;
+  endfunction
+
+  // a mispredict taken in cycle M on the checkpoint of branch b
+  function void mispredict(isu_op b, longint cycle);
+    int keep [$];
+    b.resolved = cycle;
+    b.mispredicted = 1;
+    mispredict_before = mispredict_cycle;
+    mispredict_cycle = cycle;
+    mispredict_ckpt = b.ckpt;
+    foreach (order[i]) begin
+      isu_op op = ops[order[i]];
+      if (op.id <= b.id || op.wrong) continue;
+      op.wrong = 1;
+      if (op.killed < 0) op.killed = cycle + 1;
+      if (op.shadow_done && op.dst_valid) in_use[op.dst_tag] = 0;
+    end
+    map_tag = b.ckpt_map;
+    map_producer = b.ckpt_producer;
+    head = b.ckpt_head;
+    next_ckpt = b.ckpt;
+    foreach (live_ckpts[i]) if (live_ckpts[i] < b.id) keep.push_back(live_ckpts[i]);
+    live_ckpts = keep;
+  endfunction
+
+  // release of the oldest checkpoint, one a cycle from two cycles after its resolution
+  function void release_step(longint cycle);
+    isu_op b;
+    for (int q = 0; q < 4; q++)
+      for (int i = waiting[q].size() - 1; i >= 0; i--)
+        if (ops[waiting[q][i]].killed >= 0 && ops[waiting[q][i]].killed < cycle) waiting[q].delete(i);
+    if (live_ckpts.size() == 0) return;
+    b = ops[live_ckpts[0]];
+    if (b.resolved >= 0 && !b.mispredicted && b.resolved <= cycle - 2) begin
+      b.released = cycle;
+      void'(live_ckpts.pop_front());
+    end
+  endfunction
+
+  function bit expected_spec(isu_op op, longint select_cycle);
+    isu_op owner;
+    if (op.epoch_owner < 0) return 0;
+    owner = ops[op.epoch_owner];
+    return !(owner.released >= 0 && owner.released <= select_cycle);
+  endfunction
+
+  // a tag is ready from the cycle after its producer's broadcast
+  function longint ready_from(bit valid, int producer);
+    if (!valid || producer < 0) return -1000;
+    if (ops[producer].bus < 0) return 64'h7fff_ffff_ffff;
+    return ops[producer].bus + 1;
+  endfunction
+
+  function longint sources_ready(isu_op op);
+    longint r1 = ready_from(op.src1_valid, op.src1_producer);
+    longint r2 = ready_from(op.src2_valid, op.src2_producer);
+    return r1 > r2 ? r1 : r2;
+  endfunction
+
+  function bit eligible(isu_op op, longint cycle);
+    if (sources_ready(op) > cycle) return 0;
+    if (op.broadcasts_on_select() && hold_full[op.queue]) return 0;
+    return 1;
+  endfunction
+
+  // selection by queue q in cycle S, seen on iss{q} in S + 1
+  function void selected(int q, isu_op op, longint cycle);
+    int index = -1;
+    foreach (waiting[q][i]) begin
+      isu_op older = ops[waiting[q][i]];
+      if (older.id == op.id) begin
+        index = i;
+        break;
+      end
+      if (older.selected >= 0 || older.wrong && older.killed < cycle || !older.shadow_done) continue;
+      if (eligible(older, cycle))
+        fail($sformatf("queue %0d selects %s in cycle %0d and passes over the older eligible %s",
+                       q, op.describe(), cycle, older.describe()));
+    end
+    if (index < 0) begin
+      fail($sformatf("queue %0d selects %s in cycle %0d, which is not waiting in that queue", q, op.describe(), cycle));
+      return;
+    end
+    waiting[q].delete(index);
+    if (op.selected >= 0)
+      fail($sformatf("%s is selected again in cycle %0d (first in %0d)", op.describe(), cycle, op.selected));
+    op.selected = cycle;
+    recent_id[q].push_back(op.id);
+    recent_cycle[q].push_back(cycle);
+    if (recent_id[q].size() > 48) begin
+      void'(recent_id[q].pop_front());
+      void'(recent_cycle[q].pop_front());
+    end
+    if (sources_ready(op) > cycle)
+      fail($sformatf("%s is selected in cycle %0d before its sources are ready (cycle %0d)",
+                     op.describe(), cycle, sources_ready(op)));
+    if (op.broadcasts_on_select() && hold_full[q])
+      fail($sformatf("%s with a single-cycle destination is selected in cycle %0d while the hold register of bus %0d is full",
+                     op.describe(), cycle, q));
+  endfunction
+
+  // result bus q in cycle t, once the selection of cycle t is known
+  function void bus_step(int q, isu_op chosen, longint cycle);
+    int res_op = res_log[q].exists(cycle - 1) ? res_log[q][cycle - 1] : -1;
+    if (hold_full[q]) last_hold_full[q] = cycle;
+    if (chosen != null && chosen.broadcasts_on_select()) begin
+      chosen.bus = cycle;
+      if (res_op >= 0) begin
+        hold_full[q] = 1;
+        hold_op[q] = res_op;
+      end
+    end else if (hold_full[q]) begin
+      ops[hold_op[q]].bus = cycle;
+      hold_full[q] = res_op >= 0;
+      hold_op[q] = res_op;
+    end else if (res_op >= 0) begin
+      ops[res_op].bus = cycle;
+    end
+    if (res_log[q].exists(cycle - 3)) res_log[q].delete(cycle - 3);
+  endfunction
+
+  // operation leaving on iss{q} in cycle I with valid high
+  function void issued(int q, isu_op op, longint cycle, bit [6:0] dst, bit dst_valid,
+                       bit [6:0] src1, bit [6:0] src2, bit [5:0] epoch, bit spec, bit [87:0] body,
+                       output bit drop);
+    drop = 0;
+    checks++;
+    if (!op.shadow_done) begin
+      fail($sformatf("%s leaves on iss%0d in cycle %0d but cannot have been renamed yet", op.describe(), q, cycle));
+      return;
+    end
+    if (op.queue != q) fail($sformatf("%s leaves on iss%0d", op.describe(), q));
+    if (op.issue_count > 0) fail($sformatf("%s leaves again in cycle %0d (first in %0d)", op.describe(), cycle, op.issued));
+    if (op.killed >= 0 && cycle > op.killed)
+      fail($sformatf("%s leaves in cycle %0d although a mispredict killed it in cycle %0d", op.describe(), cycle, op.killed));
+    if (dst_valid != op.dst_valid || dst != op.dst_tag)
+      fail($sformatf("%s leaves with destination %0d/%0d, expected %0d/%0d", op.describe(), dst_valid, dst,
+                     op.dst_valid, op.dst_tag));
+    if (src1 != op.src1_tag || src2 != op.src2_tag)
+      fail($sformatf("%s leaves with sources %0d %0d, expected %0d %0d", op.describe(), src1, src2,
+                     op.src1_tag, op.src2_tag));
+    if (epoch != op.epoch)
+      fail($sformatf("%s leaves with epoch %0d, expected %0d", op.describe(), epoch, op.epoch));
+    if (spec != expected_spec(op, cycle - 1))
+      fail($sformatf("%s leaves in cycle %0d with speculative bit %0d, expected %0d", op.describe(), cycle, spec,
+                     expected_spec(op, cycle - 1)));
+    if (body != op.body) fail($sformatf("%s leaves with operation bits %h, expected %h", op.describe(), body, op.body));
+
+    // the interface rule for the cycle after a mispredict
+    if (mispredict_cycle == cycle - 1) begin
+      bit rule = spec && 6'(epoch - mispredict_ckpt) < 32;
+      bit killed_here = op.killed == cycle;
+      if (rule != killed_here)
+        fail($sformatf("%s leaves in cycle %0d after a mispredict on checkpoint %0d: the rule says %s, the order says %s",
+                       op.describe(), cycle, mispredict_ckpt, rule ? "killed" : "kept", killed_here ? "killed" : "kept"));
+      drop = rule;
+    end
+    if (drop) begin
+      op.dropped = 1;
+      return;
+    end
+    op.issued = cycle;
+    op.issue_count++;
+    last_issue_cycle = cycle;
+    measure(op);
+  endfunction
+
+  // last cycle in which an older operation of the same queue (of an older group,
+  // when by_group is set) was selected; never when one still waits
+  function longint older_selected_until(isu_op op, bit by_group);
+    longint last = -1;
+    foreach (waiting[op.queue][i]) begin
+      isu_op older = ops[waiting[op.queue][i]];
+      if (older.id >= op.id) break;
+      if (older.wrong || by_group && older.group >= op.group) continue;
+      return 64'h7fff_ffff_ffff;
+    end
+    foreach (recent_id[op.queue][i]) begin
+      isu_op older = ops[recent_id[op.queue][i]];
+      if (older.id >= op.id || older.wrong || by_group && older.group >= op.group) continue;
+      if (recent_cycle[op.queue][i] > last) last = recent_cycle[op.queue][i];
+    end
+    return last;
+  endfunction
+
+  // decode to issue and dependent issue gap, each under its own conditions
+  function void measure(isu_op op);
+    if (op.renamed >= 0 && op.renamed == op.accepted + 1 + op.rename_index
+        && sources_ready(op) <= op.renamed + 2 && older_selected_until(op, 1) <= op.renamed + 1
+        && !(op.broadcasts_on_select() && last_hold_full[op.queue] >= op.renamed + 2)) begin
+      int value = int'(op.issued - op.accepted);
+      decode_samples++;
+      if (value > decode_to_issue) decode_to_issue = value;
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      int p = k == 0 ? (op.src1_valid ? op.src1_producer : -1) : (op.src2_valid ? op.src2_producer : -1);
+      int other = k == 0 ? (op.src2_valid ? op.src2_producer : -1) : (op.src1_valid ? op.src1_producer : -1);
+      isu_op producer;
+      if (p < 0) continue;
+      producer = ops[p];
+      if (!producer.broadcasts_on_select() || producer.issue_count == 0) continue;
+      if (op.renamed < 0 || op.renamed + 1 > producer.selected) continue;
+      if (ready_from(other >= 0, other) > producer.selected + 1) continue;
+      if (older_selected_until(op, 0) > producer.selected) continue;
+      if (last_hold_full[op.queue] >= producer.selected + 1) continue;
+      gap_pairs++;
+      if (int'(op.issued - producer.issued) > dependent_gap) dependent_gap = int'(op.issued - producer.issued);
+    end
+  endfunction
+
+  // at the end of a run: every correct-path operation left exactly once
+  function void final_check();
+    foreach (order[i]) begin
+      isu_op op = ops[order[i]];
+      if (op.kind != 0 || op.wrong) continue;
+      if (op.issue_count != 1) begin
+        fail($sformatf("%s, accepted in cycle %0d, left %0d times", op.describe(), op.accepted, op.issue_count));
+        return;
+      end
+    end
+  endfunction
+
+endclass
