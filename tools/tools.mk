@@ -9,3 +9,6 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 SIM = poppy
 EQCHECK = eqcheck
+
+# compile and run a testbench: $(SIM_RUN) [--gate] TOP FILELIST [INCLUDE_DIR...]
+SIM_RUN = SIM=$(SIM) tools/sim_run.sh
