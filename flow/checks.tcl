@@ -95,6 +95,65 @@ foreach net {VDD VSS} {
     }
 }
 
+# scan chains: each runs from scan_in to scan_out through every SI once, as written in the chain file
+set scan_enable [$block findNet scan_en]
+proc from_scan_enable {net} {
+    set inverted 0
+    while {$net ne $::scan_enable} {
+        set driver {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+            return 0
+        }
+        set inverted [expr {$inverted ^ ($kind eq "INV")}]
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {!$inverted}]
+}
+set chains [open $build/scan_chains.txt]
+set listed {}
+foreach line [split [read $chains] "\n"] {
+    if {[regexp {^chain (\d+) (\d+) } $line -> chain length]} {
+        dict set listed $chain $length
+    }
+}
+close $chains
+set visited 0
+dict for {chain length} $listed {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set count 0
+    while {1} {
+        set next {}
+        foreach pin [$net getITerms] {
+            if {[[$pin getMTerm] getName] eq "SI"} {
+                lappend next [$pin getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        set inst [lindex $next 0]
+        if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
+            fail "scan: [$inst getName] has SE off scan_en"
+        }
+        incr count
+        set net [[$inst findITerm QN] getNet]
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {[$out getNet] ne $net || $count != $length} {
+        fail "scan: chain $chain runs through $count flops to [$net getName], not $length to scan_out\[$chain\]"
+    }
+    incr visited $count
+}
+set flops [llength [insts_of SDF*]]
+if {$visited != $flops || [dict size $listed] != $scan_chains} {
+    fail "scan: [dict size $listed] chains hold $visited of $flops flops"
+}
+
 if {$failures} {
     puts "checks: $failures failed"
     exit 1
