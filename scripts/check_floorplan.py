@@ -1,0 +1,449 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SPEC_ASPECT = 2.0
+ASPECT_TOLERANCE = 0.005
+SPEC_UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.01
+SPEC_CHAINS = 16
+SIGNAL_LAYERS = {"M3", "M5"}
+GROUP_ORDER = ["slot0", "slot1", "centre", "slot2", "slot3", "east"]
+CENTRE_ORDER = ["clk_core", "rst_n", "dec_ready"]
+EAST_ORDER = ["br", "err_report", "scan"]
+FLOP = re.compile(r"^(S?DFF?|DHL|DLL|ASYNC)")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2).strip("{}")
+    return settings
+
+
+def number(settings, name):
+    if name not in settings:
+        raise ValueError(f"no {name} in the settings")
+    return float(settings[name])
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "block": False, "pins": []}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[:2] == ["CLASS", "BLOCK"]:
+                macros[name]["block"] = True
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "RECT" and pin not in ("VDD", "VSS"):
+                macros[name]["pins"].append([float(value) for value in words[1:5]])
+            elif words[0] == "END" and words[1:] == [name]:
+                name = None
+    if not macros:
+        raise ValueError("no macros in the LEF files")
+    return macros
+
+
+def statements(text, section):
+    found = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not found:
+        raise ValueError(f"no {section} section")
+    for statement in found.group(1).split(";"):
+        words = statement.replace("\\", "").split()
+        if words and words[0] == "-":
+            yield words[1:]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design = {"die": die, "components": {}, "pins": {}, "nets": {}}
+
+    for words in statements(text, "COMPONENTS"):
+        component = {"master": words[1], "x": None}
+        for keyword in ("PLACED", "FIXED", "COVER"):
+            if keyword in words:
+                at = words.index(keyword)
+                component.update(x=int(words[at + 2]) / units, y=int(words[at + 3]) / units, orient=words[at + 5])
+        design["components"][words[0]] = component
+
+    for words in statements(text, "PINS"):
+        pin = {"use": words[words.index("USE") + 1] if "USE" in words else "SIGNAL", "ports": []}
+        layer = None
+        for at, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[at + 1]
+                rect = [int(words[at + index]) / units for index in (3, 4, 7, 8)]
+            elif word in ("FIXED", "PLACED"):
+                x, y = int(words[at + 2]) / units, int(words[at + 3]) / units
+                if words[at + 5] != "N":
+                    raise ValueError(f"pin {words[0]} is turned {words[at + 5]}")
+                pin["ports"].append((layer, [x + rect[0], y + rect[1], x + rect[2], y + rect[3]]))
+        design["pins"][words[0]] = pin
+
+    for words in statements(text, "NETS"):
+        head = " ".join(words[1:]).split("+")[0]
+        design["nets"][words[0]] = re.findall(r"\( (\S+) (\S+) \)", head)
+    return design
+
+
+def macro_box(component, size):
+    x, y = component["x"], component["y"]
+    width, height = size if component["orient"] in ("N", "S", "FN", "FS") else size[::-1]
+    return [x, y, x + width, y + height]
+
+
+def pin_edge(component, master):
+    # the edge that carries a macro's signal pins, after its orientation
+    width, _ = master["size"]
+    centres = [(rect[0] + rect[2]) / 2 for rect in master["pins"]]
+    west = sum(centres) / len(centres) < width / 2
+    orient = component["orient"]
+    if orient not in ("N", "S", "FN", "FS"):
+        raise ValueError(f"turned {orient}")
+    if orient in ("S", "FN"):
+        west = not west
+    return "west" if west else "east"
+
+
+def pin_group(name):
+    if re.match(r"^(dec|iss|res|ret)\d_", name):
+        return "slot" + re.match(r"^\w+?(\d)_", name).group(1)
+    if name in CENTRE_ORDER:
+        return "centre"
+    if re.match(r"^(br_|err_report|scan_)", name):
+        return "east"
+    raise ValueError(f"port {name} belongs to no group")
+
+
+class Floorplan:
+    def __init__(self, args):
+        self.args = args
+        self.cache = {}
+
+    def load(self, reader, path):
+        paths = path if isinstance(path, list) else [path]
+        for name in paths:
+            if not Path(name).is_file():
+                raise FileNotFoundError(f"missing {name}")
+        key = (reader.__name__, tuple(paths))
+        if key not in self.cache:
+            self.cache[key] = reader(path)
+        return self.cache[key]
+
+    @property
+    def settings(self):
+        return self.load(read_settings, self.args.settings)
+
+    @property
+    def lef(self):
+        return self.load(read_lef, self.args.lef)
+
+    @property
+    def placed(self):
+        return self.load(read_def, self.args.defin)
+
+    @property
+    def floorplan(self):
+        return self.load(read_def, self.args.floorplan)
+
+    def master(self, name):
+        if name not in self.lef:
+            raise ValueError(f"no LEF view of {name}")
+        return self.lef[name]
+
+    def core(self, design):
+        margin = number(self.settings, "core_margin")
+        x0, y0, x1, y1 = design["die"]
+        return [x0 + margin, y0 + margin, x1 - margin, y1 - margin]
+
+    def signal_pins(self):
+        pins = {name: pin for name, pin in self.placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        if not pins:
+            raise ValueError("no signal pins")
+        return pins
+
+    def utilization(self, design):
+        area = 0.0
+        for component in design["components"].values():
+            width, height = self.master(component["master"])["size"]
+            area += width * height
+        x0, y0, x1, y1 = self.core(design)
+        return area / ((x1 - x0) * (y1 - y0))
+
+    def check_aspect(self):
+        x0, y0, x1, y1 = self.placed["die"]
+        width, height = x1 - x0, y1 - y0
+        ratio = width / height
+        settings = (number(self.settings, "die_width"), number(self.settings, "die_height"))
+        ok = abs(ratio / SPEC_ASPECT - 1) <= ASPECT_TOLERANCE and width > height and settings == (width, height)
+        return ok, f"die {width:.2f} x {height:.2f} um, {ratio:.4f}:1, settings {settings[0]:.2f} x {settings[1]:.2f}"
+
+    def check_utilization(self):
+        target = number(self.settings, "target_utilization")
+        start = self.utilization(self.floorplan)
+        placed = self.utilization(self.placed)
+        ok = target == SPEC_UTILIZATION and abs(start - SPEC_UTILIZATION) <= UTILIZATION_TOLERANCE
+        return ok, f"{100 * start:.2f}% at the floorplan (target {100 * target:.0f}%), {100 * placed:.2f}% placed"
+
+    def check_keepouts(self):
+        halo_x = number(self.settings, "macro_pin_halo")
+        halo_y = number(self.settings, "macro_halo")
+        components = self.placed["components"]
+        halos = []
+        for component in components.values():
+            master = self.master(component["master"])
+            if master["block"]:
+                x0, y0, x1, y1 = macro_box(component, master["size"])
+                halos.append([x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y])
+        inside = []
+        unplaced = 0
+        for name, component in components.items():
+            master = self.master(component["master"])
+            if master["block"]:
+                continue
+            if component["x"] is None:
+                unplaced += 1
+                continue
+            x0, y0, x1, y1 = macro_box(component, master["size"])
+            for halo in halos:
+                if x0 < halo[2] - 1e-6 and halo[0] < x1 - 1e-6 and y0 < halo[3] - 1e-6 and halo[1] < y1 - 1e-6:
+                    inside.append(name)
+                    break
+        ok = len(halos) > 0 and not inside and not unplaced
+        text = f"{len(inside)} cells inside the halos of {len(halos)} macros ({halo_x} um in x, {halo_y} um in y)"
+        return ok, text + (f", first {inside[0]}" if inside else "") + (f", {unplaced} unplaced" if unplaced else "")
+
+    def check_signal_pins(self):
+        layers = set(self.settings["pin_layers"].split())
+        south = self.placed["die"][1]
+        wrong = []
+        pins = self.signal_pins()
+        for name, pin in pins.items():
+            if not pin["ports"]:
+                wrong.append(f"{name} unplaced")
+            for layer, rect in pin["ports"]:
+                if layer not in SIGNAL_LAYERS or abs(rect[1] - south) > 1e-6:
+                    wrong.append(f"{name} on {layer} at y {rect[1]:.3f}")
+        ok = not wrong and layers <= SIGNAL_LAYERS
+        return ok, f"{len(pins)} pins, {len(wrong)} off the south edge or off M3 and M5" + (
+            f": {', '.join(wrong[:3])}" if wrong else "")
+
+    def check_supply_pins(self):
+        _, south, _, north = self.placed["die"]
+        counts = {}
+        wrong = []
+        for name in ("VDD", "VSS"):
+            ports = self.placed["pins"].get(name, {"ports": []})["ports"]
+            counts[name] = len(ports)
+            for layer, rect in ports:
+                if layer != "M7" or (abs(rect[1] - south) > 1e-6 and abs(rect[3] - north) > 1e-6):
+                    wrong.append(f"{name} on {layer} at y {rect[1]:.3f}")
+        ok = not wrong and all(counts.values())
+        return ok, f"VDD {counts['VDD']}, VSS {counts['VSS']} on M7, {len(wrong)} elsewhere" + (
+            f": {', '.join(wrong[:3])}" if wrong else "")
+
+    def check_pin_order(self):
+        pins = self.signal_pins()
+        order = sorted(pins, key=lambda name: pins[name]["ports"][0][1][0])
+        runs = []
+        for name in order:
+            group = pin_group(name)
+            if not runs or runs[-1] != group:
+                runs.append(group)
+        centre = [name for name in order if pin_group(name) == "centre"]
+        east = [re.sub(r"_.*", "", name) if not name.startswith("err_") else "err_report" for name in order
+                if pin_group(name) == "east"]
+        east_runs = [kind for at, kind in enumerate(east) if at == 0 or east[at - 1] != kind]
+        ok = runs == GROUP_ORDER and centre == CENTRE_ORDER and east_runs == EAST_ORDER
+        return ok, f"west to east {' '.join(runs)}; centre {' '.join(centre)}; east {' '.join(east_runs)}"
+
+    def check_macros(self):
+        pins = self.signal_pins()
+        components = self.placed["components"]
+        core_x0, core_y0, core_x1, core_y1 = self.core(self.placed)
+        column = (core_x1 - core_x0) / 4
+        centre = (core_x0 + core_x1) / 2
+        band_low = core_y0 + number(self.settings, "edge_band") - number(self.settings, "macro_grid_y")
+        band_high = core_y0 + number(self.settings, "edge_band") + number(self.settings, "payload_band")
+        north = core_y1 - number(self.settings, "macro_grid_y")
+        slots = {}
+        for name, pin in pins.items():
+            group = pin_group(name)
+            x = pin["ports"][0][1][0]
+            low, high = slots.get(group, (x, x))
+            slots[group] = (min(low, x), max(high, x))
+
+        wrong = []
+        payloads = checkpoints = 0
+        for name, component in components.items():
+            master = self.master(component["master"])
+            if not master["block"]:
+                continue
+            x0, y0, x1, y1 = macro_box(component, master["size"])
+            middle = (x0 + x1) / 2
+            edge = pin_edge(component, master)
+            queue = re.search(r"g_queue\[(\d)\].*u_payload_(lo|hi)", name)
+            word = re.search(r"g_word\[(\d)\]", name)
+            if component["master"].startswith("fakeregfile") and queue:
+                payloads += 1
+                q = int(queue.group(1))
+                low, high = slots[f"slot{q}"]
+                logic = core_x0 + (q + 0.5) * column
+                if x1 <= low or high <= x0:
+                    wrong.append(f"{name} not above slot {q}")
+                if not (band_low <= y0 and y1 <= band_high):
+                    wrong.append(f"{name} outside the payload band")
+                if edge != ("west" if logic < middle else "east"):
+                    wrong.append(f"{name} pins face {edge}, away from queue {q}")
+            elif component["master"].startswith("fakeram") and word:
+                checkpoints += 1
+                if y1 < north:
+                    wrong.append(f"{name} not on the north edge")
+                if edge != ("west" if centre < middle else "east"):
+                    wrong.append(f"{name} pins face {edge}, away from the centre")
+            else:
+                wrong.append(f"{name} is an unknown macro")
+        ok = not wrong and payloads == 8 and checkpoints == 6
+        return ok, f"{payloads} payload and {checkpoints} checkpoint SRAMs, {len(wrong)} misplaced" + (
+            f": {'; '.join(wrong[:3])}" if wrong else "")
+
+    def trace(self, net, terminals):
+        # scan targets a net reaches through buffers and inverters, with the inversions on the way
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inversions = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.placed["nets"].get(net, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin, inversions))
+                    continue
+                master = self.placed["components"][inst]["master"]
+                if FLOP.match(master) and pin == "SI":
+                    found.append(("flop", inst, inversions))
+                elif PASS_THROUGH.match(master) and pin == "A" and (inst, "Y") in terminals:
+                    pending.append((terminals[(inst, "Y")], inversions + master.startswith("INV")))
+        return found
+
+    def check_scan(self):
+        chains = int(number(self.settings, "scan_chains"))
+        terminals = {}
+        for net, connections in self.placed["nets"].items():
+            for inst, pin in connections:
+                if inst != "PIN":
+                    terminals[(inst, pin)] = net
+        flops = [name for name, component in self.placed["components"].items() if FLOP.match(component["master"])]
+        visits = {name: 0 for name in flops}
+        lengths = []
+        broken = []
+        for chain in range(SPEC_CHAINS):
+            net = f"scan_in[{chain}]"
+            length = 0
+            while True:
+                found = self.trace(net, terminals)
+                if len(found) != 1:
+                    broken.append(f"chain {chain} splits or stops after {length} flops")
+                    break
+                kind, name, _ = found[0]
+                if kind == "port":
+                    if name != f"scan_out[{chain}]":
+                        broken.append(f"chain {chain} ends at {name}")
+                    break
+                visits[name] += 1
+                length += 1
+                if visits[name] > 1:
+                    broken.append(f"chain {chain} loops at {name}")
+                    break
+                net = terminals.get((name, "QN"))
+            lengths.append(length)
+        missing = sum(1 for count in visits.values() if count == 0)
+        shared = sum(1 for count in visits.values() if count > 1)
+
+        scan_x = [pin["ports"][0][1][0] for name, pin in self.signal_pins().items() if name.startswith("scan_")]
+        other_x = [pin["ports"][0][1][0] for name, pin in self.signal_pins().items() if not name.startswith("scan_")]
+        east = bool(scan_x) and min(scan_x) > max(other_x)
+        spread = max(lengths) - min(lengths)
+        ok = chains == SPEC_CHAINS and not broken and not missing and not shared and spread <= 1 and east
+        text = (f"{SPEC_CHAINS} chains (settings {chains}), lengths {min(lengths)} to {max(lengths)}, "
+                f"{len(flops) - missing} of {len(flops)} flops on a chain, {shared} on two, "
+                f"scan ports {'at' if east else 'not at'} the east end")
+        return ok, text + (f": {'; '.join(broken[:3])}" if broken else "")
+
+    def check_layers(self):
+        ranges = []
+        for path in sorted(Path(self.args.flow).glob("*.tcl")):
+            for line in path.read_text().splitlines():
+                for option, low, high in re.findall(r"-(signal|clock)\s+(M\d)-(M\d)", line):
+                    if "set_routing_layers" in line:
+                        ranges.append((option, low, high))
+                for option, layer in re.findall(r"-(bottom|top)_routing_layer\s+(M\d)", line):
+                    ranges.append((option, layer, layer))
+        signal = {(low, high) for option, low, high in ranges if option == "signal"}
+        levels = [int(layer[1:]) for _, low, high in ranges for layer in (low, high)]
+        text = Path(self.args.tech_lef).read_text()
+        layers = re.findall(r"^\s*LAYER\s+(\S+)\s*$", text, re.M)
+        upper = [layer for layer in layers if layer in ("M8", "M9", "V7", "V8")]
+        ok = signal == {("M2", "M7")} and bool(levels) and min(levels) >= 2 and max(levels) <= 7 \
+            and "M7" in layers and not upper
+        shown = ", ".join(sorted({f"{option} {low}-{high}" for option, low, high in ranges}))
+        return ok, f"flow {shown or 'sets none'}; technology LEF {'has ' + ' '.join(upper) if upper else 'stops at M7'}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="defin", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    floorplan = Floorplan(args)
+    checks = [
+        ("aspect", floorplan.check_aspect),
+        ("utilization", floorplan.check_utilization),
+        ("keep-outs", floorplan.check_keepouts),
+        ("signal pins", floorplan.check_signal_pins),
+        ("supply pins", floorplan.check_supply_pins),
+        ("pin order", floorplan.check_pin_order),
+        ("macros", floorplan.check_macros),
+        ("scan chains", floorplan.check_scan),
+        ("routing layers", floorplan.check_layers),
+    ]
+    failures = 0
+    for name, check in checks:
+        try:
+            ok, text = check()
+        except Exception as error:
+            ok, text = False, f"could not run: {error}"
+        failures += not ok
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+    print(f"floorplan: {failures} of {len(checks)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
