@@ -1,0 +1,41 @@
+CHECK_BUILD = build/checks
+CHECK_STAGE ?= 4_place
+SRAM_MODELS = models/fakeram_32x46.v models/fakeregfile_32x46.v
+
+FLOORPLAN_CHECK = --floorplan $(FLOW_BUILD)/1_floorplan.def --settings $(FLOW_SETTINGS) --flow flow \
+    --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEFS)
+SCAN_NETLIST = $(CHECK_BUILD)/scan/isu_$(CHECK_STAGE).v
+SCAN_CHECK = --kit-models $(PLATFORM_DIR)/verilog/stdcell --models $(SRAM_MODELS) --sim "$(SIM_RUN)"
+XPROP_FILES = $(RTL_FILES) $(wildcard models/*.v)
+
+.PHONY: checks check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop
+
+checks: check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop
+
+check-floorplan: place setup
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(FLOORPLAN_CHECK)
+
+# a copy with one pin on the north edge and one chain a flop short must fail on those two items alone
+test-check-floorplan: place setup
+	$(PYTHON) tests/check_floorplan_bad.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def \
+	    --out $(CHECK_BUILD)/floorplan_bad $(FLOORPLAN_CHECK)
+
+$(SCAN_NETLIST): place
+	@mkdir -p $(@D)
+	@STAGE_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb NETLIST_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/write_netlist.tcl \
+	    > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+
+check-scan: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(SCAN_NETLIST) \
+	    --out $(CHECK_BUILD)/scan $(SCAN_CHECK)
+
+# swapped SI pins, a reordered chain file and a wrong inversion must each fail
+test-check-scan: $(SCAN_NETLIST)
+	$(PYTHON) tests/scan_shift_bad.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(SCAN_NETLIST) \
+	    --out $(CHECK_BUILD)/scan_bad $(SCAN_CHECK)
+
+check-xprop:
+	$(PYTHON) scripts/xprop.py --files $(XPROP_FILES) --out $(CHECK_BUILD)/xprop --sim "$(SIM_RUN)"
+
+test-check-xprop:
+	$(PYTHON) tests/xprop_bad.py --files $(XPROP_FILES) --out $(CHECK_BUILD)/xprop_bad --sim "$(SIM_RUN)"
