@@ -60,7 +60,6 @@ module isu_checkpoint
   assign br_in_use = 6'(br_ckpt_q - oldest) < in_use;
   assign br_resolved = resolved[br_ckpt_q[4:0]];
 
-  assign kill_valid = br_valid_q & br_mispredict_q & br_in_use;
   assign kill_ckpt = br_ckpt_q;
   assign resolve = br_valid_q & ~br_mispredict_q & br_in_use & ~br_resolved;
   assign mispredict_error = br_valid_q & br_mispredict_q & ~br_in_use;
@@ -103,6 +102,21 @@ module isu_checkpoint
   );
 
   assign parity_error = restore_pending & ram_parity_error;
+
+  // The kill fans out to every queue entry, so the in-use test of a mispredict is
+  // made against the pointers of the next cycle and the kill leaves a flip-flop.
+  logic [5:0] oldest_after;
+  logic [5:0] next_after;
+  logic       kill_next;
+
+  assign oldest_after = oldest + 6'(release_valid);
+  assign next_after = kill_valid ? br_ckpt_q : next_ckpt;
+  assign kill_next = br_valid & rst_n & br_mispredict & ~reset
+                   & ((6'(br_ckpt - oldest_after) < 6'(next_after - oldest_after)) | (alloc & (br_ckpt == next_ckpt)));
+
+  always_ff @(posedge clk) begin
+    kill_valid <= kill_next;
+  end
 
   // state
   logic [31:0] resolved_next;
@@ -154,6 +168,7 @@ module isu_checkpoint
   end
 
   a_in_use_range: assert property (@(posedge clk) disable iff (reset) in_use <= 6'd32);
+  a_kill_in_use: assert property (@(posedge clk) disable iff (reset) kill_valid == (br_valid_q & br_mispredict_q & br_in_use));
   a_no_kill_alloc: assert property (@(posedge clk) disable iff (reset) kill_valid |-> ~alloc);
 
 endmodule
