@@ -23,6 +23,14 @@ STD_LIBS = $(foreach vt,$(VT_FLAVOURS), \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
+# typical corner, for power and drop estimates
+TT_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
 NETLIST = $(FLOW_BUILD)/synth/isu.v
 VIEWER = openroad
 
@@ -52,7 +60,7 @@ $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn
 $(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flow/place.tcl,$(PNR_VERSION) $(PNR_ENV)))
 
-.PHONY: synth die-size floorplan pdn global-place place early-def ci-flow picture
+.PHONY: synth die-size floorplan pdn global-place place early-def ci-flow ir-estimate
 
 synth: $(NETLIST)
 $(NETLIST): $(call stamp,synth)
@@ -101,3 +109,8 @@ ci-flow: $(FLOW_BUILD)/3_global_place.odb
 	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks_func.log || tail -20 $(FLOW_BUILD)/checks_func.log; exit $$status
 	@$(PNR_ENV) SDC_FILES="$(SHIFT_SDC)" CHECK_ENDPOINTS=0 $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_shift.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks_shift.log || tail -20 $(FLOW_BUILD)/checks_shift.log; exit $$status
+
+# static drop at the typical corner, fed at the M7 pins alone
+ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
+	@$(PNR_ENV) LIBS="$(TT_LIBS)" $(PNR) $(PNR_FLAGS) flow/ir.tcl > $(FLOW_BUILD)/ir.log 2>&1 || { tail -20 $(FLOW_BUILD)/ir.log; exit 1; }
+	@grep -E '^Total |Supply voltage|Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/reports/ir.txt
