@@ -383,10 +383,11 @@ mispredict on checkpoint k:
   M + 2 (the other ``iss{q}`` fields still show it). Every group accepted up to
   cycle M is removed from the input buffer at the end of M + 1. Checkpoint k is
   read in M + 1.
+* Checkpoint k and every younger one are freed at the end of M + 1, so the
+  next checkpoint allocated is number k.
 * In cycle M + 2 the map, the free-list head with its lap bit and P are
   restored from checkpoint k, and S is set again to agree with the restored
-  list. Checkpoint k and every younger one are freed, so the next checkpoint
-  allocated is number k.
+  list.
 * Rename resumes in cycle M + 3. No rename group is renamed in M + 1 or
   M + 2.
 
@@ -446,7 +447,8 @@ checkpoint is in use, a packet is never applied on a wrong path.
 
 A packet with an illegal command or an out-of-range value is ignored and
 reported as error class 5. Commands 3 and 6 invert, so two of them on the same
-bit in one group cancel. When the group of a command 3 also writes that map
+bit in one group cancel. Commands 4 and 5 arm an injection, and a second one
+before it is used changes nothing. When the group of a command 3 also writes that map
 entry, the written value is stored with its parity inverted. A packet's own
 register fields read nothing from the map. Lowering the checkpoint limit below the number in
 use stops allocation until enough checkpoints are released. Lowering a
