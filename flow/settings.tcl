@@ -41,6 +41,8 @@ set macro_strap_width 0.12
 set macro_strap_pitch 1.08
 set supply_pin_length 1.0
 set via67_cut_pitch 0.08
+
+# drop estimate
 set sram_power 0.001
 set input_activity 0.1
 set supply_voltage 0.7
