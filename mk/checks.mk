@@ -8,7 +8,8 @@ SCAN_NETLIST = $(CHECK_BUILD)/scan/isu_$(CHECK_STAGE).v
 SCAN_CHECK = --kit-models $(PLATFORM_DIR)/verilog/stdcell --models $(SRAM_MODELS) --sim "$(SIM_RUN)"
 XPROP_FILES = $(RTL_FILES) $(wildcard models/*.v)
 
-.PHONY: checks check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop
+.PHONY: checks check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop \
+    scan-netlist
 
 checks: check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop
 
@@ -20,17 +21,19 @@ test-check-floorplan: place setup
 	$(PYTHON) tests/check_floorplan_bad.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def \
 	    --out $(CHECK_BUILD)/floorplan_bad $(FLOORPLAN_CHECK)
 
-$(SCAN_NETLIST): place
-	@mkdir -p $(@D)
-	@STAGE_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb NETLIST_OUT=$@ $(PNR) $(PNR_FLAGS) scripts/write_netlist.tcl \
-	    > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+# written on every run, so it never lags the stage it comes from
+scan-netlist: place
+	@mkdir -p $(dir $(SCAN_NETLIST))
+	@STAGE_DB=$(FLOW_BUILD)/$(CHECK_STAGE).odb NETLIST_OUT=$(SCAN_NETLIST) $(PNR) $(PNR_FLAGS) \
+	    scripts/write_netlist.tcl > $(CHECK_BUILD)/scan/write_netlist.log 2>&1 \
+	    || { cat $(CHECK_BUILD)/scan/write_netlist.log; exit 1; }
 
-check-scan: $(SCAN_NETLIST)
+check-scan: scan-netlist
 	$(PYTHON) scripts/scan_shift.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(SCAN_NETLIST) \
 	    --out $(CHECK_BUILD)/scan $(SCAN_CHECK)
 
 # swapped SI pins, a reordered chain file and a wrong inversion must each fail
-test-check-scan: $(SCAN_NETLIST)
+test-check-scan: scan-netlist
 	$(PYTHON) tests/scan_shift_bad.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(SCAN_NETLIST) \
 	    --out $(CHECK_BUILD)/scan_bad $(SCAN_CHECK)
 
