@@ -18,6 +18,7 @@ module xprop_tb;
   logic              br_valid;
   logic              br_mispredict;
   logic [5:0]        br_ckpt;
+  logic [15:0]       scan_in;
   logic              dec_ready;
   logic [3:0]        iss_valid;
   logic [7:0]        err_report;
@@ -47,7 +48,7 @@ module xprop_tb;
     .br_ckpt      (br_ckpt),
     .err_report   (err_report),
     .scan_en      (1'b0),
-    .scan_in      ('0),
+    .scan_in      (scan_in),
     .iss0_op(), .iss0_dst_valid(), .iss0_dst(), .iss0_src1(), .iss0_src2(), .iss0_epoch(), .iss0_spec(),
     .iss1_op(), .iss1_dst_valid(), .iss1_dst(), .iss1_src1(), .iss1_src2(), .iss1_epoch(), .iss1_spec(),
     .iss2_op(), .iss2_dst_valid(), .iss2_dst(), .iss2_src1(), .iss2_src2(), .iss2_epoch(), .iss2_spec(),
@@ -58,11 +59,11 @@ module xprop_tb;
   always #(PERIOD / 2) clk_core = ~clk_core;
 
   task automatic drive_x();
-    {dec_valid, dec_op, res_valid, res_tag, ret_valid, ret_tag, br_valid, br_mispredict, br_ckpt} = 'x;
+    {dec_valid, dec_op, res_valid, res_tag, ret_valid, ret_tag, br_valid, br_mispredict, br_ckpt, scan_in} = 'x;
   endtask
 
   task automatic drive_zero();
-    {dec_valid, dec_op, res_valid, res_tag, ret_valid, ret_tag, br_valid, br_mispredict, br_ckpt} = '0;
+    {dec_valid, dec_op, res_valid, res_tag, ret_valid, ret_tag, br_valid, br_mispredict, br_ckpt, scan_in} = '0;
   endtask
 
   // mostly operations with few branches, so that groups get through to issue. Retirement stays idle, because
@@ -81,6 +82,7 @@ module xprop_tb;
     br_valid = $urandom_range(7) == 0;
     br_mispredict = $urandom_range(3) == 0;
     br_ckpt = 6'($urandom);
+    scan_in = 16'($urandom);
   endtask
 
   // cycle t ends with the t-th rising edge; rst_n is low in cycles 1 to RESET_CYCLES
