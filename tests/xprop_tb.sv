@@ -66,15 +66,16 @@ module xprop_tb;
     {dec_valid, dec_op, res_valid, res_tag, ret_valid, ret_tag, br_valid, br_mispredict, br_ckpt, scan_in} = '0;
   endtask
 
-  // mostly operations with few branches, so that groups get through to issue. Retirement stays idle, because
-  // a random tag returned to the free list can overfill it, which the spine never does
+  // operations only, few of them branches, so that groups get through to issue. A packet would wait for every
+  // checkpoint to resolve, which random resolutions seldom do. Retirement stays idle, because a random tag
+  // returned to the free list can overfill it, which the spine never does
   task automatic drive_random();
     for (int s = 0; s < 4; s++) begin
       dec_valid[s] = $urandom_range(1);
       res_valid[s] = $urandom_range(3) == 0;
       ret_valid[s] = 1'b0;
       dec_op[s] = {$urandom, $urandom, $urandom, $urandom};
-      dec_op[s][1:0] = $urandom_range(15) == 0 ? 2'($urandom) : 2'd0;
+      dec_op[s][1:0] = 2'd0;
       dec_op[s][5] = $urandom_range(7) == 0;
       res_tag[s] = 7'($urandom);
       ret_tag[s] = 7'($urandom);
