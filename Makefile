@@ -5,6 +5,6 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help FORCE
 help:
-	@echo "targets: synth die-size floorplan pdn global-place place early-def ci-flow"
+	@echo "layout: synth synth-equiv die-size floorplan pdn global-place place early-def ci-flow ir-estimate"
 
 FORCE:
