@@ -26,7 +26,7 @@ def check_lef(kit_path, lef_path):
     for block in ours:
         if uses_upper(block):
             problems.append(f"{lef_path}: {block.kind} {block.name} is above M7 or uses a layer there")
-    for word in sorted(set(re.findall(r"\b(?:M8|M9|V7|V8)\b", text))):
+    for word in sorted(set(re.findall(r"\b(?:M8|M9|V7|V8|V9)\b", text))):
         problems.append(f"{lef_path}: names {word}")
 
     layers = [block.name for block in ours if block.kind == "LAYER"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cut V7, M8, V8 and M9 out of the kit's technology LEF and RC settings. Nothing else changes."""
+"""Cut V7, M8, V8, M9 and V9 out of the kit's technology LEF and RC settings. Nothing else changes."""
 
 import argparse
 import re

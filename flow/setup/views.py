@@ -1,7 +1,7 @@
 import re
 
 # layers taken out of the stack, with every via that names one of them
-UPPER_LAYERS = ("V7", "M8", "V8", "M9")
+UPPER_LAYERS = ("V7", "M8", "V8", "M9", "V9")
 
 LEF_BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE", "UNITS", "PROPERTYDEFINITIONS", "SPACING")
 
