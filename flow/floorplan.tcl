@@ -50,7 +50,28 @@ proc column_x {q} {
     return [expr {$::core_x0 + $q * $::column_width}]
 }
 
-# payload band: queue q's two payload SRAMs at its column's edges, pins facing the column
+# pin groups
+set groups [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[regexp {^(dec|iss|res|ret)(\d)_} $name -> - slot]} {
+        dict lappend groups slot$slot $name
+    } elseif {$name in {clk_core rst_n dec_ready}} {
+        dict lappend groups centre $name
+    } elseif {[regexp {^(br_|err_report|scan_)} $name]} {
+        dict lappend groups east $name
+    } else {
+        error "port $name belongs to no pin group"
+    }
+}
+
+set east_width [expr {[llength [dict get $groups east]] * $misc_pin_pitch}]
+
+# payload band: queue q's two payload SRAMs at its column's edges, pins facing the column.
+# The east pin group cuts into column 3, so its high SRAM stops short of those pins.
 set payload_y [expr {floor(($core_y0 + $edge_band) / $macro_grid_y) * $macro_grid_y}]
 set payloads 0
 foreach inst [insts_of fakeregfile_32x46] {
@@ -62,7 +83,8 @@ foreach inst [insts_of fakeregfile_32x46] {
     if {$half eq "lo"} {
         place_macro -macro_name $name -location [list [column_x $q] $payload_y] -orientation MY -exact
     } else {
-        set x [expr {floor(([column_x [expr {$q + 1}]] - $width) / $macro_grid_x) * $macro_grid_x}]
+        set east [expr {min([column_x [expr {$q + 1}]], $core_x1 - $east_width)}]
+        set x [expr {floor(($east - $width) / $macro_grid_x) * $macro_grid_x}]
         place_macro -macro_name $name -location [list $x $payload_y] -orientation R0 -exact
     }
     $inst setPlacementStatus FIRM
@@ -115,23 +137,6 @@ proc pin_rank {name} {
     return [expr {$field * 1000 + $bit}]
 }
 
-set groups [dict create]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[regexp {^(dec|iss|res|ret)(\d)_} $name -> - slot]} {
-        dict lappend groups slot$slot $name
-    } elseif {$name in {clk_core rst_n dec_ready}} {
-        dict lappend groups centre $name
-    } elseif {[regexp {^(br_|err_report|scan_)} $name]} {
-        dict lappend groups east $name
-    } else {
-        error "port $name belongs to no pin group"
-    }
-}
-
 proc place_group {names x0 x1} {
     set names [lsort -command {apply {{a b} {expr {[pin_rank $a] - [pin_rank $b]}}}} $names]
     set pitch [expr {($x1 - $x0) / [llength $names]}]
@@ -151,7 +156,6 @@ proc place_group {names x0 x1} {
     }
 }
 
-set east_width [expr {[llength [dict get $groups east]] * $misc_pin_pitch}]
 place_group [dict get $groups slot0] [column_x 0] [column_x 1]
 place_group [dict get $groups slot1] [column_x 1] [expr {$centre - $centre_pin_span / 2}]
 place_group [dict get $groups centre] [expr {$centre - $centre_pin_span / 2}] [expr {$centre + $centre_pin_span / 2}]

@@ -6,11 +6,9 @@ set_global_routing_layer_adjustment M2-M7 $route_adjustment
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $port_buffer
+source [file join [file dirname [info script]] scan_tree.tcl]
 
-# scan_en is held at 0 in func mode, which would hide its tree from the electrical repair
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -50,6 +50,9 @@ set supply_voltage 0.7
 # placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+set scan_tree_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_tree_buffer BUFx8_ASAP7_75t_L
+set scan_tree_fanout 24
 set route_adjustment 0.25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 set scan_chains 16

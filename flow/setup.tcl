@@ -9,13 +9,28 @@ proc read_views {} {
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
+    if {![info exists ::env(FAST_LIBS)]} {
+        foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+
+    # the SRAM views are typical only, so both corners read the same ones
+    define_corners slow fast
     foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
     }
 }
 
 proc read_constraints {} {
     source $::env(RC_FILE)
+
+    # scan_en stays free in func mode, so that repair sees the shift paths too
+    set ::env(SCAN_EN_FREE) 1
     foreach sdc $::env(SDC_FILES) {
         read_sdc $sdc
     }

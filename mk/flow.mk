@@ -58,7 +58,7 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(STD
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flow/place.tcl,$(PNR_VERSION) $(PNR_ENV)))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flow/place.tcl flow/scan_tree.tcl,$(PNR_VERSION) $(PNR_ENV)))
 
 .PHONY: synth die-size floorplan pdn global-place place early-def ci-flow ir-estimate
 
