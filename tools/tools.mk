@@ -13,3 +13,4 @@ EQCHECK = eqcheck
 # compile and run a testbench: $(SIM_RUN) [--gate] TOP FILELIST [INCLUDE_DIR...]
 SIM_RUN = SIM=$(SIM) tools/sim_run.sh
 include tools/equiv.mk
+include tools/eqcheck.mk
