@@ -1,0 +1,34 @@
+EQ_BUILD = build/eq
+EQ_PLACED = $(EQ_BUILD)/place
+EQ_STAGE = 4_place
+
+EQ_TOP = isu
+EQ_RTL = $(RTL_FILES)
+EQ_LIBS = $(STD_LIBS) $(SRAM_LIBS)
+EQ_CLOCKS = clk_core
+EQ_CONSTANTS = scan_en=0
+EQ_DROPPED_PORTS = scan_out
+EQ_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L
+EQ_HINTS = $(FLOW_BUILD)/synth/stages
+EQ_THREADS = 4
+EQ_WALL_S = 600
+
+.PHONY: eqcheck eqcheck-inputs
+
+# netlist, reference and hints
+# scan_out is tied to 0 in the RTL and carries the chains in the layout, so both sides leave it out.
+# The taps are removed because the checker has no model of them and would otherwise drop them unasked.
+eqcheck-inputs: place setup
+	@rm -rf $(EQ_PLACED)/in && mkdir -p $(EQ_PLACED)/in
+	@STAGE_DB=$(FLOW_BUILD)/$(EQ_STAGE).odb NETLIST_OUT=$(EQ_BUILD)/isu_$(EQ_STAGE).v $(PNR) $(PNR_FLAGS) \
+	    scripts/write_netlist.tcl > $(EQ_BUILD)/write_netlist.log 2>&1 || { cat $(EQ_BUILD)/write_netlist.log; exit 1; }
+	@$(PYTHON) scripts/eq_netlist.py --top $(EQ_TOP) $(addprefix --port ,$(EQ_DROPPED_PORTS)) \
+	    $(addprefix --cell ,$(EQ_PHYSICAL_CELLS)) $(EQ_BUILD)/isu_$(EQ_STAGE).v $(EQ_PLACED)/in/net.v
+	@$(call eq_reference,$(EQ_PLACED))
+	@cp -r $(EQ_HINTS) $(EQ_PLACED)/in/stages
+
+eqcheck: eqcheck-inputs
+	@$(call eq_job,$(EQ_PLACED))
+	@echo "equivalence: $(EQ_PLACED)"
+	@$(call eq_run,$(EQ_PLACED))
+

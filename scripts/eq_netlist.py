@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def drop_ports(text, top, ports):
+    header = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S | re.M)
+    if header is None:
+        sys.exit(f"eq_netlist: no module {top}")
+    names = [name.strip() for name in header.group(1).split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        sys.exit(f"eq_netlist: {top} has no port {' '.join(missing)}")
+    kept = ",\n    ".join(name for name in names if name not in ports)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+
+    # the port stays as a wire, so its drivers keep a net
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        text, count = declaration.subn(r"\1wire\2" + port + ";", text, count=1)
+        if count != 1:
+            sys.exit(f"eq_netlist: {port} is not declared as an output")
+    return text
+
+
+def drop_cells(text, masters):
+    for master in masters:
+        instance = re.compile(r"^[ \t]*" + re.escape(master) + r"\s+(\S+)\s*\((.*?)\);\n", re.S | re.M)
+        connected = [match.group(1) for match in instance.finditer(text) if match.group(2).strip()]
+        if connected:
+            sys.exit(f"eq_netlist: {master} {connected[0]} has connections")
+        text, count = instance.subn("", text)
+        print(f"eq_netlist: {count} {master} removed")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Copy a netlist for the equivalence check, with output ports left out and unconnected cells removed.")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--port", action="append", default=[], help="output port to leave out")
+    parser.add_argument("--cell", action="append", default=[], help="master of physical-only cells to remove")
+    args = parser.parse_args()
+
+    with open(args.netlist) as source:
+        text = source.read()
+    if args.port:
+        text = drop_ports(text, args.top, args.port)
+    text = drop_cells(text, args.cell)
+    with open(args.output, "w") as target:
+        target.write(text)
+
+
+if __name__ == "__main__":
+    main()
