@@ -1,5 +1,6 @@
 EQ_BUILD = build/eq
 EQ_PLACED = $(EQ_BUILD)/place
+EQ_BAD = $(EQ_BUILD)/bad
 EQ_STAGE = 4_place
 
 EQ_TOP = isu
@@ -13,7 +14,7 @@ EQ_HINTS = $(FLOW_BUILD)/synth/stages
 EQ_THREADS = 4
 EQ_WALL_S = 600
 
-.PHONY: eqcheck eqcheck-inputs
+.PHONY: eqcheck eqcheck-bad eqcheck-inputs
 
 # netlist, reference and hints
 # scan_out is tied to 0 in the RTL and carries the chains in the layout, so both sides leave it out.
@@ -32,3 +33,11 @@ eqcheck: eqcheck-inputs
 	@echo "equivalence: $(EQ_PLACED)"
 	@$(call eq_run,$(EQ_PLACED))
 
+# a copy with the inputs of one gate swapped must fail
+eqcheck-bad: eqcheck-inputs
+	@rm -rf $(EQ_BAD) && mkdir -p $(EQ_BAD)/in
+	@$(PYTHON) tests/eq_bad_netlist.py $(EQ_PLACED)/in/net.v $(EQ_BAD)/in/net.v
+	@cp $(EQ_PLACED)/in/ref.v $(EQ_PLACED)/in/ref.v.boxes $(EQ_BAD)/in/ && cp -r $(EQ_HINTS) $(EQ_BAD)/in/stages
+	@$(call eq_job,$(EQ_BAD))
+	@echo "equivalence, bad netlist: $(EQ_BAD)"
+	@$(call eq_run_expect_difference,$(EQ_BAD))
