@@ -14,12 +14,12 @@ EQ_HINTS = $(FLOW_BUILD)/synth/stages
 EQ_THREADS = 4
 EQ_WALL_S = 600
 
-.PHONY: eqcheck eqcheck-bad eqcheck-inputs
+.PHONY: equivalence test-equivalence equivalence-inputs
 
 # netlist, reference and hints
 # scan_out is tied to 0 in the RTL and carries the chains in the layout, so both sides leave it out.
 # The taps are removed because the checker has no model of them and would otherwise drop them unasked.
-eqcheck-inputs: place setup
+equivalence-inputs: place setup
 	@rm -rf $(EQ_PLACED)/in && mkdir -p $(EQ_PLACED)/in
 	@STAGE_DB=$(FLOW_BUILD)/$(EQ_STAGE).odb NETLIST_OUT=$(EQ_BUILD)/isu_$(EQ_STAGE).v $(PNR) $(PNR_FLAGS) \
 	    scripts/write_netlist.tcl > $(EQ_BUILD)/write_netlist.log 2>&1 || { cat $(EQ_BUILD)/write_netlist.log; exit 1; }
@@ -28,13 +28,13 @@ eqcheck-inputs: place setup
 	@$(call eq_reference,$(EQ_PLACED))
 	@cp -r $(EQ_HINTS) $(EQ_PLACED)/in/stages
 
-eqcheck: eqcheck-inputs
+equivalence: equivalence-inputs
 	@$(call eq_job,$(EQ_PLACED))
 	@echo "equivalence: $(EQ_PLACED)"
 	@$(call eq_run,$(EQ_PLACED))
 
 # a copy with the inputs of one gate swapped must fail
-eqcheck-bad: eqcheck-inputs
+test-equivalence: equivalence-inputs
 	@rm -rf $(EQ_BAD) && mkdir -p $(EQ_BAD)/in
 	@$(PYTHON) tests/eq_bad_netlist.py $(EQ_PLACED)/in/net.v $(EQ_BAD)/in/net.v
 	@cp $(EQ_PLACED)/in/ref.v $(EQ_PLACED)/in/ref.v.boxes $(EQ_BAD)/in/ && cp -r $(EQ_HINTS) $(EQ_BAD)/in/stages
