@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone. Each finding below gives the failing case that was shown, its
+severity, the change to the plan or the reason for none, and the testbench
+run, assertion or flow run that covers it. Runs are named by their plusargs
+(``test=NAME``) and are listed in doc/verification.rst. Assertions are named
+by their label in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue 0 selects a single-cycle producer while ``res1`` carries a load's
+       tag, and queue 1 may not select the consumer in the next cycle. Eight
+       load tags returning on one bus kept a lone ready add from issuing for
+       eight cycles, 13 cycles from decode.
+     - serious
+     - The single-cycle tag has the bus. A displaced external tag waits one
+       cycle in a hold register, and a queue is masked only while its hold
+       register is full.
+     - ``test=result_bus`` (a consumer whose bus also takes a ``res`` tag, and
+       eight ``res`` tags on one bus with one ready add waiting), assertion
+       ``a_hold_blocks``, gap and decode-to-issue figures printed from runs
+       with ``res`` traffic
+   * - R2
+     - An entry waits in section 0 while section 1 fills and drains. Under
+       the first rule the tail wrapped into section 0, selected a younger
+       entry ahead of it and overwrote it.
+     - serious
+     - The tail enters the other section only when it is empty, else restarts
+       its own section when that is empty, else stops. The young section is
+       the one holding the last allocated entry.
+     - ``test=sections`` (the sequence, with a check on every select that no
+       older eligible entry was passed over), assertion ``a_write_free`` in
+       the issue queue
+   * - R3
+     - A branch checkpoints head 0 with P 0 and the wrong path pops all 96
+       tags, which leaves the same words as 96 tags popped before a branch
+       with no destination. One case must restore 96 free tags, the other 0.
+     - serious
+     - Head and tail carry lap bits, the checkpoint's head lap bit is kept in
+       a flip-flop vector, and the count is restored as tail minus head.
+     - ``test=free_list`` (both sequences, and a wrong path that pops exactly
+       96 tags, checking the count, no signature error and rename by M+3),
+       assertion ``a_count_range``
+   * - R4
+     - An operation held in the dispatch register missed a release and was
+       killed 32 branches later by a reused number. After a restore of k the
+       correct path took epoch k and was killed by the next branch that
+       reused k. A 5-bit epoch could not tell an old operation from a killed
+       one.
+     - serious
+     - 6-bit checkpoint numbers with a lap bit, the epoch of the youngest
+       checkpoint in use, the speculative bit taken after the cycle's release
+       and cleared in every holder, the kill rule on the speculative bit and
+       (e - k) mod 64 < 32, and killed operations squashed at the issue
+       registers.
+     - ``test=epochs`` (back-to-back mispredicts on a reused number with an
+       older checkpoint open, and a release while a consumer waits in
+       dispatch followed by 32 branches and a mispredict of the reused
+       number), ``test=random`` runs at the limit of 32 whose spine drops
+       killed operations by the interface rule, and the scoreboard's check
+       that every correct-path operation issues exactly once
+   * - R5
+     - A group of four branches is renamed over four cycles, or four ready
+       operations steer to one empty queue, and slot 3 left in A+8 with a
+       five-cycle base.
+     - serious
+     - ``iss{q}_op`` comes straight from the payload SRAM's read port, so the
+       base is four cycles and both cases leave by A+7.
+     - ``test=latency`` (both groups, and the ``res`` to ``iss`` timing of
+       t+3), the ``decode_to_issue_cycles`` figure of every run, and the
+       placed timing of the SRAM-to-pin path in the run records
+   * - R6
+     - Groups with two branches each rename in two cycles, 200 per 100 cycles
+       against 400, because the checkpoint SRAMs take one write a cycle.
+     - serious
+     - A rename group holds at most one branch. The throughput target is
+       stated for decode groups with at most one branch, and the rate of
+       groups with two is measured and recorded. No design change removes
+       the limit of one checkpoint write a cycle.
+     - ``test=workload`` (at most one branch a group, 400 renamed and 400
+       issued per 100 cycles), ``test=latency`` (two branches a group,
+       recorded as ``two_branch_renamed_per_100_cycles``)
+   * - R7
+     - With a registered ``dec_ready`` a group accepted in the first cycle in
+       which the registered reset acts was dropped by the reset.
+     - serious
+     - The raw ``rst_n`` feeds the D input of ``dec_ready`` and of every
+       ``iss{q}_valid``, and gates the capture of ``res*``, ``ret*`` and
+       ``br*``. A group accepted in the cycle in which ``rst_n`` first falls
+       is discarded, as the interface document says.
+     - ``test=reset`` (reset in a saturating decode stream, a reset alone,
+       and ``dec``, ``ret`` and ``br`` in the first cycle after the reset
+       ends), the project's four-state reset simulation (``make
+       check-xprop``)
+   * - R8
+     - The kit's SRAM views carry 1.345 pJ a clock edge, so with the 1 mW of
+       the limits added the fourteen SRAMs counted 63 mW instead of 14 mW.
+     - serious
+     - The flow and the sign-off read SRAM views built by script with their
+       power groups removed and their timing unchanged. The SRAM clocks are
+       gated to their access cycles.
+     - ``make check-views`` (no power group left, every timing table equal to
+       the kit's), the sign-off's power and ir checks on the layout
+   * - R9
+     - The wakeup loop was recomputed at about 1.05 ns at SS in LVT with
+       derates and margins, and about 1.34 ns in RVT.
+     - moderate
+     - The queue band uses LVT with SLVT allowed, and nothing late gates
+       select.
+     - the placed timing of each run, with the loop's worst path recorded in
+       runs/
+   * - R10
+     - Lesser cases: a checkpoint limit that let a 33rd checkpoint overwrite a
+       live one, speculative configuration packets, state behind a closed
+       clock gate during reset, an entry not freed in its select cycle, a
+       dependent-issue figure without a minimum, and a retire model too slow
+       for a 24-cycle free list.
+     - minor
+     - All fixed in the plan: the limit stalls at or above it, a packet waits
+       until no checkpoint is in use, every gate enable is forced on during
+       reset, an entry is freed when selected, the figure has a minimum of 1,
+       and the spine model returns tags within a few cycles.
+     - ``test=config``, ``test=random``, assertion ``a_one_select``, the
+       ``bench_min_dependent_issue_gap_cycles`` goal, ``make check-xprop``
+   * - R11
+     - Three readings were raised and not taken: the cell ceiling of 100,000
+       as a size target, supply pins on the north edge as a breach of the pin
+       rule, and eight compares per source to remove the bus conflict of R1.
+     - none
+     - The ceiling is twice the planned size and the size is held by the
+       sizing parameter. The pin rule is read as one for signal interfaces,
+       since the chip's vertical M7 grid meets the block at its north and
+       south edges. Eight compares per source would cost about 10,000 cells
+       against the requirements' four result-tag buses.
+     - the floorplan check (``make check-floorplan``: signal pins on the south
+       edge only, supply pins on M7 at the north and south edges)
