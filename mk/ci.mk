@@ -1,0 +1,5 @@
+PYTHON ?= python3
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

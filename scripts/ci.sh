@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Runs every CI step even after a failure, so one landing shows all that broke.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log/$name.log:"
+        tail -25 "$log/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+step views make setup check-views
+step function signoff run signoff/isu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step flow make ci-flow early-def
+step equivalence make equivalence
+step early signoff run signoff/isu.toml --early build/flow/place/isu.def --out build/signoff/ci-early
+step floorplan make check-floorplan
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
