@@ -52,7 +52,8 @@ SRAM pin with a 226 ps slew. The next paths run from the watermark and
 occupancy registers into the map write (+75 ps). The wakeup loop is not among
 the worst paths at this stage. The parity of each payload word depends only
 on the operation, so it can be computed a cycle earlier and carried in the
-dispatch register, which takes the tree off this path.
+dispatch register, which would take the tree off this path. With 62 ps left
+that change waits for the timing after the clock tree.
 
 Not run at this stage: hold, the clock tree, routing, DRC and the sign-off's
 slack, electrical and layout checks.
