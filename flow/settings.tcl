@@ -56,3 +56,13 @@ set scan_tree_fanout 24
 set route_adjustment 0.25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 set scan_chains 16
+
+# clock tree and repair behind it
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew 25
+set cts_max_sink_slew 70
+set hold_margin 10
+
+# routing and fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -2,6 +2,7 @@ source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 
 set build $::env(FLOW_BUILD)
+set corners {}
 file mkdir $build $build/reports
 
 proc read_views {} {
@@ -9,20 +10,26 @@ proc read_views {} {
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    if {![info exists ::env(FAST_LIBS)]} {
+    set views [list slow $::env(LIBS)]
+    foreach {corner name} {fast FAST_LIBS typical TYPICAL_LIBS} {
+        if {[info exists ::env($name)]} {
+            lappend views $corner $::env($name)
+        }
+    }
+    if {[dict size $views] == 1} {
         foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
             read_liberty $lib
         }
         return
     }
 
-    # the SRAM views are typical only, so both corners read the same ones
-    define_corners slow fast
-    foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
-        read_liberty -corner slow $lib
-    }
-    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty -corner fast $lib
+    # the SRAM views are typical only, so every corner reads the same ones
+    set ::corners [dict keys $views]
+    define_corners {*}$::corners
+    dict for {corner libs} $views {
+        foreach lib [concat $libs $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -41,6 +48,25 @@ proc load_stage {name} {
     read_views
     read_db $::build/$name.odb
     read_constraints
+}
+
+# worst setup and hold at each corner, then over all
+proc report_corners {file} {
+    set out [open $file w]
+    foreach corner $::corners {
+        foreach {side check} {setup -max_delay hold -min_delay} {
+            with_output_to_variable text [list report_check_types -scenes $corner $check -digits 1]
+            set slack none
+            regexp -line {^\S+\s+(-?[\d.]+)\s*$} $text -> slack
+            puts $out "$side $corner $slack"
+        }
+    }
+    foreach side {max min} {
+        with_output_to_variable worst [list report_worst_slack -$side -digits 1]
+        with_output_to_variable total [list report_tns -$side -digits 1]
+        puts $out "$worst\n$total"
+    }
+    close $out
 }
 
 proc save_stage {name} {

@@ -31,7 +31,21 @@ TT_LIBS = $(foreach vt,$(VT_FLAVOURS), \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
+# fast corner, for hold from the clock tree on
+FAST_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+
 NETLIST = $(FLOW_BUILD)/synth/isu.v
+FINAL = $(FLOW_BUILD)/final
+FINAL_STAGE ?= 7_route
+KIT_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_TECH = $(KIT_DIR)/asap7_m7.lyt
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 VIEWER = openroad
 
 SYNTH_ENV = SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_TOP=isu SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -41,6 +55,9 @@ SYNTH_ENV = SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_TOP=isu SYNTH_THREADS=$(SYNTH_TH
 PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(NETLIST) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS)" \
     LIBS="$(STD_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" RC_FILE=$(RC_FILE) SDC_FILES="$(FUNC_SDC)"
+
+CORNER_ENV = $(PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+CLOCK_STAGE ?= 5_cts
 
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
 COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC)
@@ -59,8 +76,12 @@ $(eval $(call content_stamp,floorplan,$(NETLIST) $(COMMON) flow/floorplan.tcl fl
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flow/place.tcl flow/scan_tree.tcl,$(PNR_VERSION) $(PNR_ENV)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_place.odb $(COMMON) $(FAST_LIBS) flow/cts.tcl,$(PNR_VERSION) $(CORNER_ENV)))
+$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/5_cts.odb $(COMMON) $(FAST_LIBS) flow/global_route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/6_global_route.odb $(COMMON) $(FAST_LIBS) flow/route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/$(FINAL_STAGE).odb $(COMMON) $(FAST_LIBS) flow/final.tcl,$(PNR_VERSION) $(CORNER_ENV) $(FINAL_STAGE)))
 
-.PHONY: synth die-size floorplan pdn global-place place early-def ci-flow ir-estimate
+.PHONY: synth die-size floorplan pdn global-place place cts global-route route final signoff clock-report early-def ci-flow ir-estimate
 
 synth: $(NETLIST)
 $(NETLIST): $(call stamp,synth)
@@ -98,6 +119,52 @@ $(FLOW_BUILD)/4_place.odb: $(call stamp,place)
 $(FLOW_BUILD)/reports/4_place.png: $(FLOW_BUILD)/4_place.odb flow/picture.tcl
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen $(PNR_ENV) $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+cts: $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/5_cts.odb: $(call stamp,cts)
+	@echo "router: 5_cts"
+	@$(CORNER_ENV) $(PNR) $(PNR_FLAGS) flow/cts.tcl > $(FLOW_BUILD)/5_cts.log 2>&1 || { tail -30 $(FLOW_BUILD)/5_cts.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/cts_slack.txt
+
+global-route: $(FLOW_BUILD)/6_global_route.odb
+$(FLOW_BUILD)/6_global_route.odb: $(call stamp,global_route)
+	@echo "router: 6_global_route"
+	@$(CORNER_ENV) $(PNR) $(PNR_FLAGS) flow/global_route.tcl > $(FLOW_BUILD)/6_global_route.log 2>&1 || { tail -30 $(FLOW_BUILD)/6_global_route.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/groute_slack.txt
+
+route: $(FLOW_BUILD)/7_route.odb
+$(FLOW_BUILD)/7_route.odb: $(call stamp,route)
+	@echo "router: 7_route"
+	@$(CORNER_ENV) $(PNR) $(PNR_FLAGS) flow/route.tcl > $(FLOW_BUILD)/7_route.log 2>&1 || { tail -30 $(FLOW_BUILD)/7_route.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/route_slack.txt
+
+final: $(FINAL)/isu.def $(FINAL)/isu.gds $(FLOW_BUILD)/reports/$(FINAL_STAGE).png
+$(FINAL)/isu.def $(FINAL)/isu.odb &: $(call stamp,final)
+	@echo "router: final from $(FINAL_STAGE)"
+	@$(CORNER_ENV) FINAL_STAGE=$(FINAL_STAGE) $(PNR) $(PNR_FLAGS) flow/final.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -30 $(FLOW_BUILD)/final.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/final_area.txt
+
+# the kit's cells stay instances; the trimmed technology keeps M8 and M9 out
+$(FINAL)/isu.gds: $(FINAL)/isu.def $(STREAM_TECH) flow/stream_gds.py $(KIT_GDS)
+	@echo "stream: $@"
+	@$(KLAYOUT) -zz -rd design=$(FINAL)/isu.def -rd tech=$(STREAM_TECH) -rd cells="$(KIT_GDS)" -rd out=$@ \
+	    -r flow/stream_gds.py > $(FINAL)/stream.log 2>&1 || { tail -20 $(FINAL)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(FINAL)/stream.log
+
+$(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) $(PNR_ENV) $(VIEWER) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_final.log; exit 1; }
+
+# the whole sign-off from a clean checkout: about 20 minutes and tens of GB, one run at a time
+signoff: final
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/isu.toml
+
+# insertion, skew and clock-pin slew at the slow, fast and typical corners
+clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	@$(CORNER_ENV) TYPICAL_LIBS="$(TT_LIBS)" CLOCK_STAGE=$(CLOCK_STAGE) $(PNR) $(PNR_FLAGS) flow/clock_report.tcl \
+	    > $(FLOW_BUILD)/clock_report.log 2>&1 || { tail -20 $(FLOW_BUILD)/clock_report.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/clock_$(CLOCK_STAGE).txt
 
 early-def: $(FLOW_BUILD)/place/isu.def
 $(FLOW_BUILD)/place/isu.def: $(FLOW_BUILD)/4_place.odb

@@ -37,3 +37,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
+
+# the stack ends at M7, so no shape may lie on V7, M8, V8, M9 or V9
+[decks]
+own = ["signoff/decks/no_upper_metal.drc"]
