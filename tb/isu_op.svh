@@ -18,6 +18,7 @@ class isu_op;
 
   // handshake and rename as the block sees them
   longint      accepted = -1;
+  int          seq = -1;
   longint      renamed = -1;
   int          rename_index;
   bit          flushed;

@@ -4,6 +4,7 @@ class isu_scoreboard;
   int        order [$];
   int        waiting [4][$];
   string     failure;
+  bit        trace;
   int        checks;
 
   // shadow rename state
@@ -113,6 +114,7 @@ class isu_scoreboard;
       ops[ids[s]].accepted = cycle;
       ops[ids[s]].group = group;
       ops[ids[s]].slot = s;
+      ops[ids[s]].seq = order.size();
       ops[ids[s]].rename_index = branches;
       if (ops[ids[s]].kind == 0 && ops[ids[s]].branch) branches++;
       order.push_back(ids[s]);
@@ -218,7 +220,7 @@ class isu_scoreboard;
     mispredict_ckpt = b.ckpt;
     foreach (order[i]) begin
       isu_op op = ops[order[i]];
-      if (op.id <= b.id || op.wrong) continue;
+      if (op.seq <= b.seq || op.wrong) continue;
       op.wrong = 1;
       if (op.killed < 0) op.killed = cycle + 1;
       if (op.shadow_done && op.dst_valid) in_use[op.dst_tag] = 0;
@@ -227,7 +229,7 @@ class isu_scoreboard;
     map_producer = b.ckpt_producer;
     head = b.ckpt_head;
     next_ckpt = b.ckpt;
-    foreach (live_ckpts[i]) if (live_ckpts[i] < b.id) keep.push_back(live_ckpts[i]);
+    foreach (live_ckpts[i]) if (ops[live_ckpts[i]].seq < b.seq) keep.push_back(live_ckpts[i]);
     live_ckpts = keep;
   endfunction
 
@@ -274,7 +276,7 @@ class isu_scoreboard;
   // selection by queue q in cycle S, seen on iss{q} in S + 1
   function void selected(int q, isu_op op, longint cycle);
     int index = -1;
-    foreach (waiting[q][i]) begin
+    for (int i = 0; i < waiting[q].size(); i++) begin
       isu_op older = ops[waiting[q][i]];
       if (older.id == op.id) begin
         index = i;
@@ -377,15 +379,15 @@ class isu_scoreboard;
   // when by_group is set) was selected; never when one still waits
   function longint older_selected_until(isu_op op, bit by_group);
     longint last = -1;
-    foreach (waiting[op.queue][i]) begin
+    for (int i = 0; i < waiting[op.queue].size(); i++) begin
       isu_op older = ops[waiting[op.queue][i]];
-      if (older.id >= op.id) break;
+      if (older.seq >= op.seq) break;
       if (older.wrong || by_group && older.group >= op.group) continue;
       return 64'h7fff_ffff_ffff;
     end
-    foreach (recent_id[op.queue][i]) begin
+    for (int i = 0; i < recent_id[op.queue].size(); i++) begin
       isu_op older = ops[recent_id[op.queue][i]];
-      if (older.id >= op.id || older.wrong || by_group && older.group >= op.group) continue;
+      if (older.seq >= op.seq || older.wrong || by_group && older.group >= op.group) continue;
       if (recent_cycle[op.queue][i] > last) last = recent_cycle[op.queue][i];
     end
     return last;
@@ -398,6 +400,7 @@ class isu_scoreboard;
         && !(op.broadcasts_on_select() && last_hold_full[op.queue] >= op.renamed + 2)) begin
       int value = int'(op.issued - op.accepted);
       decode_samples++;
+      if (trace && value > 4) $display("trace decode %s A %0d R %0d I %0d ready %0d queue clear %0d hold %0d", op.describe(), op.accepted, op.renamed, op.issued, sources_ready(op), older_selected_until(op, 1), last_hold_full[op.queue]);
       if (value > decode_to_issue) decode_to_issue = value;
     end
 

@@ -34,6 +34,8 @@ class isu_spine;
   int         random_slot_percent = 90;
   int         random_single_percent = 70;
   int         random_queue_skew;
+  int         workload_multi;
+  bit         random_injections;
 
   // pending results, resolutions and retirement
   int         results [4][$];
@@ -167,7 +169,8 @@ class isu_spine;
       int src1 = chance(75) ? pick_source(group) : -1;
       int src2 = chance(60) ? pick_source(group) : -1;
       if (is_branch) slots[s] = branch(q, src1, src2);
-      else slots[s] = operation(q, q != 3, (q == 3 || chance(90)) ? range(0, 31) : -1, src1, src2);
+      else slots[s] = operation(q, q != 3 && !chance(workload_multi), (q == 3 || chance(90)) ? range(0, 31) : -1,
+                                src1, src2);
       if (slots[s].dst_valid) begin
         writer_group[slots[s].dst_reg] = group;
         writer_single[slots[s].dst_reg] = slots[s].single;
@@ -185,9 +188,15 @@ class isu_spine;
       if (chance(random_packet_percent)) begin
         int pick = range(0, 9);
         case (pick)
-          0, 1, 2: slots[s] = packet(0, range(1, 32), q);
-          3, 4: slots[s] = packet(1, range(1, 32), q);
-          5: slots[s] = packet(2, range(0, 255), q);
+          0, 1: slots[s] = packet(0, range(4, 32), q);
+          2: slots[s] = packet(1, range(4, 32), q);
+          3: slots[s] = packet(2, range(0, 255), q);
+          4: slots[s] = random_injections ? packet(range(3, 6), range(0, 40), q) : packet(0, 32, q);
+          5: slots[s] = random_injections ? packet(range(7, 15), range(0, 255), q) : packet(1, 32, q);
+          6: begin
+            slots[s] = packet(0, range(0, 40), q);
+            if (random_injections) slots[s].kind = 2'(range(2, 3));
+          end
           default: slots[s] = packet(0, 32, q);
         endcase
         continue;

@@ -48,6 +48,7 @@ module isu_tb;
   logic [3:0]   model_iss_op_known;
   logic [3:0]   model_rename_valid;
   logic [3:0]   model_rename_packet;
+  logic [5:0]   model_ckpt_in_use;
 
   isu dut (
     .clk_core (clk_core),
@@ -193,7 +194,7 @@ module isu_tb;
     .model_rename_epoch (),
     .model_rename_spec (),
     .model_free_count (),
-    .model_ckpt_in_use (),
+    .model_ckpt_in_use (model_ckpt_in_use),
     .model_oldest_ckpt (),
     .model_next_ckpt (),
     .model_release (),
@@ -312,7 +313,7 @@ module isu_tb;
   endfunction
 
   function automatic void expect_clear(longint from);
-    for (int b = 0; b < 8; b++) if (err_set[b] >= 0) err_clear[b] = from;
+    for (int b = 0; b < 8; b++) if (err_set[b] >= 0 && err_clear[b] <= err_set[b]) err_clear[b] = from;
   endfunction
 
   function automatic void clear_expectations();
@@ -409,15 +410,13 @@ module isu_tb;
     end
 
     if (!rst_n) begin
-      if (!started) begin
-        started = 1;
-        seen_fields = 0;
-      end
+      started = 1;
       sb.reset(cycle);
       spine.reset();
       clear_expectations();
       reset_low = cycle;
       seen_op = 0;
+      seen_fields = 0;
       mispredict_open = -1;
       err_from_cycle = 1 << 30;
     end else if (!rst_before) begin
@@ -511,7 +510,97 @@ module isu_tb;
       end
       step();
     end
+    dump_waiting();
     fail("the pipeline did not drain: some operation never left");
+  endtask
+
+
+  // building blocks of the directed cases
+  function automatic isu_op alu(int q, int dst = -1, int src1 = -1, int src2 = -1);
+    return spine.operation(q, 1, dst, src1, src2);
+  endfunction
+
+  function automatic isu_op mul(int q, int dst, int src1 = -1, int src2 = -1);
+    return spine.operation(q, 0, dst, src1, src2);
+  endfunction
+
+  function automatic isu_op branch_op(int q, int src1 = -1, int src2 = -1);
+    return spine.branch(q, src1, src2);
+  endfunction
+
+  function automatic isu_op packet(int command, int value, int q = 0);
+    return spine.packet(command, value, q);
+  endfunction
+
+  function automatic void push(isu_op a, isu_op b = null, isu_op c = null, isu_op d = null);
+    spine.push(a, b, c, d);
+  endfunction
+
+  function automatic void check(string what, longint actual, longint expected);
+    if (actual != expected) fail($sformatf("%s: cycle %0d, expected %0d", what, actual, expected));
+  endfunction
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target && failure == "") step();
+  endtask
+
+  task automatic wait_quiet(int limit = 3000);
+    repeat (limit) begin
+      if (quiet() && (!spine.retire_auto || spine.retire_next >= sb.order.size())) begin
+        step(4);
+        return;
+      end
+      step();
+    end
+    dump_waiting();
+    fail("the pipeline did not settle");
+  endtask
+
+  // a packet in an idle pipeline is renamed in the cycle after its acceptance
+  task automatic apply_packet(isu_op op, output longint renamed);
+    push(op);
+    wait_accepted(op);
+    renamed = op.accepted + 1;
+  endtask
+
+  task automatic clear_errors();
+    longint renamed;
+    isu_op clear = packet(2, spine.range(0, 255));
+    wait_quiet();
+    apply_packet(clear, renamed);
+    expect_clear(renamed + 1);
+    if (spine.trace) $display("trace %0d: clear accepted %0d", cycle, clear.accepted);
+    step(3);
+    check("clear packet in an idle pipeline is applied", clear.renamed, renamed);
+  endtask
+
+  // a held result or resolution is given in the cycle being driven
+  function automatic void give_result(isu_op op);
+    op.res_due = cycle;
+  endfunction
+
+  function automatic void resolve(isu_op op, bit mispredict);
+    op.resolve_due = cycle;
+    op.resolve_mispredict = mispredict;
+  endfunction
+
+  function automatic void hold(isu_op op);
+    if (op.needs_result()) op.plan_result = 1 << 20;
+    if (op.branch) op.plan_resolve = 1 << 20;
+  endfunction
+
+  // accepted groups until dec_ready stays low
+  task automatic count_accepted(int quiet_cycles, output int groups);
+    int prior = spine.group_count;
+    int idle = 0;
+    groups = 0;
+    while (idle < quiet_cycles && failure == "") begin
+      step();
+      if (spine.group_count != prior + groups) begin
+        groups = spine.group_count - prior;
+        idle = 0;
+      end else idle++;
+    end
   endtask
 
   task automatic finish_run();
@@ -567,8 +656,799 @@ module isu_tb;
     spine.mispredict_percent = 15;
     spine.random_packet_percent = 1;
     spine.bubble_percent = 5;
-    while (spine.generate_left > 0 && failure == "") step();
+    spine.random_injections = 1;
+    err_allowed = 8'b0011_0111;
+    while (spine.generate_left > 0 && failure == "") begin
+      step();
+      if (spine.range(0, 2499) == 0) begin
+        reset_left = spine.range(1, 3);
+        step(reset_left + 1);
+      end
+    end
     drain(6000);
+  endtask
+
+
+  // R1: a single-cycle selection and a result tag on one bus in one cycle
+  task automatic case_bus_conflict();
+    isu_op producer = mul(0, 1);
+    isu_op first, second, consumer;
+    longint start;
+    producer.plan_result = 1;
+    push(producer);
+    wait_accepted(producer);
+    start = producer.accepted;
+    wait_cycle(start + 3);
+    first = alu(0, 2);
+    second = alu(0, 3);
+    consumer = alu(1, 4, 1);
+    push(first, second, consumer);
+    wait_quiet();
+    check("multi-cycle producer leaves", producer.issued, start + 4);
+    check("its result tag is given", producer.res_given, start + 5);
+    check("single-cycle operation selected with the result on its bus leaves", first.issued, start + 7);
+    check("consumer of the held tag leaves", consumer.issued, producer.res_given + 4);
+    check("single-cycle operation behind the hold register leaves", second.issued, start + 9);
+  endtask
+
+  // R1: eight result tags on one bus, an add arriving while the hold register is full
+  task automatic case_bus_burst();
+    isu_op producers [8];
+    isu_op consumers [8];
+    isu_op first, add;
+    longint start;
+    for (int i = 0; i < 8; i++) begin
+      producers[i] = mul(2, 8 + i);
+      hold(producers[i]);
+    end
+    push(producers[0], producers[1], producers[2], producers[3]);
+    push(producers[4], producers[5], producers[6], producers[7]);
+    wait_issued(producers[7]);
+    step(2);
+    for (int i = 0; i < 8; i++) consumers[i] = alu(3, 24 + i / 2, 8 + i);
+    first = alu(2, 20);
+    add = alu(2, 21, 22, 23);
+    push(first, consumers[0], consumers[1], consumers[2]);
+    push(consumers[3], consumers[4], consumers[5], consumers[6]);
+    push(add, consumers[7]);
+    wait_accepted(first);
+    start = first.accepted + 2;
+    for (int i = 0; i < 8; i++) producers[i].res_due = start + i;
+    wait_quiet();
+    check("single-cycle operation taking the bus from the first result leaves", first.issued, start + 2);
+    for (int i = 0; i < 8; i++) begin
+      check($sformatf("result %0d is given", i), producers[i].res_given, start + i);
+      check($sformatf("consumer of held result %0d leaves", i), consumers[i].issued, start + i + 4);
+    end
+    check("add that waits while the hold register is full leaves", add.issued, start + 11);
+    $display("burst: the add was in its queue from cycle %0d at the latest and left in cycle %0d, %0d cycles after the last result",
+             add.renamed + 1, add.issued, add.issued - producers[7].res_given);
+  endtask
+
+  task automatic run_result_bus();
+    case_bus_conflict();
+    case_bus_burst();
+    show_decode = 1;
+    show_gap = 1;
+    spine.mode = 1;
+    spine.workload_multi = 35;
+    spine.result_min = 1;
+    spine.result_max = 4;
+    spine.generate_left = 400;
+    while (spine.generate_left > 0 && failure == "") step();
+    drain();
+  endtask
+
+  // R2: an entry waiting in section 0 while section 1 fills, stalls dispatch and drains
+  task automatic case_sections(int q);
+    isu_op long_producer = mul(3, 20);
+    isu_op fill_producer = mul(3, 22);
+    isu_op waiting_op;
+    isu_op blocked [16];
+    isu_op stalled [4];
+    isu_op young [6];
+    hold(long_producer);
+    hold(fill_producer);
+    push(long_producer, fill_producer);
+    waiting_op = alu(q, 21, 20);
+    push(waiting_op);
+    for (int i = 0; i < 15; i++) push(alu(q, spine.range(0, 19)));
+    for (int i = 0; i < 16; i++) blocked[i] = alu(q, -1, 22);
+    for (int i = 0; i < 16; i += 4) push(blocked[i], blocked[i + 1], blocked[i + 2], blocked[i + 3]);
+    for (int i = 0; i < 4; i++) stalled[i] = alu(q, spine.range(0, 19));
+    push(stalled[0], stalled[1], stalled[2], stalled[3]);
+    step(80);
+    if (waiting_op.issue_count > 0) fail("the long-waiting operation left before its producer's result");
+    foreach (blocked[i]) if (blocked[i].issue_count > 0) fail("an operation left before its producer's result");
+    foreach (stalled[i]) if (stalled[i].issue_count > 0)
+      fail($sformatf("%s left although both sections of queue %0d hold valid entries", stalled[i].describe(), q));
+    give_result(fill_producer);
+    step(60);
+    foreach (stalled[i])
+      if (stalled[i].issue_count == 0 || stalled[i].issued <= blocked[15].issued)
+        fail($sformatf("%s did not wait for section 1 to drain", stalled[i].describe()));
+    for (int i = 0; i < 6; i++) young[i] = alu(q, -1, 20);
+    push(young[0], young[1], young[2]);
+    push(young[3], young[4], young[5]);
+    step(20);
+    give_result(long_producer);
+    wait_quiet();
+    check("long-waiting operation leaves", waiting_op.issued, long_producer.res_given + 3);
+    foreach (young[i]) if (young[i].issued <= waiting_op.issued)
+      fail($sformatf("%s in the young section left before the older long-waiting operation", young[i].describe()));
+  endtask
+
+  task automatic run_sections();
+    case_sections(0);
+    case_sections(1);
+    spine.mode = 2;
+    spine.random_queue_skew = 60;
+    spine.result_min = 1;
+    spine.result_max = 30;
+    spine.resolve_max = 8;
+    spine.generate_left = 400;
+    while (spine.generate_left > 0 && failure == "") step();
+    drain();
+  endtask
+
+  // R3: wrong paths that pop every free tag, and the restore of head, lap and P
+  task automatic push_destinations(int groups, ref isu_op ops [$]);
+    for (int g = 0; g < groups; g++) begin
+      isu_op slots [4];
+      for (int s = 0; s < 4; s++) begin
+        slots[s] = alu(s, spine.range(0, 31));
+        ops.push_back(slots[s]);
+      end
+      push(slots[0], slots[1], slots[2], slots[3]);
+    end
+  endtask
+
+  task automatic case_restore(int prior, string name);
+    isu_op branch;
+    isu_op wrong [$];
+    isu_op right [$];
+    longint mispredict;
+    reset_block(2);
+    spine.retire_auto = 1;
+    if (prior > 0) begin
+      push_destinations(prior, right);
+      wait_quiet();
+      right.delete();
+    end
+    spine.retire_auto = 0;
+    branch = branch_op(0);
+    hold(branch);
+    push(branch);
+    push_destinations(25, wrong);
+    wait_issued(branch);
+    step(40);
+    foreach (wrong[i])
+      if ((i < 96) != (wrong[i].renamed >= 0))
+        fail($sformatf("%s: wrong-path %s %s", name, wrong[i].describe(), i < 96 ? "was not renamed" : "was renamed with no tag free"));
+    resolve(branch, 1);
+    mispredict = cycle;
+    step();
+    push_destinations(25, right);
+    step(60);
+    for (int i = 0; i < 96; i++)
+      check($sformatf("%s: correct-path %s", name, right[i].describe()), right[i].issued, mispredict + 6 + i / 4);
+    for (int i = 96; i < 100; i++)
+      if (right[i].issue_count > 0) fail($sformatf("%s: %s left with no tag free", name, right[i].describe()));
+    spine.retire_auto = 1;
+    wait_quiet();
+  endtask
+
+  task automatic case_full_before_branch();
+    isu_op branch;
+    isu_op ops [$];
+    reset_block(2);
+    spine.retire_auto = 0;
+    push_destinations(24, ops);
+    branch = branch_op(1);
+    hold(branch);
+    push(branch);
+    push_destinations(2, ops);
+    wait_issued(branch);
+    step(10);
+    for (int i = 96; i < 104; i++)
+      if (ops[i].renamed >= 0) fail($sformatf("%s was renamed with no tag free", ops[i].describe()));
+    spine.retire_auto = 1;
+    step(40);
+    for (int i = 96; i < 104; i++)
+      if (ops[i].issue_count == 0) fail($sformatf("%s did not take a returned tag", ops[i].describe()));
+    resolve(branch, 1);
+    step();
+    ops.delete();
+    push_destinations(30, ops);
+    wait_quiet();
+  endtask
+
+  task automatic run_free_list();
+    show_mispredict = 1;
+    case_restore(0, "branch with head 0, lap 0 and P 0");
+    case_full_before_branch();
+    case_restore(10, "wrong path of exactly 96 tags");
+  endtask
+
+  // R4: epochs, reused checkpoint numbers and releases
+  task automatic case_reused_number(output isu_op open);
+    isu_op first, second, older, younger, after;
+    longint mispredict;
+    open = branch_op(0);
+    hold(open);
+    push(open, alu(1, 5), alu(2, 6));
+    first = branch_op(1);
+    hold(first);
+    push(first, alu(2, 7, 5), alu(3, 8, 6));
+    push(alu(0, 9, 7), mul(3, 10, 8), alu(1, 11), alu(2, 12, 10));
+    push(alu(0, 13, 12), alu(1, 14), branch_op(2), alu(3, 15, 13));
+    wait_issued(first);
+    step(2);
+    resolve(first, 1);
+    step();
+    second = branch_op(1);
+    second.plan_resolve = 0;
+    second.plan_mispredict = 1;
+    push(second, alu(2, 16, 9), alu(3, 17, 16));
+    push(alu(0, 18, 17), mul(3, 19, 18), alu(1, 20, 19));
+    wait_issued(second);
+    step(3);
+    if (second.ckpt != first.ckpt) fail("the checkpoint number freed by the mispredict was not reused");
+    push(alu(0, 21), alu(1, 22, 21));
+    step(8);
+
+    // a second mispredict, in the cycle after the first, on an older checkpoint
+    older = branch_op(0);
+    hold(older);
+    younger = branch_op(1);
+    hold(younger);
+    push(older, alu(2, 23));
+    push(younger, alu(3, 24, 23));
+    push(alu(0, 25, 24), alu(1, 26));
+    wait_issued(older);
+    wait_issued(younger);
+    step(2);
+    younger.resolve_due = cycle;
+    younger.resolve_mispredict = 1;
+    older.resolve_due = cycle + 1;
+    older.resolve_mispredict = 1;
+    mispredict = cycle;
+    step(2);
+    after = alu(0, 27);
+    push(after, alu(1, 28, 27));
+    wait_issued(after);
+    step(10);
+    check("first group after a second mispredict in M + 1 leaves", after.issued, mispredict + 7);
+    check("and is renamed", after.renamed, mispredict + 4);
+  endtask
+
+  task automatic case_release_in_dispatch();
+    isu_op blocker_producer = mul(3, 5);
+    isu_op consumer_producer = mul(3, 6);
+    isu_op blocker, branch, consumer;
+    isu_op last;
+    push(packet(0, 1, 2));
+    hold(blocker_producer);
+    hold(consumer_producer);
+    push(blocker_producer, consumer_producer);
+    blocker = alu(2, -1, 5);
+    branch = branch_op(0);
+    hold(branch);
+    push(blocker, branch);
+    consumer = alu(2, 7, 6);
+    push(consumer);
+    step(12);
+    if (consumer.renamed < 0) fail("the consumer was not renamed");
+    resolve(branch, 0);
+    step(6);
+    give_result(blocker_producer);
+    step(6);
+    for (int i = 0; i < 33; i++) begin
+      isu_op next = branch_op(i % 2);
+      push(alu(3, 8 + i % 8), next);
+      if (i == 32) begin
+        next.plan_mispredict = 1;
+        last = next;
+      end
+    end
+    push(alu(0, 16, 7), alu(1, 17), alu(3, 18));
+    wait_issued(last);
+    step(4);
+    if (6'(branch.ckpt - last.ckpt) >= 32)
+      fail($sformatf("checkpoint %0d of the mispredict does not take in epoch %0d", last.ckpt, branch.ckpt));
+    if (consumer.wrong) fail("the bench marked the waiting consumer as wrong path");
+    give_result(consumer_producer);
+    wait_quiet();
+    check("consumer of the delayed tag leaves", consumer.issued, consumer_producer.res_given + 3);
+    push(packet(0, 32, 2));
+    wait_quiet();
+  endtask
+
+  task automatic run_epochs();
+    isu_op open;
+    int most = 0;
+    case_reused_number(open);
+    resolve(open, 0);
+    wait_quiet();
+    case_release_in_dispatch();
+
+    // random run at the checkpoint limit, killed operations dropped by the rule
+    spine.mode = 2;
+    spine.random_branch_percent = 45;
+    spine.resolve_min = 10;
+    spine.resolve_max = 40;
+    spine.resolve_any_order = 1;
+    spine.mispredict_percent = 6;
+    spine.result_min = 1;
+    spine.result_max = 5;
+    spine.generate_left = 900;
+    while (spine.generate_left > 0 && failure == "") begin
+      step();
+      if (model_ckpt_in_use > most) most = model_ckpt_in_use;
+    end
+    drain();
+    if (most != 32) fail($sformatf("the random part reached %0d checkpoints in use, not the limit of 32", most));
+  endtask
+
+  // R5: groups that leave over several cycles, and result to issue timing
+  task automatic case_four_branches();
+    isu_op branches [4];
+    for (int q = 0; q < 4; q++) branches[q] = branch_op(q);
+    push(branches[0], branches[1], branches[2], branches[3]);
+    wait_quiet();
+    for (int s = 0; s < 4; s++)
+      check($sformatf("branch in slot %0d of a group of four branches leaves", s), branches[s].issued,
+            branches[0].accepted + 4 + s);
+  endtask
+
+  task automatic case_one_queue(int q);
+    isu_op ops [4];
+    for (int s = 0; s < 4; s++) ops[s] = alu(q, 10 + s);
+    push(ops[0], ops[1], ops[2], ops[3]);
+    wait_quiet();
+    for (int s = 0; s < 4; s++)
+      check($sformatf("slot %0d of four ready operations on queue %0d leaves", s, q), ops[s].issued,
+            ops[0].accepted + 4 + s);
+  endtask
+
+  task automatic case_result_timing(int q);
+    isu_op producer = mul(q, 12);
+    isu_op here = alu(q, 13, 12);
+    isu_op there = alu((q + 1) % 4, 14, -1, 12);
+    producer.plan_result = 3 + q;
+    push(producer);
+    push(here, there);
+    wait_quiet();
+    check($sformatf("consumer on queue %0d of result tag %0d", q, q), here.issued, producer.res_given + 3);
+    check($sformatf("consumer on queue %0d of result tag %0d", (q + 1) % 4, q), there.issued, producer.res_given + 3);
+  endtask
+
+  // R6: two branches a group
+  task automatic case_two_branches();
+    longint start;
+    int renamed;
+    for (int g = 0; g < 150; g++) begin
+      int q = g % 4;
+      push(alu(q, spine.range(0, 31)), branch_op((q + 1) % 4), alu((q + 2) % 4, spine.range(0, 31)),
+           branch_op((q + 3) % 4));
+    end
+    step(50);
+    start = cycle;
+    renamed = run_renamed;
+    step(200);
+    $display("FIGURE two_branch_renamed_per_100_cycles %0.1f", (run_renamed - renamed) / 2.0);
+    wait_quiet();
+  endtask
+
+  task automatic run_decode_groups();
+    show_decode = 1;
+    case_four_branches();
+    for (int q = 0; q < 4; q++) case_one_queue(q);
+    for (int q = 0; q < 4; q++) case_result_timing(q);
+    case_two_branches();
+  endtask
+
+  // R7: resets
+  task automatic case_reset_in_stream();
+    longint low;
+    int prior;
+    spine.mode = 1;
+    spine.generate_left = 1 << 30;
+    step(60);
+    low = cycle;
+    reset_left = 3;
+    step(2);
+    prior = spine.group_count;
+    step(2);
+    if (spine.group_count != prior) fail("a group was accepted while the logic was in reset");
+    step(40);
+    spine.generate_left = 0;
+    wait_quiet();
+    spine.mode = 0;
+  endtask
+
+  task automatic case_inputs_around_reset(int after);
+    longint high;
+    isu_op first;
+    reset_left = 2;
+    step(1);
+    raw_ret_valid = 4'b0101;
+    raw_ret_tag[0] = 7'd50;
+    raw_ret_tag[2] = 7'd51;
+    raw_br = 1;
+    raw_br_mispredict = 1;
+    raw_br_ckpt = 6'd3;
+    step(1);
+    high = cycle + after;
+    wait_cycle(high);
+    first = alu(1, -1, 3);
+    if (after == 0) begin
+      raw_dec = 1;
+      raw_dec_valid = 4'b0001;
+      raw_dec_op[0] = first.encode();
+    end
+    raw_ret_valid = 4'b0001;
+    raw_ret_tag[0] = 7'd60;
+    raw_br = 1;
+    raw_br_mispredict = 0;
+    raw_br_ckpt = 6'd0;
+    expect_error(3, high + 2);
+    expect_error(7, high + 2);
+    push(first);
+    wait_quiet();
+    check("first group offered after the reset is accepted", first.accepted, after == 0 ? high + 1 : high);
+    check("and leaves", first.issued, first.accepted + 4);
+    clear_errors();
+  endtask
+
+  task automatic case_idle_reset();
+    reset_left = 2;
+    for (int c = 0; c < 2; c++) begin
+      raw_res_valid = 4'b1111;
+      raw_ret_valid = 4'b1111;
+      raw_br = 1;
+      raw_br_mispredict = c[0];
+      raw_br_ckpt = 6'(c + 1);
+      for (int s = 0; s < 4; s++) begin
+        raw_res_tag[s] = 7'(40 + s);
+        raw_ret_tag[s] = 7'(40 + s);
+      end
+      step(1);
+    end
+    step(6);
+    push(alu(0, 1), alu(1, 2, 1), alu(2, 3, 2), alu(3, 4, 3));
+    wait_quiet();
+  endtask
+
+  task automatic run_reset();
+    case_reset_in_stream();
+    case_inputs_around_reset(0);
+    case_inputs_around_reset(1);
+    case_idle_reset();
+  endtask
+
+  // mispredicts with the killed path at every position of the pipeline
+  task automatic run_mispredicts();
+    int left_in_m1 = 0;
+    int selected_in_m1 = 0;
+    int waiting = 0;
+    int buffered = 0;
+    show_mispredict = 1;
+    show_decode = 0;
+    for (int d = 0; d < 10; d++) begin
+      isu_op branch = branch_op(d % 4);
+      isu_op producer = mul(3, 30);
+      isu_op wrong [$];
+      branch.plan_resolve = d;
+      branch.plan_mispredict = 1;
+      hold(producer);
+      push(producer, alu(0, 1), alu(1, 2, 1));
+      push(branch, alu(2, 3));
+      for (int g = 0; g < 8; g++) begin
+        isu_op slots [4];
+        for (int s = 0; s < 4; s++) begin
+          int q = g == 3 ? 1 : (s + g) % 4;
+          slots[s] = (s == 1 && g % 2 == 0) ? alu(q, 4 + s, 30) : alu(q, 4 + s + g % 3, 4 + (s + 1) % 4);
+          wrong.push_back(slots[s]);
+        end
+        push(slots[0], slots[1], slots[2], slots[3]);
+      end
+      wait_issued(branch);
+      step(d + 4);
+      push(alu(0, 10), alu(1, 11, 10), alu(2, 12), alu(3, 13, 12));
+      step(4);
+      give_result(producer);
+      wait_quiet();
+      foreach (wrong[i]) begin
+        if (!wrong[i].wrong) continue;
+        if (wrong[i].dropped) left_in_m1++;
+        else if (wrong[i].selected == wrong[i].killed) selected_in_m1++;
+        else if (wrong[i].renamed >= 0 && wrong[i].selected < 0) waiting++;
+        else if (wrong[i].accepted >= 0 && wrong[i].renamed < 0) buffered++;
+      end
+    end
+    $display("killed operations: %0d left in M + 1, %0d selected in M + 1, %0d renamed and waiting, %0d in the input buffer",
+             left_in_m1, selected_in_m1, waiting, buffered);
+    if (left_in_m1 == 0 || selected_in_m1 == 0 || waiting == 0 || buffered == 0)
+      fail("some position of a killed operation was never reached");
+  endtask
+
+  // configuration packets
+  task automatic apply_in_idle(isu_op op, int error_bit = -1);
+    longint renamed;
+    wait_quiet();
+    apply_packet(op, renamed);
+    if (error_bit >= 0) expect_error(error_bit, renamed + 1);
+    step(3);
+    check($sformatf("packet %0d with value %0d in an idle pipeline is applied", op.body[3:0], op.body[11:4]),
+          op.renamed, renamed);
+  endtask
+
+  task automatic case_watermark(int q, int value, int setting = -1);
+    isu_op producer;
+    int groups;
+    if (setting < 0) apply_in_idle(packet(0, value, q));
+    producer = mul(q == 3 ? 0 : 3, 9);
+    hold(producer);
+    push(producer);
+    wait_accepted(producer);
+    for (int i = 0; i < 40; i++) push(alu(q, -1, 9));
+    count_accepted(12, groups);
+    check($sformatf("groups accepted with queue %0d blocked at watermark %0d", q, setting < 0 ? value : setting),
+          groups, (setting < 0 ? value : setting) + 3);
+    give_result(producer);
+    wait_quiet();
+  endtask
+
+  task automatic case_limit(int value);
+    isu_op branches [$];
+    int groups;
+    apply_in_idle(packet(1, value));
+    for (int i = 0; i < 40; i++) begin
+      isu_op branch = branch_op(i % 4);
+      hold(branch);
+      branches.push_back(branch);
+      push(branch);
+    end
+    count_accepted(12, groups);
+    check($sformatf("groups of one held branch accepted at checkpoint limit %0d", value), groups, value + 2);
+    foreach (branches[i]) branches[i].plan_resolve = 1;
+    foreach (branches[i]) if (branches[i].issue_count > 0) resolve(branches[i], 0);
+    wait_quiet();
+  endtask
+
+  task automatic case_packet_with_branch();
+    isu_op older = branch_op(0);
+    isu_op first, last;
+    longint resolution;
+    hold(older);
+    push(older, alu(1, 3));
+    wait_issued(older);
+    first = alu(2, 4);
+    last = branch_op(1);
+    push(first, packet(0, 1, 3), alu(3, 5), last);
+    step(12);
+    if (first.renamed >= 0) fail("a group with a packet was renamed while a checkpoint was in use");
+    resolve(older, 0);
+    resolution = cycle;
+    wait_quiet();
+    check("group with a packet and a branch is renamed after the release", first.renamed, resolution + 3);
+    check("and its operations leave", first.issued, resolution + 6);
+    apply_in_idle(packet(0, ENTRIES, 3));
+  endtask
+
+  task automatic run_config();
+    case_watermark(0, ENTRIES);
+    case_watermark(1, 3);
+    case_watermark(2, 1);
+    case_watermark(3, 16);
+    apply_in_idle(packet(0, 0, 1), 5);
+    clear_errors();
+    apply_in_idle(packet(0, ENTRIES + 1, 2), 5);
+    clear_errors();
+    case_watermark(2, 0, 1);
+    wait_quiet();
+    push(packet(0, 2, 1), packet(0, 5, 1));
+    case_watermark(1, 0, 5);
+    for (int q = 0; q < 4; q++) apply_in_idle(packet(0, ENTRIES, q));
+    case_limit(2);
+    case_limit(1);
+    case_limit(32);
+    apply_in_idle(packet(1, 0), 5);
+    clear_errors();
+    apply_in_idle(packet(1, 33), 5);
+    clear_errors();
+    case_limit(32);
+    case_packet_with_branch();
+    apply_in_idle(packet(2, 255));
+    for (int command = 7; command < 16; command++) begin
+      apply_in_idle(packet(command, spine.range(0, 255), spine.range(0, 3)), 5);
+      clear_errors();
+    end
+    for (int kind = 2; kind < 4; kind++) begin
+      isu_op reserved = packet(0, 4, 1);
+      reserved.kind = 2'(kind);
+      apply_in_idle(reserved, 5);
+      clear_errors();
+    end
+    begin
+      isu_op illegal = packet(9, 0);
+      isu_op clear = packet(2, 0);
+      longint renamed;
+      wait_quiet();
+      push(illegal, clear);
+      wait_accepted(illegal);
+      renamed = illegal.accepted + 1;
+      expect_error(5, renamed + 1);
+      step(3);
+      check("an illegal packet and a clear in one group", clear.renamed, renamed);
+      clear_errors();
+    end
+  endtask
+
+  // every error class, from the ports, with its first cycle and the clear
+  task automatic case_map_parity();
+    isu_op quiet_read, read, write, bypass;
+    apply_in_idle(packet(3, 7));
+    quiet_read = alu(0, 12);
+    quiet_read.src1_reg = 7;
+    quiet_read.src2_reg = 7;
+    push(quiet_read);
+    wait_quiet();
+    read = alu(1, -1, 3, 7);
+    push(read);
+    wait_accepted(read);
+    expect_error(0, read.accepted + 2);
+    wait_quiet();
+    clear_errors();
+    apply_in_idle(packet(3, 8));
+    write = alu(0, 8);
+    bypass = alu(1, -1, 8);
+    push(write, bypass);
+    wait_quiet();
+    push(alu(2, -1, 8, 8));
+    wait_quiet();
+    apply_in_idle(packet(3, 32), 5);
+    clear_errors();
+  endtask
+
+  task automatic case_checkpoint_parity();
+    isu_op branch;
+    longint mispredict;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) apply_in_idle(packet(4, spine.range(0, 255)));
+      branch = branch_op(round);
+      hold(branch);
+      push(alu(3, 4), branch);
+      push(alu(0, 5, 4), alu(1, 6));
+      wait_issued(branch);
+      step(2);
+      resolve(branch, 1);
+      mispredict = cycle;
+      if (round == 0) expect_error(1, mispredict + 3);
+      step(1);
+      push(alu(2, 7, 4));
+      wait_quiet();
+      clear_errors();
+    end
+  endtask
+
+  task automatic case_signature();
+    longint renamed;
+    isu_op injection = packet(6, spine.range(0, 255));
+    wait_quiet();
+    apply_packet(injection, renamed);
+    expect_error(2, renamed + 2);
+    step(10);
+    push(alu(0, 3), alu(1, 4));
+    wait_quiet();
+    clear_errors();
+    step(10);
+  endtask
+
+  task automatic case_overflow();
+    isu_op op;
+    wait_quiet();
+    raw_ret_valid = 4'b0001;
+    raw_ret_tag[0] = 7'd45;
+    expect_error(3, cycle + 2);
+    step(4);
+    clear_errors();
+    spine.retire_auto = 0;
+    op = alu(0, 20);
+    push(op);
+    wait_issued(op);
+    step(4);
+    raw_ret_valid = 4'b0101;
+    raw_ret_tag[0] = op.old_tag;
+    raw_ret_tag[2] = 7'd46;
+    sb.push_tag(op.old_tag);
+    spine.retire_next = sb.order.size();
+    expect_error(3, cycle + 2);
+    step(4);
+    spine.retire_auto = 1;
+    clear_errors();
+  endtask
+
+  task automatic case_payload_parity();
+    isu_op other, target;
+    apply_in_idle(packet(5, spine.range(0, 255), 2));
+    other = alu(1, 3);
+    push(other);
+    wait_quiet();
+    target = alu(2, 4);
+    push(target);
+    wait_accepted(target);
+    expect_error(4, target.accepted + 5);
+    wait_quiet();
+    check("operation with the inverted payload parity leaves", target.issued, target.accepted + 4);
+    push(alu(2, 5));
+    wait_quiet();
+    clear_errors();
+  endtask
+
+  task automatic case_resolution_errors();
+    isu_op open, younger, freed;
+    longint mispredict;
+    for (int k = 0; k < 3; k++) push(alu(k, 10 + k), alu(3, 14 + k, 10 + k));
+    raw_br = 1;
+    raw_br_mispredict = 1;
+    raw_br_ckpt = 6'd40;
+    expect_error(6, cycle + 2);
+    wait_quiet();
+    clear_errors();
+    raw_br = 1;
+    raw_br_mispredict = 0;
+    raw_br_ckpt = 6'd9;
+    expect_error(7, cycle + 2);
+    wait_quiet();
+    clear_errors();
+
+    // already resolved: the younger of two, kept in use by the older
+    open = branch_op(0);
+    younger = branch_op(1);
+    hold(open);
+    hold(younger);
+    push(open, alu(2, 3));
+    push(younger);
+    wait_issued(younger);
+    step(1);
+    resolve(younger, 0);
+    step(4);
+    raw_br = 1;
+    raw_br_mispredict = 0;
+    raw_br_ckpt = younger.ckpt;
+    expect_error(7, cycle + 2);
+    step(3);
+    resolve(open, 0);
+    wait_quiet();
+    clear_errors();
+
+    // freed by a mispredict
+    freed = branch_op(2);
+    hold(freed);
+    push(freed, alu(0, 4));
+    push(alu(1, 5, 4));
+    wait_issued(freed);
+    step(1);
+    resolve(freed, 1);
+    mispredict = cycle;
+    step(3);
+    raw_br = 1;
+    raw_br_mispredict = 0;
+    raw_br_ckpt = freed.ckpt;
+    expect_error(7, mispredict + 5);
+    wait_quiet();
+    clear_errors();
+  endtask
+
+  task automatic run_errors();
+    case_map_parity();
+    case_checkpoint_parity();
+    case_signature();
+    case_overflow();
+    case_payload_parity();
+    case_resolution_errors();
   endtask
 
   initial begin
@@ -576,6 +1456,7 @@ module isu_tb;
     void'($value$plusargs("seed=%d", seed));
     spine.seed(seed);
     spine.trace = $test$plusargs("trace");
+    sb.trace = spine.trace;
     clear_expectations();
     for (int s = 0; s < 4; s++) begin
       dec_op[s] = 0;
@@ -587,6 +1468,15 @@ module isu_tb;
     case (test)
       "workload": run_workload();
       "random": run_random();
+      "result_bus": run_result_bus();
+      "sections": run_sections();
+      "free_list": run_free_list();
+      "epochs": run_epochs();
+      "decode_groups": run_decode_groups();
+      "reset": run_reset();
+      "mispredicts": run_mispredicts();
+      "config": run_config();
+      "errors": run_errors();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();
