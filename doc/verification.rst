@@ -232,4 +232,4 @@ Verilator and runs every entry, printing each result, its time and its
 figures. It fails when a run fails. ``make -f mk/tb.mk sim-4state`` runs the
 same entries in the simulator named by ``SIM`` in tools/tools.mk. One run can
 be repeated with ``build/tb/verilator/isu_tb +test=NAME +seed=N``, and
-``+trace`` prints every branch resolution.
+``+trace`` prints every branch resolution and every decode-to-issue sample above 4.

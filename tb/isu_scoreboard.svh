@@ -400,7 +400,9 @@ class isu_scoreboard;
         && !(op.broadcasts_on_select() && last_hold_full[op.queue] >= op.renamed + 2)) begin
       int value = int'(op.issued - op.accepted);
       decode_samples++;
-      if (trace && value > 4) $display("trace decode %s A %0d R %0d I %0d ready %0d queue clear %0d hold %0d", op.describe(), op.accepted, op.renamed, op.issued, sources_ready(op), older_selected_until(op, 1), last_hold_full[op.queue]);
+      if (trace && value > 4)
+        $display("trace: %s accepted %0d, renamed %0d, left %0d, %0d cycles", op.describe(), op.accepted, op.renamed,
+                 op.issued, value);
       if (value > decode_to_issue) decode_to_issue = value;
     end
 

@@ -328,7 +328,9 @@ class isu_spine;
         br_valid = 1;
         br_mispredict = op.resolve_mispredict;
         br_ckpt = op.ckpt;
-        if (trace) $display("trace %0d: resolve %s ckpt %0d mispredict %0d issued %0d", cycle, op.describe(), op.ckpt, op.resolve_mispredict, op.issued);
+        if (trace)
+          $display("trace: cycle %0d resolves %s, checkpoint %0d, %s", cycle, op.describe(), op.ckpt,
+                   op.resolve_mispredict ? "mispredicted" : "correct");
         if (op.resolve_mispredict) pending_mispredict = op.id;
         else op.resolved = cycle;
         branches.delete(best);

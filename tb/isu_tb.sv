@@ -569,7 +569,6 @@ module isu_tb;
     wait_quiet();
     apply_packet(clear, renamed);
     expect_clear(renamed + 1);
-    if (spine.trace) $display("trace %0d: clear accepted %0d", cycle, clear.accepted);
     step(3);
     check("clear packet in an idle pipeline is applied", clear.renamed, renamed);
   endtask
@@ -778,9 +777,35 @@ module isu_tb;
       fail($sformatf("%s in the young section left before the older long-waiting operation", young[i].describe()));
   endtask
 
+  // the entry last read is written again while its port is idle: iss{q}_op must hold
+  task automatic case_rewrite_while_idle(int q);
+    isu_op first_producer = mul((q + 1) % 4, 20);
+    isu_op fill_producer = mul((q + 1) % 4, 22);
+    isu_op first, again;
+    hold(first_producer);
+    hold(fill_producer);
+    push(first_producer, fill_producer);
+    first = alu(q, 21, 20);
+    push(first);
+    for (int i = 0; i < 15; i++) push(alu(q, spine.range(0, 19)));
+    step(30);
+    give_result(first_producer);
+    wait_issued(first);
+    for (int i = 0; i < 16; i += 4) push(alu(q, -1, 22), alu(q, -1, 22), alu(q, -1, 22), alu(q, -1, 22));
+    again = alu(q, -1, 22);
+    push(again);
+    wait_accepted(again);
+    step(12);
+    if (again.issue_count > 0) fail("an operation left before its producer's result");
+    give_result(fill_producer);
+    wait_quiet();
+  endtask
+
   task automatic run_sections();
     case_sections(0);
     case_sections(1);
+    reset_block(2);
+    for (int q = 0; q < 4; q++) case_rewrite_while_idle(q);
     spine.mode = 2;
     spine.random_queue_skew = 60;
     spine.result_min = 1;
@@ -1217,6 +1242,38 @@ module isu_tb;
     wait_quiet();
   endtask
 
+  // with the watermark at N at least a section of blocked operations is taken
+  task automatic case_watermark_unchanged(int q);
+    isu_op producer = mul(q == 3 ? 0 : 3, 11);
+    int groups;
+    hold(producer);
+    push(producer);
+    wait_accepted(producer);
+    for (int i = 0; i < 40; i++) push(alu(q, -1, 11));
+    count_accepted(12, groups);
+    if (groups < ENTRIES / 2 + 3)
+      fail($sformatf("only %0d groups accepted with queue %0d blocked at watermark %0d", groups, q, ENTRIES));
+    give_result(producer);
+    wait_quiet();
+  endtask
+
+  // branches held until 33 are accepted, with the limit at 32
+  task automatic case_limit_traffic();
+    isu_op branches [$];
+    int groups;
+    for (int i = 0; i < 36; i++) begin
+      isu_op branch = branch_op(i % 4);
+      hold(branch);
+      branches.push_back(branch);
+      push(branch);
+    end
+    count_accepted(12, groups);
+    check("groups of one held branch accepted at checkpoint limit 32", groups, 34);
+    foreach (branches[i]) branches[i].plan_resolve = 1;
+    foreach (branches[i]) if (branches[i].issue_count > 0) resolve(branches[i], 0);
+    wait_quiet();
+  endtask
+
   task automatic case_packet_with_branch();
     isu_op older = branch_op(0);
     isu_op first, last;
@@ -1265,12 +1322,20 @@ module isu_tb;
       apply_in_idle(packet(command, spine.range(0, 255), spine.range(0, 3)), 5);
       clear_errors();
     end
-    for (int kind = 2; kind < 4; kind++) begin
-      isu_op reserved = packet(0, 4, 1);
-      reserved.kind = 2'(kind);
-      apply_in_idle(reserved, 5);
-      clear_errors();
-    end
+    // reserved kinds with every command and a value that would act, then traffic that shows any effect
+    for (int kind = 2; kind < 4; kind++)
+      for (int command = 0; command < 8; command++) begin
+        isu_op reserved = packet(command, command == 3 ? 9 : 1, command % 4);
+        reserved.kind = 2'(kind);
+        apply_in_idle(reserved, 5);
+        push(alu(0, -1, 9, 9));
+        wait_quiet();
+        case_watermark_unchanged(command % 4);
+        case_limit_traffic();
+        push(alu(command % 4, 10));
+        wait_quiet();
+        clear_errors();
+      end
     begin
       isu_op illegal = packet(9, 0);
       isu_op clear = packet(2, 0);
