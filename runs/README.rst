@@ -29,3 +29,13 @@ Area is the placed standard-cell and macro area.
      - not run
      - 8,336
      - p1_placement.rst
+   * - S1
+     - a3c8fae
+     - whole sign-off, failed on coverage, mutants and record
+     - +64 (sign-off, func)
+     - 0
+     - +9 (func and shift)
+     - 0 over capacity
+     - 0 (23,016 stock markers not judged)
+     - 8,909
+     - s1_signoff.rst
