@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "5_cts"}]
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "7_route"}]
 load_stage $stage
 set ::clock_tree_built 1
 read_constraints
@@ -49,7 +49,7 @@ proc slew {pin corner} {
 }
 
 set out [open $build/reports/clock_$stage.txt w]
-puts $out "clock clk_core, period $period ps, $stage, [llength $registers] registers ([dict size $port_cells] on port paths), [llength $srams] SRAM clock pins"
+puts $out "clock clk_core, period [format %.0f $period] ps, $stage, [llength $registers] registers ([dict size $port_cells] on port paths), [llength $srams] SRAM clock pins"
 puts $out [format "%-8s %8s %8s %8s %8s %10s %10s %10s %10s" corner min mean max skew port_worst sram_min sram_max slew_max]
 foreach corner $corners {
     set times {}

@@ -57,7 +57,7 @@ PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(NETL
     LIBS="$(STD_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" RC_FILE=$(RC_FILE) SDC_FILES="$(FUNC_SDC)"
 
 CORNER_ENV = $(PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-CLOCK_STAGE ?= 5_cts
+CLOCK_STAGE ?= 7_route
 
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
 COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC)
@@ -71,7 +71,7 @@ $(call stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(STD_LIBS) $(SRAM_LIBS),$(SYNTH_VERSION) $(SYNTH_ENV)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(STD_LIBS) $(SRAM_LIBS) $(TECH_LEF),$(SYNTH_VERSION) $(SYNTH_ENV)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
