@@ -8,10 +8,9 @@ set_global_routing_layer_adjustment M2-M7 $route_adjustment
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The SRAM clock pins stay on their gates while the tree is built. This builder balances
-# each gated branch into the register tree, which puts the SRAMs within the registers'
-# latency. Taking the pins off left the gates unbuffered, the SRAMs 80 to 100 ps late and
-# their clock slew at 146 ps.
+# the SRAM clock pins stay on their gates for the build, since this builder balances each
+# gated branch into the register tree. Taken off, they ended 80 to 100 ps late behind
+# unbuffered gates.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 

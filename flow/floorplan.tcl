@@ -71,7 +71,7 @@ foreach bterm [$block getBTerms] {
 set east_width [expr {[llength [dict get $groups east]] * $misc_pin_pitch}]
 
 # payload band: queue q's two payload SRAMs at its column's edges, pins facing the column.
-# The east pin group cuts into column 3, so its high SRAM stops short of those pins.
+# the east pin group cuts into column 3, so queue 3's high SRAM stops short of it.
 set payload_y [expr {floor(($core_y0 + $edge_band) / $macro_grid_y) * $macro_grid_y}]
 set payloads 0
 foreach inst [insts_of fakeregfile_32x46] {

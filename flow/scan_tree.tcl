@@ -1,5 +1,5 @@
-# scan_en reaches every scan flop and clock gate. Placement strings its buffers in chains
-# up to ten deep, so they are taken out here and the loads are given a tree by location.
+# scan_en reaches every scan flop and clock gate. placement strings its buffers in chains
+# up to ten deep, so they are taken out and the loads get a tree by location.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 

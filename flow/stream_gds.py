@@ -1,6 +1,3 @@
-# Streams the final DEF to GDS with KLayout:
-#   klayout -zz -rd design=DEF -rd tech=LYT -rd cells="GDS..." -rd out=GDS -r flow/stream_gds.py
-# The cells stay instances of the kit's layouts. The SRAMs have none and stay empty.
 import sys
 
 import pya
@@ -8,6 +5,7 @@ import pya
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
+# the cells stay instances of the kit's layouts, and the SRAMs, which have none, stay empty
 options.lefdef_config.macro_layout_files = cells.split()
 
 layout = pya.Layout()
