@@ -178,8 +178,10 @@ bits 87 to 45, the branch and single flags and a parity bit.
 Sizes
 -----
 
-These are the planned estimates. The figures of the first synthesis replace
-them in the run records.
+The first table gives the planned estimates. N stays at 32, the top of its
+range, because the measured size is above the plan: the planned size is
+corrected to the measured one in the second table, and nothing is cut or
+added to meet it.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +205,37 @@ them in the run records.
      - about 15,700 um2, so a die of about 178 x 89 um
    * - signal pins
      - 1,040 on the south edge, a mean pitch of about 0.17 um
+
+.. list-table:: Measured at N = 32 (sign-off run S1, commit a3c8fae)
+   :header-rows: 1
+
+   * - Item
+     - Measured
+   * - synthesized cells
+     - 41,922, of which 7,437 flip-flops and 254 clock gates
+   * - placed standard cells (no fill or taps)
+     - 52,297, after scan, the clock tree and hold repair
+   * - standard-cell area
+     - 7,683 um2
+   * - SRAM area
+     - 1,226 um2
+   * - die
+     - 194.40 x 97.20 um (18,896 um2), core 190.08 x 92.88 um
+   * - utilization
+     - 46% at the floorplan, 50.8% routed
+
+The planned size of about 50,000 standard cells is corrected to 52,300 at
+N = 32. The die is larger than the first estimate because the floorplan sizes
+every flip-flop at its scan flip-flop's area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a3c8fae with N = 32, and the outline is fixed at
+194.40 x 97.20 um (18,896 um2), set from the first synthesis at 46% starting
+utilization. From the freeze the RTL changes only for a reason from a report,
+a review or a failing test, and each such change names its reason in its
+commit.
 
 Clocks, modes and reset
 -----------------------
