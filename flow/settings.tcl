@@ -32,11 +32,11 @@ set centre_pin_span 2.16
 # power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 8.64
 set macro_strap_width 0.12
 set macro_strap_pitch 1.08
 set supply_pin_length 1.0
