@@ -15,6 +15,9 @@ CENTRE_ORDER = ["clk_core", "rst_n", "dec_ready"]
 EAST_ORDER = ["br", "err_report", "scan"]
 FLOP = re.compile(r"^(S?DFF?|DHL|DLL|ASYNC)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+PHYSICAL_CELLS = r"^(TAPCELL|FILLER|DECAP)"
+FILL_CELLS = r"^(FILLER|DECAP)"
+SLVT_SHARE = 0.25
 
 
 def read_settings(path):
@@ -183,6 +186,8 @@ class Floorplan:
     def utilization(self, design):
         area = 0.0
         for component in design["components"].values():
+            if re.match(FILL_CELLS, component["master"]):
+                continue
             width, height = self.master(component["master"])["size"]
             area += width * height
         x0, y0, x1, y1 = self.core(design)
@@ -391,6 +396,21 @@ class Floorplan:
                 f"scan ports {'at' if east else 'not at'} the east end")
         return ok, text + (f": {'; '.join(broken[:3])}" if broken else "")
 
+    def check_flavours(self):
+        counts = {}
+        for component in self.placed["components"].values():
+            master = component["master"]
+            if self.master(master)["block"] or re.match(PHYSICAL_CELLS, master):
+                continue
+            flavour = re.search(r"_ASAP7_75t_(\w+)$", master)
+            counts[flavour.group(1) if flavour else "other"] = counts.get(flavour.group(1) if flavour else "other", 0) + 1
+        total = sum(counts.values())
+        if not total:
+            raise ValueError("no standard cells")
+        share = counts.get("SL", 0) / total
+        shown = ", ".join(f"{name} {count}" for name, count in sorted(counts.items()))
+        return share <= SLVT_SHARE, f"SLVT {100 * share:.1f}% of {total} cells (at most {100 * SLVT_SHARE:.0f}%): {shown}"
+
     def check_layers(self):
         ranges = []
         for path in sorted(Path(self.args.flow).glob("*.tcl")):
@@ -432,6 +452,7 @@ def main():
         ("macros", floorplan.check_macros),
         ("scan chains", floorplan.check_scan),
         ("routing layers", floorplan.check_layers),
+        ("slvt share", floorplan.check_flavours),
     ]
     failures = 0
     for name, check in checks:

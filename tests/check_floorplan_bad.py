@@ -10,7 +10,7 @@ import check_floorplan  # noqa: E402
 
 MOVED_PIN = "dec0_valid"
 CUT_CHAIN = 0
-BROKEN = {"signal pins", "scan chains"}
+BROKEN = {"signal pins", "scan chains", "slvt share"}
 
 
 def escaped(name):
@@ -80,9 +80,12 @@ def main():
     rewire(qn_net, f" ( {escaped(after)} SI )", "")
     if moved != 1:
         raise SystemExit(f"pin {MOVED_PIN} not found")
+
+    # every low-Vt inverter and NAND becomes its SLVT twin, which passes a quarter of the cells
+    text, swapped = re.subn(r"\b((?:INV|NAND2|NOR2|AO|OA)\w*_ASAP7_75t_)L\b", r"\1SL", text)
     bad = out / "isu_bad.def"
     bad.write_text(text)
-    print(f"bad copy: {MOVED_PIN} on the north edge, {flop} cut out of chain {CUT_CHAIN}")
+    print(f"bad copy: {MOVED_PIN} on the north edge, {flop} cut out of chain {CUT_CHAIN}, {swapped} cells made SLVT")
 
     print("original:")
     good_code, good_failed = failures(checker, arguments, known.defin)
