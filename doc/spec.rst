@@ -380,6 +380,68 @@ The static drop limit is 3% of the supply on each rail. The block is the only
 level with its own grid below the chip's M7 grid, and the chip's share of the
 budget is taken above the M7 pins.
 
+The straps are sized from the power of the testbench's workload at the
+typical corner, measured by the sign-off on the routed block with the first
+grid (run G1 in runs/grid.rst). It was 31.2 mW, of which 14.2 mW are the
+SRAMs, 2.7 mW the clock tree and 0.07 mW leakage, so each rail carries
+44.6 mA at 0.7 V. The vertical straps on M5 and M7 carry this current from the
+pins to mid-height. With the current drawn evenly over the die, the drop there
+is ``I * H / (8 * W * G)``, where H and W are the die's height and width and G
+is the sum of ``w / (p * R)`` over the vertical straps of one net, with strap
+width w, pitch p and sheet resistance R. The kit gives 0.463 ohm a square on
+M5, 0.380 on M6 and 0.401 on M7, and 8.2 ohm a V6 cut. The horizontal M6
+straps and the rails add a local drop near each load.
+
+For the first grid the model gives 16.1 mV, and the sign-off measured 20.8 mV,
+1.3 times as much, because the logic is densest at the middle of the die just
+above the payload band, and the payload SRAMs cut a quarter of the M5 straps.
+With that factor, 3% at 1.25 times the measured power needs G of at least 0.22
+S. The M7 straps already have the widest width in the kit's width table (0.544
+um), so their pitch is reduced to 8.64 um, and the M5 pitch is halved to 2.7
+um, which also halves the rail length between M5 straps. G is then 0.253 S. M6
+stays as it was, because narrower M6 straps raised the estimated drop by 0.3
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First grid (run G1)
+     - Grid as built (run G3)
+   * - M7 straps
+     - 0.544 um every 10.8 um
+     - 0.544 um every 8.64 um
+   * - M6 straps
+     - 0.288 um every 5.4 um
+     - 0.288 um every 5.4 um
+   * - M5 straps
+     - 0.12 um every 5.4 um
+     - 0.12 um every 2.7 um
+   * - G of one net
+     - 0.174 S
+     - 0.253 S
+   * - workload power at sign-off
+     - 31.2 mW
+     - 30.9 mW
+   * - current per rail
+     - 44.6 mA
+     - 44.2 mA
+   * - drop computed (factor 1.3)
+     - 2.97%
+     - 2.03%
+   * - drop measured, VDD and VSS
+     - 2.97% and 2.82%
+     - 2.26% and 2.15%
+   * - tracks taken on M5, M6 and M7
+     - 7.1%, 14.2% and 11.9%
+     - 14.2%, 14.2% and 14.8%
+
+The measured drop of the grid as built is above the computed one because its
+worst point is now a payload SRAM, whose own M4 and M5 grid does not scale
+with G. It stays under 3% up to 1.32 times the measured power. The routed
+block uses about 9% of the M7 tracks and 22% of the M6 tracks for signals, so
+the grid leaves the buses room on both.
+
 Verification
 ------------
 
