@@ -118,13 +118,16 @@ Runs
      - R1
    * - ``+test=sections``
      - An entry waiting in section 0 while section 1 fills, stalls dispatch and
-       drains, on queues 0 and 1, then random load skewed to queue 0. Every
-       selection is checked for a passed-over older eligible entry.
+       drains, on queues 0 and 1, then on every queue the entry last read is
+       written again while its port is idle, then random load skewed to
+       queue 0. Every selection is checked for a passed-over older eligible
+       entry.
      - R2
    * - ``+test=free_list``
      - A branch checkpointed with head 0, lap 0 and P 0 whose wrong path pops
        all 96 tags, 96 tags popped before a branch without destination, and a
-       wrong path of exactly 96 tags from a head away from 0. The correct path
+       wrong path of exactly 96 tags from heads away from 0 on both laps, some
+       just before the head wraps. The correct path
        renames 24 groups from M + 3 without a returned tag, and a 25th waits.
      - R3
    * - ``+test=epochs``
@@ -136,8 +139,10 @@ Runs
      - R4
    * - ``+test=decode_groups``
      - A group of four branches and four ready operations on one queue, each
-       leaving by A + 7, ``res`` to ``iss`` in exactly t + 3 on every bus, and
-       150 groups with two branches each.
+       leaving by A + 7, ``res`` to ``iss`` in exactly t + 3 on every bus, a tag
+       popped in each slot that stays busy for a later group, a tag broadcast
+       on each bus that is ready for a later group, and 150 groups with two
+       branches each.
      - R5, R6
    * - ``+test=reset``
      - Reset in a saturating decode stream, inputs in the first cycle with
@@ -150,16 +155,18 @@ Runs
        waiting, selected in M + 1 and leaving in M + 1.
      - R4
    * - ``+test=config``
-     - Every command with legal and illegal values, reserved kinds, two
-       packets of one group on one register, and a packet in a group with
-       operations and a branch. Watermarks and the checkpoint limit are
-       checked by the number of groups accepted before ``dec_ready`` stays low.
+     - Every command with legal and illegal values, both reserved kinds with
+       every command, two packets of one group on one register, an illegal
+       packet and a clear in one group, and a packet in a group with
+       operations and a branch. Watermarks and the checkpoint
+       limit are checked by the number of groups accepted before
+       ``dec_ready`` stays low, which also shows that no reserved packet acts.
      - R2, R4
    * - ``+test=errors``
      - Each error class injected from the ports (map parity, checkpoint parity,
-       free-list signature, free-list overflow, payload parity, illegal packet,
+       free-list signature, free-list overflow, payload parity on every queue,
        mispredict and resolution not in use) with the first cycle of its bit,
-       and the clear, also in one cycle with an event.
+       and the clear after each.
      - R3, R7
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 2,500 random groups at high load: any slots, kinds, queues and

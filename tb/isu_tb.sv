@@ -893,6 +893,8 @@ module isu_tb;
     case_restore(0, "branch with head 0, lap 0 and P 0");
     case_full_before_branch();
     case_restore(10, "wrong path of exactly 96 tags");
+    case_restore(22, "checkpoint with head 88 on lap 0");
+    case_restore(46, "checkpoint with head 88 on lap 1");
   endtask
 
   // R4: epochs, reused checkpoint numbers and releases
@@ -1048,6 +1050,90 @@ module isu_tb;
     check($sformatf("consumer on queue %0d of result tag %0d", (q + 1) % 4, q), there.issued, producer.res_given + 3);
   endtask
 
+  // a tag popped in each slot stays busy for a consumer of a later group
+  task automatic case_busy_after_pop(int slot);
+    isu_op ops [4];
+    isu_op producer, consumer, early;
+    for (int s = 0; s < 4; s++) ops[s] = s == slot ? mul(s, 16 + s) : alu(s, 16 + s);
+    producer = ops[slot];
+    hold(producer);
+    push(ops[0], ops[1], ops[2], ops[3]);
+    consumer = alu((slot + 1) % 4, 20, 16 + slot);
+    early = alu((slot + 2) % 4, 21, 16 + (slot + 1) % 4);
+    push(early);
+    push(alu(slot, 22), consumer);
+    step(14);
+    if (consumer.issue_count > 0) fail($sformatf("consumer of the tag popped in slot %0d left before its result", slot));
+    give_result(producer);
+    wait_quiet();
+    check($sformatf("consumer of the tag popped in slot %0d", slot), consumer.issued, producer.res_given + 3);
+  endtask
+
+  // a tag broadcast on each bus is ready for a consumer dispatched later
+  task automatic case_busy_wakeup(int q);
+    for (int i = 0; i < 8; i++) begin
+      isu_op producer = alu(q, 24 + i % 4);
+      isu_op consumer = alu((q + 1 + i) % 4, -1, 24 + i % 4);
+      push(producer);
+      push(alu((q + 2) % 4, 28));
+      push(alu((q + 3) % 4, 29));
+      push(consumer);
+      wait_quiet();
+      check($sformatf("consumer dispatched after bus %0d carried its tag %0d", q, producer.dst_tag), consumer.issued,
+            consumer.accepted + 4);
+    end
+  endtask
+
+  // a tag popped and broadcast in one cycle ends busy (a faulty spine)
+  task automatic case_pop_and_wakeup();
+    isu_op producers [4];
+    isu_op consumers [4];
+    wait_quiet();
+    for (int s = 0; s < 4; s++) begin
+      producers[s] = mul(s, 8 + s);
+      hold(producers[s]);
+      consumers[s] = alu((s + 1) % 4, 12 + s, 8 + s);
+    end
+    push(producers[0], producers[1], producers[2], producers[3]);
+    for (int s = 0; s < 4; s++) begin
+      raw_res_valid[s] = 1;
+      raw_res_tag[s] = sb.free_tags[(sb.head + s) % 96];
+    end
+    step(1);
+    check("group of four held producers in an idle pipeline is accepted", producers[0].accepted, cycle - 1);
+    foreach (producers[s])
+      if (producers[s].dst_tag != raw_res_tag[s]) fail("the tags given differ from the free list's next four");
+    push(consumers[0]);
+    push(consumers[1], consumers[2], consumers[3]);
+    step(16);
+    foreach (consumers[s])
+      if (consumers[s].issue_count > 0) fail($sformatf("%s took a tag woken in the cycle it was given", consumers[s].describe()));
+    foreach (producers[s]) give_result(producers[s]);
+    wait_quiet();
+  endtask
+
+  // held tags stay busy while many other tags are broadcast on every bus
+  task automatic case_busy_alias();
+    isu_op held [8];
+    isu_op consumers [8];
+    for (int i = 0; i < 8; i++) begin
+      held[i] = mul(i % 4, i);
+      hold(held[i]);
+    end
+    push(held[0], held[1], held[2], held[3]);
+    push(held[4], held[5], held[6], held[7]);
+    for (int g = 0; g < 12; g++)
+      push(alu(0, 8 + (4 * g) % 16), alu(1, 9 + (4 * g) % 16), alu(2, 10 + (4 * g) % 16), alu(3, 11 + (4 * g) % 16));
+    for (int i = 0; i < 8; i++) consumers[i] = alu((i + 1) % 4, 24 + i, i);
+    push(consumers[0], consumers[1], consumers[2], consumers[3]);
+    push(consumers[4], consumers[5], consumers[6], consumers[7]);
+    step(30);
+    foreach (consumers[i])
+      if (consumers[i].issue_count > 0) fail($sformatf("%s left before its held result", consumers[i].describe()));
+    foreach (held[i]) give_result(held[i]);
+    wait_quiet();
+  endtask
+
   // R6: two branches a group
   task automatic case_two_branches();
     longint start;
@@ -1070,6 +1156,10 @@ module isu_tb;
     case_four_branches();
     for (int q = 0; q < 4; q++) case_one_queue(q);
     for (int q = 0; q < 4; q++) case_result_timing(q);
+    for (int slot = 0; slot < 4; slot++) case_busy_after_pop(slot);
+    for (int q = 0; q < 4; q++) case_busy_wakeup(q);
+    case_pop_and_wakeup();
+    repeat (4) case_busy_alias();
     case_two_branches();
   endtask
 
@@ -1435,19 +1525,19 @@ module isu_tb;
     clear_errors();
   endtask
 
-  task automatic case_payload_parity();
+  task automatic case_payload_parity(int q);
     isu_op other, target;
-    apply_in_idle(packet(5, spine.range(0, 255), 2));
-    other = alu(1, 3);
+    apply_in_idle(packet(5, spine.range(0, 255), q));
+    other = alu((q + 1) % 4, 3);
     push(other);
     wait_quiet();
-    target = alu(2, 4);
+    target = q == 3 ? mul(q, 4) : alu(q, 4);
     push(target);
     wait_accepted(target);
     expect_error(4, target.accepted + 5);
     wait_quiet();
     check("operation with the inverted payload parity leaves", target.issued, target.accepted + 4);
-    push(alu(2, 5));
+    push(alu(q, 5));
     wait_quiet();
     clear_errors();
   endtask
@@ -1512,7 +1602,7 @@ module isu_tb;
     case_checkpoint_parity();
     case_signature();
     case_overflow();
-    case_payload_parity();
+    for (int q = 0; q < 4; q++) case_payload_parity(q);
     case_resolution_errors();
   endtask
 
