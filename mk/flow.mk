@@ -156,9 +156,14 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) $(PNR_ENV) $(VIEWER) -no_init -no_splash -exit flow/picture.tcl \
 	    > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_final.log; exit 1; }
 
-# the whole sign-off from a clean checkout: about 20 minutes and tens of GB, one run at a time
+# the whole sign-off from a clean checkout: about 50 minutes and tens of GB, one run at a time
+# the project's own checks run after it, whatever its verdict
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = check-floorplan check-scan check-xprop clock-report
+
 signoff: final
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/isu.toml
+	@status=0; $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/isu.toml || status=1; \
+	    $(MAKE) --no-print-directory CHECK_STAGE=final/isu $(OWN_CHECKS) || status=1; exit $$status
 
 # insertion, skew and clock-pin slew at the slow, fast and typical corners
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
