@@ -145,7 +145,8 @@ Runs
        branches each.
      - R5, R6
    * - ``+test=reset``
-     - Reset in a saturating decode stream, inputs in the first cycle with
+     - Reset in the cycle an operation leaves on each port, reset in a
+       saturating decode stream, inputs in the first cycle with
        ``rst_n`` high and in the cycle after it, inputs during reset, and a
        reset alone.
      - R7
@@ -163,7 +164,8 @@ Runs
        ``dec_ready`` stays low, which also shows that no reserved packet acts.
      - R2, R4
    * - ``+test=errors``
-     - Each error class injected from the ports (map parity, checkpoint parity,
+     - Each error class injected from the ports (map parity on every entry,
+       with a read of every register after it, checkpoint parity,
        free-list signature, free-list overflow, payload parity on every queue,
        mispredict and resolution not in use) with the first cycle of its bit,
        and the clear after each.

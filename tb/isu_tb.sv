@@ -1235,7 +1235,19 @@ module isu_tb;
     wait_quiet();
   endtask
 
+  // reset in the cycle an operation leaves with nothing selected behind it
+  task automatic case_reset_while_leaving(int q);
+    isu_op op = alu(q, 5);
+    push(op);
+    wait_accepted(op);
+    wait_cycle(op.accepted + 4);
+    reset_left = 2;
+    step(6);
+    check("operation leaving in the first cycle of the reset", op.issued, op.accepted + 4);
+  endtask
+
   task automatic run_reset();
+    for (int q = 0; q < 4; q++) case_reset_while_leaving(q);
     case_reset_in_stream();
     case_inputs_around_reset(0);
     case_inputs_around_reset(1);
@@ -1456,6 +1468,7 @@ module isu_tb;
     expect_error(0, read.accepted + 2);
     wait_quiet();
     clear_errors();
+    push(alu(3, 7));
     apply_in_idle(packet(3, 8));
     write = alu(0, 8);
     bypass = alu(1, -1, 8);
@@ -1465,6 +1478,28 @@ module isu_tb;
     wait_quiet();
     apply_in_idle(packet(3, 32), 5);
     clear_errors();
+  endtask
+
+  // each map entry in turn, with a read of every register after it
+  task automatic read_all_registers();
+    for (int r = 0; r < 32; r += 8)
+      push(alu(0, -1, r, r + 1), alu(1, -1, r + 2, r + 3), alu(2, -1, r + 4, r + 5), alu(3, -1, r + 6, r + 7));
+    wait_quiet();
+  endtask
+
+  task automatic case_map_parity_every_entry();
+    for (int r = 0; r < 32; r++) begin
+      isu_op read;
+      apply_in_idle(packet(3, r));
+      read = alu(r % 4, -1, r);
+      push(read);
+      wait_accepted(read);
+      expect_error(0, read.accepted + 2);
+      wait_quiet();
+      clear_errors();
+      push(alu((r + 1) % 4, r));
+      read_all_registers();
+    end
   endtask
 
   task automatic case_checkpoint_parity();
@@ -1599,6 +1634,7 @@ module isu_tb;
 
   task automatic run_errors();
     case_map_parity();
+    case_map_parity_every_entry();
     case_checkpoint_parity();
     case_signature();
     case_overflow();
