@@ -17,21 +17,66 @@
     "rtl/isu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "isu_tb",
-    "files": ["tb/isu_model.sv", "tb/isu_tb_pkg.sv", "tb/isu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/isu_model.sv",
+      "tb/isu_tb_pkg.sv",
+      "tb/isu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=result_bus",
+      "+test=sections",
+      "+test=free_list",
+      "+test=epochs",
+      "+test=decode_groups",
+      "+test=reset",
+      "+test=mispredicts",
+      "+test=config",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/isu_model.sv",
-  "macros": ["fakeram_32x46", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_32x46",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["An HPS Implementation of VAX; Initial Design and Analysis"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An HPS Implementation of VAX; Initial Design and Analysis"
+    ]
+  }
 }

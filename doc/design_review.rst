@@ -66,7 +66,7 @@ by their label in the RTL.
      - ``test=epochs`` (back-to-back mispredicts on a reused number with an
        older checkpoint open, and a release while a consumer waits in
        dispatch followed by 32 branches and a mispredict of the reused
-       number), ``test=random`` runs at the limit of 32 whose spine drops
+       number), ``test=random`` runs (seeds 1 and 2) at the limit of 32 whose spine drops
        killed operations by the interface rule, and the scoreboard's check
        that every correct-path operation issues exactly once
    * - R5
@@ -76,8 +76,8 @@ by their label in the RTL.
      - serious
      - ``iss{q}_op`` comes straight from the payload SRAM's read port, so the
        base is four cycles and both cases leave by A+7.
-     - ``test=latency`` (both groups, and the ``res`` to ``iss`` timing of
-       t+3), the ``decode_to_issue_cycles`` figure of every run, and the
+     - ``test=decode_groups`` (both groups), ``test=result_bus`` (the ``res``
+       to ``iss`` timing of t+3), the ``decode_to_issue_cycles`` figure of every run, and the
        placed timing of the SRAM-to-pin path in the run records
    * - R6
      - Groups with two branches each rename in two cycles, 200 per 100 cycles
@@ -88,8 +88,9 @@ by their label in the RTL.
        groups with two is measured and recorded. No design change removes
        the limit of one checkpoint write a cycle.
      - ``test=workload`` (at most one branch a group, 400 renamed and 400
-       issued per 100 cycles), ``test=latency`` (two branches a group,
-       recorded as ``two_branch_renamed_per_100_cycles``)
+       issued per 100 cycles), ``test=decode_groups`` (two branches a group,
+       recorded as ``two_branch_renamed_per_100_cycles``, 200 in the last
+       run)
    * - R7
      - With a registered ``dec_ready`` a group accepted in the first cycle in
        which the registered reset acts was dropped by the reset.

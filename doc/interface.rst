@@ -448,12 +448,16 @@ checkpoint is in use, a packet is never applied on a wrong path.
 A packet with an illegal command or an out-of-range value is ignored and
 reported as error class 5. Commands 3 and 6 invert, so two of them on the same
 bit in one group cancel. Commands 4 and 5 arm an injection, and a second one
-before it is used changes nothing. When the group of a command 3 also writes that map
+before it is used changes nothing. A checkpoint write dropped by a restore
+does not use up a pending command 4. When the group of a command 3 also writes that map
 entry, the written value is stored with its parity inverted. A packet's own
 register fields read nothing from the map. Lowering the checkpoint limit below the number in
 use stops allocation until enough checkpoints are released. Lowering a
 watermark below the occupancy stops dispatch to that queue until entries
-leave. The watermark of every queue is N after reset.
+leave. The watermark of every queue is N after reset. Note that a queue
+whose tail is inside a section holds at most N - 1 valid entries, because the
+entries below the tail in that section are not reused until the section
+empties, so a watermark of N does not bind there.
 
 Errors
 ------
@@ -488,8 +492,8 @@ and the clear fall on the same end of cycle, the bit is set.
      - t + 2
    * - 4
      - payload parity
-     - an operation leaving on ``iss*`` in cycle I has a payload word with
-       wrong parity
+     - an operation leaving on ``iss*`` in cycle I (``iss{q}_valid`` high,
+       so not a squashed one) has a payload word with wrong parity
      - I + 1
    * - 5
      - illegal packet
