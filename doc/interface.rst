@@ -454,10 +454,10 @@ entry, the written value is stored with its parity inverted. A packet's own
 register fields read nothing from the map. Lowering the checkpoint limit below the number in
 use stops allocation until enough checkpoints are released. Lowering a
 watermark below the occupancy stops dispatch to that queue until entries
-leave. The watermark of every queue is N after reset. Note that a queue
-whose tail is inside a section holds at most N - 1 valid entries, because the
-entries below the tail in that section are not reused until the section
-empties, so a watermark of N does not bind there.
+leave. The watermark of every queue is N after reset. Note that entries
+freed below the tail of its section are not reused until that section
+empties, so a queue can stop taking operations with fewer valid entries than
+its watermark.
 
 Errors
 ------
