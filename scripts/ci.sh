@@ -26,7 +26,7 @@ step() {
 }
 
 step views make setup check-views
-step function signoff run signoff/isu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow early-def
 step equivalence make equivalence
 step early signoff run signoff/isu.toml --early build/flow/place/isu.def --out build/signoff/ci-early
