@@ -9,7 +9,8 @@ need to place, connect and time it.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/.
+``make handoff`` writes the views of the final layout into build/handoff/,
+each timing view and its parasitics in a session with one corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +22,8 @@ Hand-off views
    * - abstract
      - ``isu.lef``
    * - timing, slow and fast
-     - ``isu_SS.lib``, ``isu_FF.lib``, each written in a session with one
-       corner loaded
+     - ``isu_SS.lib``, ``isu_FF.lib``, written without the input drivers,
+       which the model would otherwise count into every arc
    * - netlist
      - ``isu.v``
    * - parasitics
@@ -30,8 +31,8 @@ Hand-off views
    * - constraints
      - ``func.sdc``, ``shift.sdc`` and ``environment.sdc`` from constraints/
    * - technology
-     - the trimmed M7 technology LEF, built by ``make setup`` from the
-       installed kit
+     - the trimmed M7 technology LEF (build/kit/asap7_tech_m7.lef), built by
+       ``make setup`` from the installed kit
 
 Outline and pins
 ----------------

@@ -60,7 +60,7 @@ CORNER_ENV = $(PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_p
 CLOCK_STAGE ?= 7_route
 
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
-COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC)
+COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
 
 # content stamps: a stage is redone when what it reads changes, not when its date does
 stamp = $(FLOW_BUILD)/stamps/$(1).md5
@@ -71,7 +71,7 @@ $(call stamp,$(1)): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(STD_LIBS) $(SRAM_LIBS) $(TECH_LEF),$(SYNTH_VERSION) $(SYNTH_ENV)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) constraints/environment.sdc $(SYNTH_SCRIPT) $(STD_LIBS) $(SRAM_LIBS) $(TECH_LEF),$(SYNTH_VERSION) $(SYNTH_ENV)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
@@ -186,3 +186,17 @@ ci-flow: $(FLOW_BUILD)/3_global_place.odb
 ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
 	@$(PNR_ENV) LIBS="$(TT_LIBS)" $(PNR) $(PNR_FLAGS) flow/ir.tcl > $(FLOW_BUILD)/ir.log 2>&1 || { tail -20 $(FLOW_BUILD)/ir.log; exit 1; }
 	@grep -E '^Total |Supply voltage|Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/reports/ir.txt
+
+# hand-off views of the final layout, one corner a session
+HANDOFF = build/handoff
+HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+
+.PHONY: handoff
+handoff: final
+	@mkdir -p $(HANDOFF)
+	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_LIBS="$(STD_LIBS)" $(PNR) $(PNR_FLAGS) \
+	    flow/handoff.tcl > $(HANDOFF)/SS.log 2>&1 || { tail -20 $(HANDOFF)/SS.log; exit 1; }
+	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF HANDOFF_LIBS="$(FAST_LIBS)" $(PNR) $(PNR_FLAGS) \
+	    flow/handoff.tcl > $(HANDOFF)/FF.log 2>&1 || { tail -20 $(HANDOFF)/FF.log; exit 1; }
+	@cp $(FINAL)/isu.gds $(HANDOFF_SDC) $(HANDOFF)/
+	@ls $(HANDOFF)
