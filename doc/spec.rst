@@ -206,7 +206,7 @@ added to meet it.
    * - signal pins
      - 1,040 on the south edge, a mean pitch of about 0.17 um
 
-.. list-table:: Measured at N = 32 (sign-off run S1, commit a3c8fae)
+.. list-table:: Measured at N = 32 (sign-off run S2, commit fc13256)
    :header-rows: 1
 
    * - Item
@@ -214,18 +214,19 @@ added to meet it.
    * - synthesized cells
      - 41,922, of which 7,437 flip-flops and 254 clock gates
    * - placed standard cells (no fill or taps)
-     - 52,297, after scan, the clock tree and hold repair
+     - 51,546, after scan, the clock tree and hold repair
    * - standard-cell area
-     - 7,683 um2
+     - 7,601 um2
    * - SRAM area
      - 1,226 um2
    * - die
      - 194.40 x 97.20 um (18,896 um2), core 190.08 x 92.88 um
    * - utilization
-     - 46% at the floorplan, 50.8% routed
+     - 45.5% at the floorplan, 50.4% routed
 
-The planned size of about 50,000 standard cells is corrected to 52,300 at
-N = 32. The die is larger than the first estimate because the floorplan sizes
+The planned size of about 50,000 standard cells is corrected to about 51,500
+at N = 32 (52,300 in run S1, with the first grid). The die is larger than
+the first estimate because the floorplan sizes
 every flip-flop at its scan flip-flop's area.
 
 RTL freeze

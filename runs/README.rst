@@ -39,3 +39,23 @@ Area is the placed standard-cell and macro area.
      - 0 (23,016 stock markers not judged)
      - 8,909
      - s1_signoff.rst
+   * - G1 to G3
+     - a3c8fae
+     - final DEF, power and ir only
+     - +44 to +74 (flow, routed)
+     - 0
+     - -3.1 to +9.7 (flow)
+     - 0 over capacity
+     - router 0, deck not run
+     - about 8,900
+     - grid.rst
+   * - S2
+     - fc13256
+     - whole sign-off, SIGNOFF PASS
+     - +91.6 (sign-off, func)
+     - 0
+     - +7.6 (func and shift, FF)
+     - 0 over capacity
+     - 0 (32,566 stock markers not judged)
+     - 8,827
+     - s2_signoff.rst
