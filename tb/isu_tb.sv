@@ -460,7 +460,7 @@ module isu_tb;
     raw_br = 0;
   end
 
-  // test helpers, run just after the edge that ends a cycle
+  // test tasks, run just after the edge that ends a cycle
   task automatic step(int cycles = 1);
     repeat (cycles) begin
       @(posedge clk_core);
