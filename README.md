@@ -50,8 +50,8 @@ The sign-off's verdict on that run was `SIGNOFF PASS isu`.
 The design is signed off: run S2 gave `SIGNOFF PASS` at the only level,
 `isu`, and the project's own checks passed on the same layout. The RTL is
 frozen at commit a3c8fae with N = 32, and the outline is fixed at 194.40 x
-97.20 um (doc/spec.rst, section RTL freeze). The pending list
-(signoff/pending) is empty.
+97.20 um (doc/spec.rst, section RTL freeze). No item is pending, so there
+is no signoff/pending.
 
 Open points and known weaknesses:
 
