@@ -59,3 +59,13 @@ Area is the placed standard-cell and macro area.
      - 0 (32,566 stock markers not judged)
      - 8,827
      - s2_signoff.rst
+   * - S3
+     - c419088
+     - whole sign-off from a clean clone, SIGNOFF PASS, record passed
+     - +91.6 (sign-off, func)
+     - 0
+     - +7.6 (func and shift, FF)
+     - 0 over capacity
+     - 0 (32,566 stock markers not judged)
+     - 8,827
+     - s3_signoff.rst

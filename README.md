@@ -21,7 +21,9 @@ figures are recorded in [runs/](runs/README.rst).
 
 Figures are from sign-off run S2 at commit fc13256
 ([runs/s2_signoff.rst](runs/s2_signoff.rst)) unless the row says otherwise.
-The sign-off's verdict on that run was `SIGNOFF PASS isu`.
+The sign-off's verdict on that run was `SIGNOFF PASS isu`. Run S3 repeated
+the whole sign-off from a clean clone of commit c419088 with the same verdict
+and the same figures ([runs/s3_signoff.rst](runs/s3_signoff.rst)).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,8 +49,8 @@ The sign-off's verdict on that run was `SIGNOFF PASS isu`.
 
 ## Status
 
-The design is signed off: run S2 gave `SIGNOFF PASS` at the only level,
-`isu`, and the project's own checks passed on the same layout. The RTL is
+The design is signed off: runs S2 and S3 gave `SIGNOFF PASS` at the only
+level, `isu`, and the project's own checks passed on the same layout. The RTL is
 frozen at commit a3c8fae with N = 32, and the outline is fixed at 194.40 x
 97.20 um (doc/spec.rst, section RTL freeze). No item is pending, so there
 is no signoff/pending.
