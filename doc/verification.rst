@@ -242,3 +242,38 @@ figures. It fails when a run fails. ``make -f mk/tb.mk sim-4state`` runs the
 same entries in the simulator named by ``SIM`` in tools/tools.mk. One run can
 be repeated with ``build/tb/verilator/isu_tb +test=NAME +seed=N``, and
 ``+trace`` prints every branch resolution and every decode-to-issue sample above 4.
+
+Mutants and coverage
+--------------------
+
+In sign-off runs S2 and S3 the twelve runs covered 100% of the RTL's lines
+and branches, and caught 29 of the 30 mutants drawn over all modules and all
+20 drawn in control logic. The survivor inverts the reset term of a payload
+SRAM's read-clock enable (rtl/isu_payload_ram.sv), which changes only the
+SRAM clock during reset.
+
+A second draw with ``--seed 3`` on the finished bench caught 25 of 30, one
+short of the bar. Its survivors are listed here as known weaknesses of the
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - bit 3 of ``select_epoch - kill_ckpt`` inverted before the compare with
+       32 (rtl/isu_issue_port.sv)
+     - the compare reads only bit 5 of the difference, so no input can show
+       it; the sign-off's proof of that did not finish in its time
+   * - the reset term of a payload read-clock enable, and of the issue
+       registers' clock-gate enable
+     - both change only what those registers hold during reset, which the
+       interface leaves undefined
+   * - ``young_q`` stuck at 1 in the allocation of queue 1
+       (rtl/isu_issue_queue.sv)
+     - not explained from the ports; the sections run reaches the section
+       change but did not fail
+   * - one bit of the map-parity flip mask inverted
+       (rtl/isu_error_report.sv)
+     - not explained from the ports; the errors run flips every map entry in
+       turn and reads all 32 registers
