@@ -77,6 +77,10 @@ Slot s and queue q run from 0 to 3.
      - in
      - 1, 1, 6
      - branch resolution
+   * - ``rel_valid``, ``rel_ckpt``
+     - out
+     - 1, 6
+     - checkpoint release (see Release)
    * - ``err_report``
      - out
      - 8
@@ -228,8 +232,8 @@ Busy table
 ^^^^^^^^^^
 
 The busy table holds one ready bit for each of the 128 tags. A tag popped in
-cycle R is marked busy at the end of cycle R. A tag on a result-tag bus in
-cycle t is marked ready at the end of cycle t. When a tag is popped and
+cycle R is marked busy at the end of cycle R. A tag on either lane of a
+result-tag bus in cycle t is marked ready at the end of cycle t. When a tag is popped and
 broadcast in the same cycle, it ends the cycle busy. At reset every tag is
 ready.
 
@@ -239,11 +243,8 @@ Dispatch
 The operations of a rename group renamed in cycle R are in the dispatch
 register from cycle R + 1. Each operation goes to the issue queue named by its
 queue field. In each cycle each queue takes at most one operation, the oldest
-in the dispatch register that names it, and takes it only if both hold:
-
-* the number of valid entries of the queue at the start of the cycle is below
-  its watermark;
-* the queue has an entry to allocate (see Issue queues).
+in the dispatch register that names it, and takes it only if the number of
+valid entries of the queue at the start of the cycle is below its watermark.
 
 The other operations wait in the dispatch register, in order, and the dispatch
 register takes no new rename group until all of its operations have left,
@@ -252,71 +253,62 @@ rename group may be dispatched in different cycles and out of slot order
 across queues, but never out of order within a queue.
 
 Each source is ready at dispatch when it is not valid, or when its tag is ready
-in the busy table at the start of the dispatch cycle, or when its tag is on a
-result-tag bus in the dispatch cycle.
+in the busy table at the start of the dispatch cycle, or when its tag is on
+either lane of a result-tag bus in the dispatch cycle.
 
 Issue queues
 ------------
 
-Each queue has N entries in two sections of N/2 (entries 0 to N/2 - 1 and
-N/2 to N - 1). An entry holds the operation's source tags with their ready
-bits, the destination tag and its valid bit, the single flag, the epoch and
-the speculative bit. The 88 body bits, the branch and single flags and a
-parity bit for each of two 46-bit words are written into the payload SRAMs
-of the queue at the entry's index.
+Each queue has N entries. An entry holds the operation's source tags with
+their ready bits, the destination tag and its valid bit, the single flag, the
+epoch and the speculative bit. The 88 body bits, the branch and single flags
+and a parity bit for each of two 46-bit words are written into the payload
+SRAMs of the queue at the entry's index.
 
-Allocation
-^^^^^^^^^^
+Allocation and age
+^^^^^^^^^^^^^^^^^^
 
-Entries are allocated at a tail, in increasing order within a section. After
-reset the tail is entry 0. When the tail has passed the last entry of its
-section, the next allocation takes the first entry of the other section if
-that section holds no valid entry at the start of the cycle, else the first
-entry of its own section if that section holds no valid entry, else no entry
-can be allocated and dispatch to the queue waits. A valid entry is never
-written. The young section is the section of the most recently allocated
-entry (section 0 after reset).
+A dispatch takes the lowest-numbered free entry of its queue. An entry freed
+by select or by a kill at the end of cycle t can be taken from cycle t + 1. A
+valid entry is never written. Since the watermark is at most N, a queue below
+its watermark always has a free entry.
+
+The age of the entries is kept in dispatch order: an entry written in cycle t
+is younger than every entry that is valid at the end of cycle t. Which entry
+an operation takes is not seen at the ports.
 
 Wakeup
 ^^^^^^
 
-Each queue q owns result-tag bus q, which carries at most one tag a cycle. In
-cycle t bus q carries, in this order of priority:
+Each queue q owns result-tag bus q, which has two lanes and so carries up to
+two tags a cycle. In cycle t:
 
-#. the destination tag of the operation that queue q selects in cycle t, if
-   that operation has the single flag and a valid destination;
-#. else the tag in the hold register of bus q, if it is full;
-#. else the tag given on ``res{q}`` in cycle t - 1, if ``res{q}_valid`` was
-   high.
+* the select lane carries the destination tag of the operation that queue q
+  selects in cycle t, if that operation has the single flag and a valid
+  destination;
+* the result lane carries the tag given on ``res{q}`` in cycle t - 1, if
+  ``res{q}_valid`` was high.
 
-A tag of ``res{q}`` that is displaced by case 1 goes into the hold register,
-which is empty in that cycle. A tag of ``res{q}`` that arrives while the hold
-register drains (case 2) goes into the hold register again. Queue q selects no
-operation that has the single flag and a valid destination in a cycle in which
-its hold register is full at the start of the cycle.
-
-Every source of every valid entry whose tag equals a tag on any of the four
-buses in cycle t is ready from cycle t + 1. A tag given on ``res{q}`` in cycle
-t therefore makes a waiting consumer eligible in cycle t + 2, and the consumer
-leaves on ``iss*`` in cycle t + 3, or one cycle later when the tag was held.
+Every source of every valid entry whose tag equals a tag on any lane of the
+four buses in cycle t is ready from cycle t + 1. A tag given on ``res{q}`` in
+cycle t therefore makes a waiting consumer eligible in cycle t + 2, and the
+consumer leaves on ``iss*`` in cycle t + 3 when nothing older is eligible in
+its queue.
 
 Select
 ^^^^^^
 
 An entry is eligible in a cycle when it is valid and both of its sources are
-ready at the start of the cycle, unless it has the single flag and a valid
-destination while the hold register of its bus is full. In each cycle each
-queue selects at most one eligible entry: the lowest-numbered eligible entry
-of the section that is not young, else the lowest-numbered eligible entry of
-the young section. This is the oldest eligible entry. The selected entry is
-freed at the end of the cycle.
+ready at the start of the cycle. In each cycle each queue selects its oldest
+eligible entry, if it has one. The selected entry is freed at the end of the
+cycle.
 
 An operation selected in cycle S leaves on issue port q in cycle S + 1, with
 ``iss{q}_valid`` high, unless a mispredict kills it (see Mispredict). The other
 ``iss{q}`` fields show the operation last selected by queue q, and hold their
 value while ``iss{q}_valid`` is low. They are undefined until the first
 selection after reset. A killed single-cycle operation selected in M + 1 still
-drives its destination tag on its bus in M + 1.
+drives its destination tag on its select lane in M + 1.
 
 Latencies
 ^^^^^^^^^
@@ -324,8 +316,8 @@ Latencies
 With nothing stalled, an operation of a group accepted in cycle A is renamed
 in A + 1, dispatched in A + 2, selected in A + 3 at the earliest and leaves on
 ``iss*`` in A + 4. A consumer of a single-cycle producer selected in cycle S
-(with nothing older eligible in its queue and the producer's bus free) is
-selected in S + 1, so the two leave one cycle apart.
+(with nothing older eligible in its queue) is selected in S + 1, so the two
+leave one cycle apart, whatever the ``res*`` traffic.
 
 Checkpoints
 -----------
@@ -343,13 +335,19 @@ Epoch and speculative bit
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each operation carries an epoch and a speculative bit from rename to issue.
-The branch of a rename group takes the number of its own new checkpoint as its
-epoch and is speculative. Every other operation renamed in cycle R takes as
-its epoch the number one below the next number to be allocated (63 after
-reset), which is the youngest checkpoint in use whenever one is, and is
-speculative exactly when a checkpoint is in use after the release of cycle R.
-Operations that precede the branch in its rename group do not count the
-branch's own checkpoint.
+Every operation renamed in cycle R, the branch of the rename group included,
+takes as its epoch the number one below the next number to be allocated at the
+start of cycle R (63 after reset), which is the youngest checkpoint in use
+whenever one is. It is speculative exactly when a checkpoint that was in use at
+the start of cycle R is still in use after the release of cycle R. The
+checkpoint that the rename group allocates in cycle R does not count. The operations of the next rename group therefore take
+the branch's checkpoint as their epoch.
+
+A branch does not count its own checkpoint, so a mispredict on it does not kill
+it, and a branch that writes a register (a branch-and-link) still delivers its
+result. Since checkpoints are allocated in sequence, the checkpoint of a
+branch is always (``iss{q}_epoch`` + 1) mod 64, and the spine resolves the
+branch with that number on ``br_ckpt``.
 
 Release
 ^^^^^^^
@@ -364,9 +362,20 @@ cycle t, the speculative bit of every operation with epoch c is cleared at the
 end of cycle t wherever it is held: in the dispatch register, in the issue
 queues, and in the operations written into a queue or loaded into an issue
 register in cycle t. An operation renamed in cycle t already sees the release
-of cycle t. The issue registers are not changed after they are loaded. A correct resolution of a
-checkpoint that is not in use, or already resolved, is reported (error class
-7) and otherwise ignored.
+of cycle t. The issue registers are not changed after they are loaded, so
+every operation that leaves on ``iss*`` from cycle t + 1 on carries the
+cleared bit.
+
+The release of cycle t is given on ``rel_valid`` and ``rel_ckpt`` in cycle
+t + 1 (``rel_valid`` is low in a cycle that follows no release). In that cycle
+the spine clears the speculative bit of every operation with epoch c that it
+holds, before it applies the kill rule of a mispredict. Without this an
+operation that waits long in the spine (a load that misses) keeps a stale bit,
+and once 32 more checkpoints have been allocated its epoch number looks young
+to the kill rule.
+
+A correct resolution of a checkpoint that is not in use, or already resolved,
+is reported (error class 7) and otherwise ignored.
 
 Mispredict
 ^^^^^^^^^^
@@ -394,15 +403,24 @@ mispredict on checkpoint k:
 Groups given on ``dec*`` up to cycle M are on the wrong path. A group accepted
 in M + 1 or later is kept, and ``dec_ready`` is high in M + 2. The first
 correct-path group, given from M + 1, is therefore renamed in M + 3 at the
-earliest. A second mispredict in M + 1 on an older checkpoint k' repeats the
+earliest.
+
+Decode must withdraw or replace in cycle M + 1 a group that it offered up to
+cycle M and that was not accepted, and offer only correct-path groups from
+M + 1 on. This is an exception to holding an offer until it is accepted: the
+block can remove only groups that it has accepted, and it keeps every group
+accepted from M + 1, so a wrong-path group still offered then would be renamed
+and issued as correct-path work. A second mispredict in M + 1 on an older checkpoint k' repeats the
 sequence from M + 1, and rename resumes in M + 4.
 
 Only operations that leave on ``iss*`` in M + 1 can be killed ones. The spine
-drops those by the rule above, using ``iss{q}_epoch`` and ``iss{q}_spec``. From
-M + 1 on the spine gives no resolution of checkpoint k or of a younger one,
-since their branches were killed. The
-spine drives no ``res*`` tag of a killed operation from M + 1 on, and returns
-no tag on ``ret*`` before every operation that may still read it has issued.
+drops those, and the operations in its own pipes, by the rule above, using
+the epoch and speculative bit that each operation left with and the releases
+given on ``rel*`` since. From M + 1 on, the spine gives no resolution of a
+checkpoint freed by the mispredict until its number is allocated again, since
+the branches that held them were killed. It drives no ``res*`` tag of a killed
+operation from M + 1 on, and returns no tag on ``ret*`` before every operation
+that may still read it has issued.
 
 Configuration packets
 ---------------------
@@ -454,10 +472,7 @@ entry, the written value is stored with its parity inverted. A packet's own
 register fields read nothing from the map. Lowering the checkpoint limit below the number in
 use stops allocation until enough checkpoints are released. Lowering a
 watermark below the occupancy stops dispatch to that queue until entries
-leave. The watermark of every queue is N after reset. Note that entries
-freed below the tail of its section are not reused until that section
-empties, so a queue can stop taking operations with fewer valid entries than
-its watermark.
+leave. The watermark of every queue is N after reset.
 
 Errors
 ------
@@ -548,6 +563,18 @@ Where requests meet
    * - A release and a mispredict on a younger checkpoint in one cycle
      - Both take effect. The release clears the speculative bit of its epoch
        at the end of the cycle.
+   * - A release of c in cycle t and an operation of epoch c leaving on
+       ``iss*``
+     - An operation leaving in cycle t or earlier carries the set bit, which
+       the spine clears on ``rel*`` in t + 1. One leaving from t + 1 on
+       carries the cleared bit.
+   * - A select-lane tag and a result-lane tag on one source in one cycle
+     - The source is ready from the next cycle. Both lanes of all four buses
+       are compared with every source, so no tag waits for a lane.
+   * - A mispredict while ``dec_ready`` is low and a wrong-path group is
+       offered
+     - Decode withdraws or replaces the group in M + 1 (see Mispredict). A
+       group accepted from M + 1 is kept as correct-path work.
    * - A configuration packet in a group with operations and a branch
      - The rename group waits until no checkpoint is in use and is then
        renamed in one cycle. The packet takes effect at the end of that cycle,
@@ -571,8 +598,9 @@ when ``rst_n`` was low in cycle t, so a reset of n cycles on ``rst_n`` (cycles
 t to t + n - 1) holds the logic in reset in cycles t + 1 to t + n.
 
 * ``dec_ready`` is low in every cycle in which the logic is in reset.
-  ``iss{q}_valid`` is low in those cycles and in the cycle after the last of
-  them, so nothing selected while the logic is in reset leaves. A group
+  ``iss{q}_valid`` and ``rel_valid`` are low in those cycles and in the cycle
+  after the last of them, so nothing selected or released while the logic is
+  in reset is given out. A group
   accepted in cycle t, in which ``rst_n`` is first low, is discarded and never
   renamed.
 * ``res*``, ``ret*`` and ``br*`` given in a cycle in which ``rst_n`` is low
@@ -599,7 +627,7 @@ t to t + n - 1) holds the logic in reset in cycles t + 1 to t + n.
    * - watermarks
      - N for every queue
    * - issue queues
-     - empty, tail at entry 0, young section 0, hold registers empty
+     - empty
    * - input buffer and dispatch register
      - empty
    * - ``err_report``

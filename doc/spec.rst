@@ -48,7 +48,7 @@ Units
    * - checkpoint
      - ``isu_checkpoint``, ``isu_ckpt_ram``
      - allocation, in-order release, restore on mispredict, kill and release
-       to every holder of operations
+       to every holder of operations, release register of ``rel*``
      - six ``fakeram_32x46``, 32 head lap bits in flip-flops
    * - busy table
      - ``isu_busy_table``
@@ -61,9 +61,11 @@ Units
      - one rename group
    * - issue queue (four copies)
      - ``isu_issue_queue``, ``isu_payload_ram``
-     - entries with tags, ready bits, epoch and speculative bit, wakeup,
-       two-section oldest-ready select, result-tag bus with its hold register
-     - N entries in flip-flops, payload in two ``fakeregfile_32x46``
+     - entries with tags, ready bits, epoch and speculative bit, allocation
+       of the lowest free entry, age matrix, wakeup from eight tags, oldest-ready
+       select, select lane of the queue's result-tag bus
+     - N entries and N(N-1)/2 age bits in flip-flops, payload in two
+       ``fakeregfile_32x46``
    * - issue port (four copies)
      - ``isu_issue_port``
      - tag, flag and epoch registers of the port, squash of killed
@@ -85,9 +87,11 @@ synthesis to come nearest 50,000 placed standard cells. The payload SRAMs stay
 32 words deep at every N.
 
 The ideas follow "An HPS Implementation of VAX; Initial Design and Analysis":
-the alias table with backup copies swapped in one cycle (section 3.2.1), the
-tag-broadcast wakeup and the two-section oldest-first select of the node
-tables (section 3.3).
+the alias table with backup copies swapped in one cycle (section 3.2.1) and the
+tag-broadcast wakeup of the node tables (section 3.3). The node tables'
+two-section oldest-first select was the first choice for the queues. It was
+replaced by an age matrix, because two long waiters, one in each section,
+could stop allocation with nearly every entry free (see the design review).
 
 Pipeline
 --------
@@ -142,15 +146,19 @@ Two loops cannot be pipelined without changing the latencies that the
 requirements fix.
 
 The wakeup loop runs from the ready flip-flops of an entry through the
-two-section select, the one-hot multiplexer of the destination tag, the
-result-tag bus across all four queues and the 7-bit compares of every source
-of every entry, back to the ready flip-flops. At N = 32 that is 1,024 compares
-of seven bits against four buses. The plan estimated 0.92 ns of logic and wire
-at SS in LVT for a bus of about 180 um with 256 loads, about 1.05 ns with
-derates and uncertainty, and about 1.34 ns in RVT. The queue band therefore
-uses LVT cells with SLVT on the loop, and every other condition of select (the
-hold-register mask, the read-clock enable, the watermark) is computed from
-flip-flops so that nothing late gates it.
+age-matrix select, the one-hot multiplexer of the destination tag, the select
+lane of the result-tag bus across all four queues and the 7-bit compares of
+every source of every entry, back to the ready flip-flops. At N = 32 that is
+1,024 compares of seven bits against the four select lanes. The plan
+estimated 0.92 ns of logic and wire at SS in LVT for a bus of about 180 um
+with 256 loads, about 1.05 ns with derates and uncertainty, and about 1.34 ns
+in RVT. The queue band therefore uses LVT cells with SLVT on the loop, and
+every other condition of select (the read-clock enable, the watermark, the
+free entry) is computed from flip-flops so that nothing late gates it.
+
+The result lanes carry the ``res*`` tags from the input registers, so their
+compares start at the clock edge and lie outside the loop. They double the
+compares, and the area is taken back through N.
 
 The rename loop runs from the map and the input buffer through the map read,
 the group bypass and the map write. The compares of register numbers inside a
@@ -278,9 +286,9 @@ are driven from the register tree, not from a separate macro tree.
 
 ``rst_n`` is synchronous and active low. It is registered at the edge, and the
 registered reset resets the control logic. The raw ``rst_n`` feeds the D input
-of the ``dec_ready`` and ``iss{q}_valid`` registers and gates the capture of
-``res*``, ``ret*`` and ``br*``, so that no port accepts a transfer while the
-logic behind it is in reset. Control registers are reset and data registers
+of the ``dec_ready``, ``iss{q}_valid`` and ``rel_valid`` registers and gates
+the capture of ``res*``, ``ret*`` and ``br*``, so that no port accepts a
+transfer while the logic behind it is in reset. Control registers are reset and data registers
 are not.
 
 Port budgets
@@ -314,6 +322,10 @@ drives 10 fF.
    * - ``err_report``
      - output 440 ps
      - 810 ps
+   * - ``rel*``
+     - output 625 ps (half the period, as for every port without a budget of
+       its own)
+     - 625 ps
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - half the period in func, 40% of the shift period in shift
      -
@@ -331,8 +343,8 @@ is fixed at RTL freeze.
 
 All signal pins are on M3 and M5 on the south edge, about 250 for each slot.
 From west to east they run slot 0, slot 1, then ``clk_core``, ``rst_n`` and
-``dec_ready``, slot 2, slot 3, and at the east end ``br*``, ``err_report`` and
-scan. Within a slot the decode, issue, result-tag and retire pins stay
+``dec_ready``, slot 2, slot 3, and at the east end ``br*``, ``rel*``,
+``err_report`` and scan. Within a slot the decode, issue, result-tag and retire pins stay
 together, and issue port q sits with slot q. There are no signal pins on the
 other edges.
 
@@ -470,8 +482,7 @@ figures that the specification's limits hold:
      - at most 7
    * - ``dependent_issue_gap_cycles``
      - issue cycle of a consumer minus that of its single-cycle producer,
-       with nothing older ready in the consumer's queue and no held tag on
-       its bus
+       with nothing older ready in the consumer's queue
      - exactly 1
    * - ``mispredict_to_rename_cycles``
      - rename cycle of the first correct-path group, offered from M+1, minus M
