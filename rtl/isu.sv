@@ -65,6 +65,8 @@ module isu
   input  logic         br_valid,
   input  logic         br_mispredict,
   input  logic [5:0]   br_ckpt,
+  output logic         rel_valid,
+  output logic [5:0]   rel_ckpt,
   output logic [7:0]   err_report,
   input  logic         scan_en,
   // chains are stitched in the layout
@@ -271,9 +273,37 @@ module isu
   // the input buffer drops the wrong path in the kill cycle
   assign flush = kill_valid;
 
+  // release port, quiet in the first cycle of a reset like the issue ports
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      rel_valid <= 1'b0;
+    end else begin
+      rel_valid <= rst_n & release_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rel_ckpt <= release_ckpt;
+  end
+
+  // result-tag buses: select lanes 0 to 3 from the queues, result lanes 4 to 7
+  // from the res inputs, which are not taken while rst_n is low
+  logic [3:0]      select_valid;
+  logic [3:0][6:0] select_tag;
+  logic [3:0]      res_valid_q;
+  logic [3:0][6:0] res_tag_q;
+  logic [7:0]      bus_valid;
+  logic [7:0][6:0] bus_tag;
+
+  always_ff @(posedge clk_core) begin
+    res_valid_q <= res_valid & {4{rst_n}};
+    res_tag_q <= res_tag;
+  end
+
+  assign bus_valid = {res_valid_q, select_valid};
+  assign bus_tag = {res_tag_q, select_tag};
+
   // busy table
-  logic [3:0]      bus_valid;
-  logic [3:0][6:0] bus_tag;
   logic [7:0][6:0] read_tag;
   logic [7:0]      read_ready;
 
@@ -402,10 +432,8 @@ module isu
       .disp_body      (disp_body[q]),
       .bus_valid      (bus_valid),
       .bus_tag        (bus_tag),
-      .own_bus_valid  (bus_valid[q]),
-      .own_bus_tag    (bus_tag[q]),
-      .res_valid      (res_valid[q]),
-      .res_tag        (res_tag[q]),
+      .own_bus_valid  (select_valid[q]),
+      .own_bus_tag    (select_tag[q]),
       .kill_valid     (kill_valid),
       .kill_ckpt      (kill_ckpt),
       .release_valid  (release_valid),

@@ -3,8 +3,8 @@ module isu_busy_table (
   input  logic            reset,
   input  logic [3:0]      pop_valid,
   input  logic [3:0][6:0] pop_tag,
-  input  logic [3:0]      bus_valid,
-  input  logic [3:0][6:0] bus_tag,
+  input  logic [7:0]      bus_valid,
+  input  logic [7:0][6:0] bus_tag,
   input  logic [7:0][6:0] read_tag,
   output logic [7:0]      read_ready
 );
@@ -18,9 +18,11 @@ module isu_busy_table (
     for (int t = 0; t < 128; t++) begin
       woken[t] = 1'b0;
       taken[t] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < 8; b++) begin
         woken[t] = woken[t] | (bus_valid[b] & (bus_tag[b] == 7'(t)));
-        taken[t] = taken[t] | (pop_valid[b] & (pop_tag[b] == 7'(t)));
+      end
+      for (int p = 0; p < 4; p++) begin
+        taken[t] = taken[t] | (pop_valid[p] & (pop_tag[p] == 7'(t)));
       end
     end
   end

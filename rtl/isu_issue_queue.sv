@@ -19,12 +19,10 @@ module isu_issue_queue #(
   input  logic [5:0]      disp_epoch,
   input  logic            disp_spec,
   input  logic [87:0]     disp_body,
-  input  logic [3:0]      bus_valid,
-  input  logic [3:0][6:0] bus_tag,
+  input  logic [7:0]      bus_valid,
+  input  logic [7:0][6:0] bus_tag,
   output logic            own_bus_valid,
   output logic [6:0]      own_bus_tag,
-  input  logic            res_valid,
-  input  logic [6:0]      res_tag,
   input  logic            kill_valid,
   input  logic [5:0]      kill_ckpt,
   input  logic            release_valid,
@@ -41,8 +39,6 @@ module isu_issue_queue #(
   output logic            payload_error
 );
 
-  localparam int HALF = ENTRIES / 2;
-  localparam int INDEX_BITS = $clog2(HALF + 1);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   // broadcast: single-cycle operation with a destination
@@ -57,12 +53,12 @@ module isu_issue_queue #(
 
   function automatic logic on_bus(
     input logic [6:0]      tag,
-    input logic [3:0]      valid,
-    input logic [3:0][6:0] tags
+    input logic [7:0]      valid,
+    input logic [7:0][6:0] tags
   );
     logic hit;
     hit = 1'b0;
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 8; b++) begin
       hit = hit | (valid[b] & (tags[b] == tag));
     end
     return hit;
@@ -73,107 +69,86 @@ module isu_issue_queue #(
   logic [ENTRIES-1:0]    src2_ready_q;
   logic [ENTRIES-1:0]    spec_q;
   entry_t                entry [ENTRIES];
-  logic                  young_q;
-  logic [INDEX_BITS-1:0] tail_index_q;
   logic [COUNT_BITS-1:0] count_q;
-  logic                  res_valid_q;
-  logic [6:0]            res_tag_q;
-  logic                  hold_full_q;
-  logic [6:0]            hold_tag_q;
   logic                  inject_q;
 
-  // allocation, with the tail in the young section
-  logic [1:0]            section_empty;
-  logic                  alloc_ok;
-  logic                  alloc_section;
-  logic [INDEX_BITS-1:0] alloc_index;
-  logic [4:0]            alloc_entry;
-  logic [ENTRIES-1:0]    write;
-
-  assign section_empty[0] = ~|valid_q[HALF-1:0];
-  assign section_empty[1] = ~|valid_q[ENTRIES-1:HALF];
-
-  always_comb begin
-    alloc_ok = 1'b1;
-    alloc_section = young_q;
-    alloc_index = tail_index_q;
-    if (tail_index_q == INDEX_BITS'(HALF)) begin
-      alloc_index = '0;
-      if (section_empty[~young_q]) begin
-        alloc_section = ~young_q;
-      end else begin
-        alloc_ok = section_empty[young_q];
-      end
-    end
-  end
-
-  assign alloc_entry = 5'(alloc_index) + (alloc_section ? 5'(HALF) : 5'd0);
-  assign can_dispatch = alloc_ok & (6'(count_q) < watermark);
+  // allocation, lowest free entry
+  logic [ENTRIES-1:0] full_below;
+  logic [ENTRIES-1:0] alloc_hot;
+  logic [4:0]         alloc_entry;
+  logic [ENTRIES-1:0] write;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      write[i] = disp_valid & (alloc_entry == 5'(i));
+      full_below[i] = &(valid_q | ~((ENTRIES'(1) << i) - ENTRIES'(1)));
     end
+    alloc_entry = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      alloc_hot[i] = ~valid_q[i] & full_below[i];
+      alloc_entry = alloc_entry | ({5{alloc_hot[i]}} & 5'(i));
+      write[i] = disp_valid & alloc_hot[i];
+    end
+  end
+
+  // the watermark is at most ENTRIES, so a free entry exists
+  assign can_dispatch = 6'(count_q) < watermark;
+
+  // age matrix, upper triangle: bit k of row a is set when entry a is older
+  // than entry a + 1 + k. older[i][j] is set when entry j is older than entry i.
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+
+  for (genvar a = 0; a < ENTRIES - 1; a++) begin : g_age
+    logic                 row_clk;
+    logic [ENTRIES-2-a:0] row_q;
+    logic [ENTRIES-2-a:0] row_next;
+
+    // a row changes only when the allocation is at or above its entry
+    isu_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((disp_valid & full_below[a]) | reset),
+      .test_enable(scan_en),
+      .gated_clk  (row_clk)
+    );
+
+    always_comb begin
+      for (int k = 0; k < ENTRIES - 1 - a; k++) begin
+        row_next[k] = write[a + 1 + k] | (row_q[k] & ~write[a]);
+      end
+    end
+
+    always_ff @(posedge row_clk) begin
+      row_q <= row_next;
+    end
+
+    for (genvar k = 0; k < ENTRIES - 1 - a; k++) begin : g_pair
+      assign older[a + 1 + k][a] = row_q[k];
+      assign older[a][a + 1 + k] = ~row_q[k];
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_self
+    assign older[i][i] = 1'b0;
   end
 
   // eligibility, from flops only
   logic [ENTRIES-1:0] eligible;
   logic               select_any;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = valid_q[i] & src1_ready_q[i] & src2_ready_q[i] & ~(entry[i].broadcast & hold_full_q);
-    end
-  end
-
+  assign eligible = valid_q & src1_ready_q & src2_ready_q;
   assign select_any = |eligible;
 
-  // oldest eligible: lowest of the old section, else lowest of the young
-  logic [1:0][HALF-1:0] first;
-  logic [1:0]           section_any;
-  logic [1:0]           take;
-  logic [ENTRIES-1:0]   select;
+  // oldest eligible entry
+  logic [ENTRIES-1:0] select;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int j = 0; j < HALF; j++) begin
-        first[s][j] = eligible[s * HALF + j] & ~|(eligible[s * HALF +: HALF] & ((HALF'(1) << j) - HALF'(1)));
-      end
-      section_any[s] = |eligible[s * HALF +: HALF];
+    for (int i = 0; i < ENTRIES; i++) begin
+      select[i] = eligible[i] & ~|(eligible & older[i]);
     end
   end
-
-  assign take[0] = young_q | ~section_any[1];
-  assign take[1] = ~young_q | ~section_any[0];
-  assign select = {first[1] & {HALF{take[1]}}, first[0] & {HALF{take[0]}}};
-
-  // result-tag bus, muxed per section before the section choice
-  logic [1:0]      section_broadcast;
-  logic [1:0][6:0] section_tag;
-  logic            select_broadcast;
-  logic [6:0]      broadcast_tag;
-  logic [6:0]      idle_tag;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      section_broadcast[s] = 1'b0;
-      section_tag[s] = '0;
-      for (int j = 0; j < HALF; j++) begin
-        section_broadcast[s] = section_broadcast[s] | (first[s][j] & entry[s * HALF + j].broadcast);
-        section_tag[s] = section_tag[s] | ({7{first[s][j] & entry[s * HALF + j].broadcast}} & entry[s * HALF + j].dst);
-      end
-    end
-  end
-
-  assign select_broadcast = |(take & section_broadcast);
-  assign broadcast_tag = ({7{take[0]}} & section_tag[0]) | ({7{take[1]}} & section_tag[1]);
-  assign idle_tag = hold_full_q ? hold_tag_q : res_tag_q;
-
-  assign own_bus_valid = select_broadcast | hold_full_q | res_valid_q;
-  assign own_bus_tag = broadcast_tag | ({7{~select_broadcast}} & idle_tag);
 
   // selected entry
   logic [4:0] read_address;
+  logic       select_broadcast;
   logic       select_dst_valid;
   logic [6:0] select_dst;
   logic [6:0] select_src1;
@@ -183,6 +158,7 @@ module isu_issue_queue #(
 
   always_comb begin
     read_address = '0;
+    select_broadcast = 1'b0;
     select_dst_valid = 1'b0;
     select_dst = '0;
     select_src1 = '0;
@@ -191,6 +167,7 @@ module isu_issue_queue #(
     select_spec = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       read_address = read_address | ({5{select[i]}} & 5'(i));
+      select_broadcast = select_broadcast | (select[i] & entry[i].broadcast);
       select_dst_valid = select_dst_valid | (select[i] & entry[i].dst_valid);
       select_dst = select_dst | ({7{select[i]}} & entry[i].dst);
       select_src1 = select_src1 | ({7{select[i]}} & entry[i].src1);
@@ -200,7 +177,11 @@ module isu_issue_queue #(
     end
   end
 
-  // wakeup, kill and release
+  // select lane of the own bus, the result lanes come from the top
+  assign own_bus_valid = select_broadcast;
+  assign own_bus_tag = select_dst;
+
+  // wakeup from both lanes of every bus, kill and release
   logic               disp_src1_woken;
   logic               disp_src2_woken;
   logic [ENTRIES-1:0] killed;
@@ -255,20 +236,12 @@ module isu_issue_queue #(
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= '0;
-      young_q <= 1'b0;
-      tail_index_q <= '0;
       count_q <= '0;
-      hold_full_q <= 1'b0;
       inject_q <= 1'b0;
     end else begin
       valid_q <= valid_next;
       count_q <= count_next;
-      hold_full_q <= res_valid_q & (select_broadcast | hold_full_q);
       inject_q <= inject_payload | (inject_q & ~disp_valid);
-      if (disp_valid) begin
-        young_q <= alloc_section;
-        tail_index_q <= alloc_index + INDEX_BITS'(1);
-      end
     end
   end
 
@@ -277,13 +250,6 @@ module isu_issue_queue #(
     src1_ready_q <= src1_ready_next;
     src2_ready_q <= src2_ready_next;
     spec_q <= spec_next;
-  end
-
-  // a res tag given while rst_n is low is not captured
-  always_ff @(posedge clk) begin
-    res_valid_q <= rst_n & res_valid;
-    res_tag_q <= res_tag;
-    hold_tag_q <= res_tag_q;
   end
 
   // entry fields, one gate an entry
@@ -379,8 +345,11 @@ module isu_issue_queue #(
   // invariants
   a_write_free: assert property (@(posedge clk) disable iff (reset) (write & valid_q) == '0);
   a_dispatch_allowed: assert property (@(posedge clk) disable iff (reset) disp_valid |-> can_dispatch);
+  a_dispatch_takes_one: assert property (@(posedge clk) disable iff (reset) disp_valid |-> $onehot(write));
+  a_write_youngest: assert property (@(posedge clk) disable iff (reset)
+    (disp_valid & ~reset) |=> (valid_q & ~older[$past(alloc_entry)]) == (ENTRIES'(1) << $past(alloc_entry)));
   a_one_select: assert property (@(posedge clk) disable iff (reset) $onehot0(select));
-  a_hold_blocks: assert property (@(posedge clk) disable iff (reset) hold_full_q |-> !select_broadcast);
+  a_select_found: assert property (@(posedge clk) disable iff (reset) select_any |-> select != '0);
   a_count: assert property (@(posedge clk) disable iff (reset) count_q == COUNT_BITS'($countones(valid_q)));
 
 endmodule

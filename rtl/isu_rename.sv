@@ -130,6 +130,8 @@ module isu_rename
   assign parity_error = fire & |(group_slot & is_op & (src1_bad | src2_bad));
 
   // renamed operations
+  // The branch takes the epoch before its own checkpoint, so that a mispredict on
+  // that checkpoint keeps the branch and its destination tag.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       op[s].queue_hot = 4'd1 << slot_op[s][3:2];
@@ -141,9 +143,9 @@ module isu_rename
       op[s].src1 = src1_tag[s];
       op[s].src2_valid = slot_op[s][23];
       op[s].src2 = src2_tag[s];
-      op[s].epoch = slot_branch[s] ? next_ckpt : next_ckpt - 6'd1;
+      op[s].epoch = next_ckpt - 6'd1;
       op[s].body = slot_op[s][111:24];
-      op_spec[s] = slot_branch[s] | spec_after_release;
+      op_spec[s] = spec_after_release;
     end
   end
 
