@@ -1,7 +1,7 @@
 module isu
   import isu_pkg::*;
 #(
-  parameter int IQ_ENTRIES = 32
+  parameter int IQ_ENTRIES = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
