@@ -45,6 +45,10 @@ set_input_delay {*}$outside -max 500 [get_ports {ret?_valid ret?_tag[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {br_valid br_mispredict br_ckpt[*]}]
 set_input_delay {*}$outside -max 560 [get_ports {br_valid br_mispredict br_ckpt[*]}]
 
+# checkpoint release, half the period like every port without a budget of its own
+set_output_delay {*}$outside -min 0 [get_ports {rel_valid rel_ckpt[*]}]
+set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports {rel_valid rel_ckpt[*]}]
+
 # error report
 set_output_delay {*}$outside -min 0 [get_ports {err_report[*]}]
 set_output_delay {*}$outside -max 440 [get_ports {err_report[*]}]

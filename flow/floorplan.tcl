@@ -61,7 +61,7 @@ foreach bterm [$block getBTerms] {
         dict lappend groups slot$slot $name
     } elseif {$name in {clk_core rst_n dec_ready}} {
         dict lappend groups centre $name
-    } elseif {[regexp {^(br_|err_report|scan_)} $name]} {
+    } elseif {[regexp {^(br_|rel_|err_report|scan_)} $name]} {
         dict lappend groups east $name
     } else {
         error "port $name belongs to no pin group"
@@ -125,7 +125,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # signal pins on the south edge, slot by slot
 proc pin_rank {name} {
     set fields {clk_core rst_n dec_ready dec_valid dec_op iss_valid iss_op iss_dst_valid iss_dst iss_src1 iss_src2 iss_epoch iss_spec
-                res_valid res_tag ret_valid ret_tag br_valid br_mispredict br_ckpt err_report scan_en scan_in scan_out}
+                res_valid res_tag ret_valid ret_tag br_valid br_mispredict br_ckpt rel_valid rel_ckpt err_report scan_en scan_in scan_out}
     regexp {^([a-z_0-9]+?)(\d?)(_[a-z_0-9]+)?(\[(\d+)\])?$} $name -> stem index tail - bit
     set field [lsearch -exact $fields $stem$tail]
     if {$field < 0} {

@@ -12,7 +12,7 @@ SPEC_CHAINS = 16
 SIGNAL_LAYERS = {"M3", "M5"}
 GROUP_ORDER = ["slot0", "slot1", "centre", "slot2", "slot3", "east"]
 CENTRE_ORDER = ["clk_core", "rst_n", "dec_ready"]
-EAST_ORDER = ["br", "err_report", "scan"]
+EAST_ORDER = ["br", "rel", "err_report", "scan"]
 FLOP = re.compile(r"^(S?DFF?|DHL|DLL|ASYNC)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 PHYSICAL_CELLS = r"^(TAPCELL|FILLER|DECAP)"
@@ -131,7 +131,7 @@ def pin_group(name):
         return "slot" + re.match(r"^\w+?(\d)_", name).group(1)
     if name in CENTRE_ORDER:
         return "centre"
-    if re.match(r"^(br_|err_report|scan_)", name):
+    if re.match(r"^(br_|rel_|err_report|scan_)", name):
         return "east"
     raise ValueError(f"port {name} belongs to no group")
 

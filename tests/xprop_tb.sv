@@ -21,6 +21,7 @@ module xprop_tb;
   logic [15:0]       scan_in;
   logic              dec_ready;
   logic [3:0]        iss_valid;
+  logic              rel_valid;
   logic [7:0]        err_report;
 
   isu dut (
@@ -46,6 +47,8 @@ module xprop_tb;
     .br_valid     (br_valid),
     .br_mispredict(br_mispredict),
     .br_ckpt      (br_ckpt),
+    .rel_valid    (rel_valid),
+    .rel_ckpt     (),
     .err_report   (err_report),
     .scan_en      (1'b0),
     .scan_in      (scan_in),
@@ -101,8 +104,9 @@ module xprop_tb;
   always @(negedge clk_core) begin
     accepted += dec_ready === 1'b1 && dec_valid !== '0 && !$isunknown(dec_valid);
     issued += $countones(iss_valid);
-    if (cycle >= 2 && ($isunknown(dec_ready) || $isunknown(iss_valid))) begin
-      if (unknown < 5) $display("cycle %0d: dec_ready %b, iss_valid %b", cycle, dec_ready, iss_valid);
+    if (cycle >= 2 && ($isunknown(dec_ready) || $isunknown(iss_valid) || $isunknown(rel_valid))) begin
+      if (unknown < 5) $display("cycle %0d: dec_ready %b, iss_valid %b, rel_valid %b", cycle, dec_ready, iss_valid,
+                                rel_valid);
       unknown++;
     end
     if (cycle >= RESET_CYCLES + 2 && $isunknown(err_report)) begin
@@ -110,10 +114,10 @@ module xprop_tb;
       unknown++;
     end
     if (cycle >= 2 && cycle <= RESET_CYCLES + 1 && dec_ready !== 1'b0 ||
-        cycle >= 2 && cycle <= RESET_CYCLES + 2 && iss_valid !== '0 ||
+        cycle >= 2 && cycle <= RESET_CYCLES + 2 && (iss_valid !== '0 || rel_valid !== 1'b0) ||
         cycle == RESET_CYCLES + 2 && (dec_ready !== 1'b1 || err_report !== '0)) begin
-      if (wrong < 5) $display("cycle %0d: dec_ready %b, iss_valid %b, err_report %b against the reset sequence",
-                              cycle, dec_ready, iss_valid, err_report);
+      if (wrong < 5) $display("cycle %0d: dec_ready %b, iss_valid %b, rel_valid %b, err_report %b against the reset sequence",
+                              cycle, dec_ready, iss_valid, rel_valid, err_report);
       wrong++;
     end
   end
@@ -138,7 +142,7 @@ module xprop_tb;
       $error("xprop: FAIL, %0d cycles with x or z on a control output, %0d against the reset sequence in %0d cycles",
              unknown, wrong, cycle - 1);
     end else begin
-      $display("xprop: PASS, no x or z on dec_ready, iss_valid or err_report from cycle 2 (err_report from %0d) to %0d",
+      $display("xprop: PASS, no x or z on dec_ready, iss_valid, rel_valid or err_report from cycle 2 (err_report from %0d) to %0d",
                RESET_CYCLES + 2, cycle - 1);
       $display("xprop: %0d groups accepted, %0d operations issued, err_report %b at the end", accepted, issued,
                err_report);
