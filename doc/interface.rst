@@ -11,7 +11,7 @@ here once.
 All ports are synchronous to the rising edge of ``clk_core``. "Cycle t" is the
 clock period that ends with the t-th rising edge. A value given on an input in
 cycle t is registered at the end of cycle t. N is the number of entries of
-each issue queue (the parameter ``IQ_ENTRIES``, 32 unless stated otherwise).
+each issue queue (the parameter ``IQ_ENTRIES``, 24 unless stated otherwise).
 
 Ports
 -----
