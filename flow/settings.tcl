@@ -1,8 +1,8 @@
 set thread_count 8
 
-# die, written once by flow/size_die.tcl from the first synthesis
-set die_width 194.40
-set die_height 97.20
+# die, written by flow/size_die.tcl from the synthesis of the frozen RTL
+set die_width 203.04
+set die_height 101.52
 
 # floorplan
 set target_utilization 0.46
