@@ -20,6 +20,8 @@ class isu_op;
   longint      accepted = -1;
   int          seq = -1;
   longint      renamed = -1;
+  longint      dispatched = -1;
+  int          entry = -1;
   int          rename_index;
   bit          flushed;
 
@@ -52,6 +54,11 @@ class isu_op;
   longint      res_due = -1;
   bit          retired;
 
+  // epoch and speculative bit as seen on iss*, and the cycle the spine cancelled its result
+  bit [5:0]    left_epoch;
+  bit          left_spec;
+  longint      cancelled = -1;
+
   // plans of a directed test; -1 leaves them to the spine
   int          plan_result = -1;
   int          plan_resolve = -1;
@@ -81,9 +88,12 @@ class isu_op;
     return kind == 0 && !single && dst_valid;
   endfunction
 
+  // string variables, because a conditional of two literals is padded to the wider one
   function string describe();
-    return $sformatf("op %0d (group %0d slot %0d, queue %0d%s%s)", id, group, slot, queue,
-                     branch ? ", branch" : "", single ? ", single" : "");
+    string flags = "";
+    if (branch) flags = {flags, ", branch"};
+    if (single) flags = {flags, ", single"};
+    return $sformatf("op %0d (group %0d slot %0d, queue %0d%s)", id, group, slot, queue, flags);
   endfunction
 
 endclass

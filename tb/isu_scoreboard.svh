@@ -340,6 +340,8 @@ class isu_scoreboard;
       return;
     end
     if (op.queue != q) fail($sformatf("%s leaves on iss%0d", op.describe(), q));
+    op.left_epoch = epoch;
+    op.left_spec = spec;
     if (op.issue_count > 0) fail($sformatf("%s leaves again in cycle %0d (first in %0d)", op.describe(), cycle, op.issued));
     if (op.killed >= 0 && cycle > op.killed)
       fail($sformatf("%s leaves in cycle %0d although a mispredict killed it in cycle %0d", op.describe(), cycle, op.killed));
@@ -393,6 +395,14 @@ class isu_scoreboard;
     return last;
   endfunction
 
+  // an operation of the same queue older than op was selected in one of these cycles
+  function bit older_selected_in(isu_op op, longint first, longint last);
+    for (int i = 0; i < recent_id[op.queue].size(); i++)
+      if (recent_cycle[op.queue][i] >= first && recent_cycle[op.queue][i] <= last
+          && ops[recent_id[op.queue][i]].seq < op.seq) return 1;
+    return 0;
+  endfunction
+
   // decode to issue and dependent issue gap, each under its own conditions
   function void measure(isu_op op);
     if (op.renamed >= 0 && op.renamed == op.accepted + 1 + op.rename_index
@@ -413,11 +423,14 @@ class isu_scoreboard;
       if (p < 0) continue;
       producer = ops[p];
       if (!producer.broadcasts_on_select() || producer.issue_count == 0) continue;
-      if (op.renamed < 0 || op.renamed + 1 > producer.selected) continue;
+      if (op.dispatched < 0 || op.dispatched > producer.selected) continue;
       if (ready_from(other >= 0, other) > producer.selected + 1) continue;
-      if (older_selected_until(op, 0) > producer.selected) continue;
-      if (last_hold_full[op.queue] >= producer.selected + 1) continue;
+      if (older_selected_in(op, producer.selected + 1, op.selected)) continue;
       gap_pairs++;
+      if (trace && op.issued - producer.issued > 1)
+        $display("trace: %s left %0d cycles after its single-cycle producer %s, selected in %0d, hold register of bus %0d last full in %0d",
+                 op.describe(), op.issued - producer.issued, producer.describe(), producer.selected, op.queue,
+                 last_hold_full[op.queue]);
       if (int'(op.issued - producer.issued) > dependent_gap) dependent_gap = int'(op.issued - producer.issued);
     end
   endfunction

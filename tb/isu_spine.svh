@@ -43,6 +43,12 @@ class isu_spine;
   int         retire_next;
   int         pending_mispredict = -1;
 
+  // last mispredict given, for the kill rule on what has left on iss*
+  longint     mispredict_cycle = -10;
+  bit [5:0]   mispredict_ckpt;
+  int         mispredict_branch = -1;
+  bit         lost_checked;
+
   // inputs for the current cycle
   bit [3:0]   dec_valid;
   bit [111:0] dec_op [4];
@@ -89,6 +95,7 @@ class isu_spine;
     branches.delete();
     retire_next = 0;
     pending_mispredict = -1;
+    mispredict_cycle = -10;
     offer.delete();
   endfunction
 
@@ -210,9 +217,25 @@ class isu_spine;
     push_slots(slots);
   endfunction
 
+  // the interface's kill rule, on the epoch and speculative bit seen on iss*
+  function bit kill_rule(isu_op op, bit [5:0] ckpt);
+    return op.left_spec && 6'(op.left_epoch - ckpt) < 32;
+  endfunction
+
+  // no result for an operation the rule takes in; a correct-path one is lost
+  function void cancel(isu_op op, longint cycle);
+    op.cancelled = cycle;
+    if (op.wrong || op.flushed || op.seq > sb.ops[mispredict_branch].seq) return;
+    if (!lost_checked)
+      sb.fail($sformatf("the kill rule of the mispredict on checkpoint %0d in cycle %0d takes in %s, which is on the correct path (left with epoch %0d, speculative): its result tag %0d is never given",
+                        mispredict_ckpt, mispredict_cycle, op.describe(), op.left_epoch, op.dst_tag));
+  endfunction
+
   // an operation has left on iss* and was not dropped
   function void on_issue(isu_op op, longint cycle);
-    if (op.needs_result()) begin
+    if (op.needs_result() && cycle == mispredict_cycle && kill_rule(op, mispredict_ckpt)) begin
+      cancel(op, cycle);
+    end else if (op.needs_result()) begin
       if (op.plan_result >= 0) op.res_due = cycle + op.plan_result;
       else if (results_auto) op.res_due = cycle + range(result_min, result_max);
       results[op.queue].push_back(op.id);
@@ -273,7 +296,8 @@ class isu_spine;
     for (int q = 0; q < 4; q++) begin
       int best = -1;
       for (int i = results[q].size() - 1; i >= 0; i--)
-        if (sb.ops[results[q][i]].wrong || sb.ops[results[q][i]].flushed) results[q].delete(i);
+        if (sb.ops[results[q][i]].wrong || sb.ops[results[q][i]].flushed || sb.ops[results[q][i]].cancelled >= 0)
+          results[q].delete(i);
       for (int i = results[q].size() - 1; i >= 0; i--) begin
         isu_op op = sb.ops[results[q][i]];
         if (op.res_due < 0 || op.res_due > cycle) continue;
@@ -331,8 +355,15 @@ class isu_spine;
         if (trace)
           $display("trace: cycle %0d resolves %s, checkpoint %0d, %s", cycle, op.describe(), op.ckpt,
                    op.resolve_mispredict ? "mispredicted" : "correct");
-        if (op.resolve_mispredict) pending_mispredict = op.id;
-        else op.resolved = cycle;
+        if (op.resolve_mispredict) begin
+          pending_mispredict = op.id;
+          mispredict_cycle = cycle;
+          mispredict_ckpt = op.ckpt;
+          mispredict_branch = op.id;
+          for (int q = 0; q < 4; q++)
+            for (int i = 0; i < results[q].size(); i++)
+              if (kill_rule(sb.ops[results[q][i]], op.ckpt)) cancel(sb.ops[results[q][i]], cycle);
+        end else op.resolved = cycle;
         branches.delete(best);
       end
     end

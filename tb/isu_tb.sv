@@ -48,6 +48,7 @@ module isu_tb;
   logic [3:0]   model_iss_op_known;
   logic [3:0]   model_rename_valid;
   logic [3:0]   model_rename_packet;
+  logic [7:0]   model_free_count;
   logic [5:0]   model_ckpt_in_use;
 
   isu dut (
@@ -193,7 +194,7 @@ module isu_tb;
     .model_rename_old_tag (),
     .model_rename_epoch (),
     .model_rename_spec (),
-    .model_free_count (),
+    .model_free_count (model_free_count),
     .model_ckpt_in_use (model_ckpt_in_use),
     .model_oldest_ckpt (),
     .model_next_ckpt (),
@@ -214,6 +215,10 @@ module isu_tb;
   longint       reset_low = -1;
   longint       err_from_cycle = 1 << 30;
   string        failure;
+
+  // +case=NAME runs one directed case of a run alone, +case=none the run without them
+  string        only_case;
+  string        case_name;
 
   // expected error bits: set from a cycle, cleared from a cycle, or allowed at any time
   longint       err_set [8];
@@ -247,7 +252,7 @@ module isu_tb;
   bit           mispredict_offered;
   int           mispredict_to_rename = -1;
   bit           show_decode;
-  bit           show_gap;
+  bit           show_gap = 1;
   bit           show_mispredict;
   int           run_renamed;
   int           run_issued;
@@ -260,7 +265,8 @@ module isu_tb;
   end
 
   function automatic void fail(string message);
-    if (failure == "") failure = $sformatf("cycle %0d: %s", cycle, message);
+    if (failure == "")
+      failure = $sformatf("cycle %0d: %s%s", cycle, case_name == "" ? "" : {"case ", case_name, ": "}, message);
   endfunction
 
   function automatic logic [33:0] fields_of(int q, bit from_model);
@@ -361,6 +367,19 @@ module isu_tb;
     last_fields[q] = fields;
   endfunction
 
+  // dispatch cycle and queue entry of each operation, from the model's decisions of this cycle, which are
+  // settled by the falling edge; the ports do not show them
+  function automatic void note_dispatch();
+    for (int q = 0; q < 4; q++)
+      if (model.p_dispatch[q]) begin
+        isu_op op = sb.op_of(int'(model.dispatch_op[model.p_dispatch_slot[q]].body[31:0]) - 1);
+        if (op != null) begin
+          op.dispatched = cycle;
+          op.entry = model.p_dispatch_index[q];
+        end
+      end
+  endfunction
+
   function automatic void dump_waiting();
     int shown = 0;
     $display("watchdog: %0d groups offered, %0d free tags in the shadow list, %0d live checkpoints",
@@ -423,7 +442,7 @@ module isu_tb;
       err_from_cycle = cycle + 1;
     end
     rst_before = rst_n;
-    if (failure == "" && sb.failure != "") failure = $sformatf("cycle %0d: %s", cycle, sb.failure);
+    if (failure == "" && sb.failure != "") fail(sb.failure);
     if (cycle >= max_cycles) begin
       dump_waiting();
       fail("watchdog: the run did not finish in time");
@@ -438,6 +457,7 @@ module isu_tb;
 
   // inputs of the cycle that has just begun, in its middle
   always @(negedge clk_core) begin
+    note_dispatch();
     spine.drive(cycle);
     if (mispredict_open == cycle - 1 && spine.offered) mispredict_offered = 1;
     rst_n <= reset_left == 0;
@@ -543,6 +563,32 @@ module isu_tb;
   task automatic wait_cycle(longint target);
     while (cycle < target && failure == "") step();
   endtask
+
+  // a wait that leaves the verdict to the case
+  task automatic wait_left_by(isu_op op, longint last);
+    while (op.issue_count == 0 && !op.dropped && cycle < last && failure == "") step();
+  endtask
+
+  function automatic bit wanted(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  function automatic bit existing_cases();
+    return only_case == "" || only_case == "none";
+  endfunction
+
+  // the spine's knobs as a directed case expects them
+  function automatic void directed_knobs();
+    spine.mode = 0;
+    spine.generate_left = 0;
+    spine.bubble_percent = 0;
+    spine.mispredict_percent = 0;
+    spine.resolve_any_order = 0;
+    spine.resolve_min = 1;
+    spine.resolve_max = 2;
+    spine.result_min = 2;
+    spine.result_max = 2;
+  endfunction
 
   task automatic wait_quiet(int limit = 3000);
     repeat (limit) begin
@@ -724,18 +770,49 @@ module isu_tb;
              add.renamed + 1, add.issued, add.issued - producers[7].res_given);
   endtask
 
+  // a res0 tag displaced into the hold register by a single-cycle producer, and its consumer on queue 0
+  task automatic case_held_tag_gap();
+    isu_op multi = mul(0, 1);
+    isu_op producer, consumer;
+    case_name = "held_tag_gap";
+    directed_knobs();
+    wait_quiet();
+    hold(multi);
+    push(multi);
+    wait_issued(multi);
+    step(2);
+    producer = alu(0, 2);
+    consumer = alu(0, 3, 2);
+    push(producer, consumer);
+    wait_accepted(producer);
+    multi.res_due = producer.accepted + 2;
+    wait_quiet();
+    $display("held_tag_gap: res0 tag in cycle %0d, producer selected in %0d and left in %0d, consumer selected in %0d and left in %0d, gap %0d",
+             multi.res_given, producer.selected, producer.issued, consumer.selected, consumer.issued,
+             consumer.issued - producer.issued);
+    check("res0 tag of the multi-cycle operation", multi.res_given, producer.accepted + 2);
+    check("single-cycle producer selected the cycle after the res0 tag", producer.selected, multi.res_given + 1);
+    if (consumer.issued - producer.issued != 1)
+      fail($sformatf("%s left %0d cycles after its single-cycle producer %s, not 1: the producer was selected in cycle %0d with the res0 tag of cycle %0d due on bus 0, and the hold register of bus 0 was full in cycle %0d",
+                     consumer.describe(), consumer.issued - producer.issued, producer.describe(), producer.selected,
+                     multi.res_given, sb.last_hold_full[0]));
+    case_name = "";
+  endtask
+
   task automatic run_result_bus();
-    case_bus_conflict();
-    case_bus_burst();
-    show_decode = 1;
-    show_gap = 1;
-    spine.mode = 1;
-    spine.workload_multi = 35;
-    spine.result_min = 1;
-    spine.result_max = 4;
-    spine.generate_left = 400;
-    while (spine.generate_left > 0 && failure == "") step();
-    drain();
+    if (existing_cases()) begin
+      case_bus_conflict();
+      case_bus_burst();
+      show_decode = 1;
+      spine.mode = 1;
+      spine.workload_multi = 35;
+      spine.result_min = 1;
+      spine.result_max = 4;
+      spine.generate_left = 400;
+      while (spine.generate_left > 0 && failure == "") step();
+      drain();
+    end
+    if (wanted("held_tag_gap")) case_held_tag_gap();
   endtask
 
   // R2: an entry waiting in section 0 while section 1 fills, stalls dispatch and drains
@@ -801,19 +878,101 @@ module isu_tb;
     wait_quiet();
   endtask
 
-  task automatic run_sections();
-    case_sections(0);
-    case_sections(1);
+  // queue 0 with X in entry 15 and Y in entry 16 waiting for a load, and four-queue groups behind them
+  task automatic case_section_stall();
+    isu_op load = mul(3, 20);
+    isu_op first, second;
+    longint start;
+    int renamed = 0;
+    int stall = 0;
+    int longest = 0;
+    longint longest_from = -1;
+    int fewest_tags = 96;
+    int most_used = 0;
+    case_name = "section_stall";
+    directed_knobs();
+    wait_quiet();
     reset_block(2);
-    for (int q = 0; q < 4; q++) case_rewrite_while_idle(q);
-    spine.mode = 2;
-    spine.random_queue_skew = 60;
-    spine.result_min = 1;
-    spine.result_max = 30;
-    spine.resolve_max = 8;
-    spine.generate_left = 400;
-    while (spine.generate_left > 0 && failure == "") step();
-    drain();
+    hold(load);
+    push(load);
+
+    // entries 0 to 14 of queue 0, then X
+    for (int g = 0; g < 4; g++) begin
+      isu_op slots [4];
+      for (int s = 0; s < 4; s++) slots[s] = alu(0);
+      if (g == 3) begin
+        first = alu(0, -1, 20);
+        slots[3] = first;
+      end
+      spine.push_slots(slots);
+    end
+
+    // Y, then groups on all four queues with two destinations each
+    second = alu(0, -1, 20);
+    push(second, alu(1, 8), alu(2), alu(3, 9));
+    for (int g = 0; g < 44; g++) begin
+      int base = 10 + (g % 4) * 2;
+      if (g % 2 == 0) push(alu(0, base), alu(1, base + 1), alu(2), alu(3));
+      else push(alu(0), alu(1), alu(2, base), alu(3, base + 1));
+    end
+
+    // X is the fourth queue-0 operation of its group, so it is dispatched four cycles after its rename
+    while (first.renamed < 0 && failure == "") step();
+    start = first.renamed + 4;
+    load.res_due = start + 40;
+    wait_cycle(start);
+    for (int c = 0; c < 60 && failure == ""; c++) begin
+      int count = $countones(model_rename_valid);
+      int used = 0;
+      bit room = 1;
+      for (int q = 0; q < 4; q++) begin
+        int in_queue = 0;
+        for (int i = 0; i < sb.waiting[q].size(); i++) if (sb.ops[sb.waiting[q][i]].renamed >= 0) in_queue++;
+        if (in_queue >= ENTRIES) room = 0;
+        if (in_queue > used) used = in_queue;
+      end
+      if (c < 40) renamed += count;
+      if (count == 0 && sb.buffer_left.size() > 0 && model_free_count >= 4 && room) begin
+        stall++;
+        if (stall > longest) begin
+          longest = stall;
+          longest_from = cycle - stall + 1;
+        end
+        if (int'(model_free_count) < fewest_tags) fewest_tags = model_free_count;
+        if (used > most_used) most_used = used;
+      end else stall = 0;
+      step();
+    end
+    wait_quiet();
+    if (first.entry != 15 || second.entry != 16 || first.dispatched != start || second.dispatched != start + 1)
+      fail($sformatf("X took entry %0d in cycle %0d and Y entry %0d in cycle %0d, not entries 15 and 16 in cycles %0d and %0d",
+                     first.entry, first.dispatched, second.entry, second.dispatched, start, start + 1));
+    $display("section_stall: X took entry %0d in cycle %0d and Y entry %0d in %0d, load result in %0d, X left in %0d, Y in %0d; %0d operations renamed in the 40 cycles of the wait (%0.2f a cycle); longest run without a rename %0d cycles from cycle %0d, with at least %0d free tags and at most %0d operations of a queue renamed and waiting",
+             first.entry, first.dispatched, second.entry, second.dispatched, load.res_given, first.issued, second.issued,
+             renamed, renamed / 40.0, longest, longest_from, fewest_tags, most_used);
+    check("load result", load.res_given, start + 40);
+    if (longest > 0)
+      fail($sformatf("renaming stopped for %0d cycles from cycle %0d with groups waiting, at least %0d tags free and at most %0d operations in any queue; %0d operations renamed in the 40 cycles, not 160",
+                     longest, longest_from, fewest_tags, most_used, renamed));
+    case_name = "";
+  endtask
+
+  task automatic run_sections();
+    if (existing_cases()) begin
+      case_sections(0);
+      case_sections(1);
+      reset_block(2);
+      for (int q = 0; q < 4; q++) case_rewrite_while_idle(q);
+      spine.mode = 2;
+      spine.random_queue_skew = 60;
+      spine.result_min = 1;
+      spine.result_max = 30;
+      spine.resolve_max = 8;
+      spine.generate_left = 400;
+      while (spine.generate_left > 0 && failure == "") step();
+      drain();
+    end
+    if (wanted("section_stall")) case_section_stall();
   endtask
 
   // R3: wrong paths that pop every free tag, and the restore of head, lap and P
@@ -991,30 +1150,142 @@ module isu_tb;
     wait_quiet();
   endtask
 
+  // a branch with a destination, mispredicted while its result is outstanding, and a reader on the correct path
+  task automatic case_branch_link(bit single);
+    isu_op link = spine.operation(2, single, 5, 4, -1);
+    isu_op reader, after;
+    longint mispredict;
+    case_name = single ? "branch_link single-cycle" : "branch_link multi-cycle";
+    directed_knobs();
+    spine.lost_checked = 1;
+    wait_quiet();
+    link.branch = 1;
+    link.plan_result = 8;
+    link.plan_resolve = 2;
+    link.plan_mispredict = 1;
+    push(alu(0, 6), link, alu(1, 5), alu(3, 7, 5));
+    wait_issued(link);
+    while (!link.mispredicted && cycle < link.issued + 40 && failure == "") step();
+    if (!link.mispredicted) fail("the branch-and-link was never resolved");
+    mispredict = link.resolved;
+    reader = alu(0, 8, 5);
+    after = alu(1, 9, 8);
+    push(reader, after);
+    wait_left_by(after, mispredict + 64);
+    $display("%s: branch left in cycle %0d with epoch %0d, speculative %0d; mispredict in %0d; result due in %0d, given in %0d, cancelled in %0d; reader of r5 renamed in %0d, left in %0d; its consumer left in %0d",
+             case_name, link.issued, link.left_epoch, link.left_spec, mispredict, link.res_due, link.res_given,
+             link.cancelled, reader.renamed, reader.issued, after.issued);
+    if (!single && link.res_given < 0)
+      fail($sformatf("the result tag %0d of the branch-and-link %s was never given: the spine cancelled it in cycle %0d by the kill rule of its own mispredict on checkpoint %0d (it left with epoch %0d, speculative %0d)",
+                     link.dst_tag, link.describe(), link.cancelled, link.ckpt, link.left_epoch, link.left_spec));
+    if (reader.issue_count == 0)
+      fail($sformatf("the correct-path reader %s of tag %0d did not leave within 64 cycles of the mispredict in cycle %0d",
+                     reader.describe(), reader.src1_tag, mispredict));
+    if (after.issue_count == 0)
+      fail($sformatf("%s, a consumer of that reader, did not leave within 64 cycles of the mispredict", after.describe()));
+    spine.lost_checked = 0;
+    wait_quiet();
+    case_name = "";
+  endtask
+
+  // a load that outlives its released epoch while 32 more checkpoints are released, then a mispredict
+  task automatic case_epoch_alias();
+    isu_op first = branch_op(0);
+    isu_op load = mul(3, 20);
+    isu_op waiting = alu(1, 21, 20);
+    isu_op kill, reader;
+    isu_op branches [$];
+    longint mispredict;
+    case_name = "epoch_alias";
+    directed_knobs();
+    spine.lost_checked = 1;
+    wait_quiet();
+    hold(first);
+    hold(load);
+    push(first);
+    push(load, waiting);
+    wait_issued(first);
+    wait_issued(load);
+    if (!load.left_spec || load.left_epoch != first.ckpt)
+      fail($sformatf("the load left with epoch %0d and speculative bit %0d, not on checkpoint %0d", load.left_epoch,
+                     load.left_spec, first.ckpt));
+    resolve(first, 0);
+    while (first.released < 0 && cycle < load.issued + 40 && failure == "") step();
+    if (first.released < 0) fail("the load's checkpoint was not released");
+
+    // 32 branches renamed, resolved and released while the load is outstanding
+    for (int i = 0; i < 32; i++) begin
+      isu_op branch = branch_op(i % 3);
+      branch.plan_resolve = 1;
+      branch.plan_mispredict = 0;
+      branches.push_back(branch);
+      push(branch);
+    end
+    while (branches[31].released < 0 && cycle < first.released + 400 && failure == "") step();
+    if (branches[31].released < 0) fail("the 32 branches after the load were not all released");
+
+    kill = branch_op(1);
+    kill.plan_resolve = 2;
+    kill.plan_mispredict = 1;
+    push(kill, alu(2, 20), alu(0, 23, 20));
+    while (!kill.mispredicted && cycle < branches[31].released + 100 && failure == "") step();
+    if (!kill.mispredicted) fail("the younger branch was never resolved");
+    mispredict = kill.resolved;
+    reader = alu(0, 22, 20);
+    push(reader);
+    step(3);
+    give_result(load);
+    wait_left_by(reader, mispredict + 64);
+    wait_left_by(waiting, mispredict + 64);
+    $display("epoch_alias: load left in cycle %0d with epoch %0d, speculative %0d; checkpoint %0d released in %0d, checkpoints %0d to %0d released by %0d; mispredict on checkpoint %0d in %0d, (epoch - checkpoint) mod 64 = %0d; load result given in %0d, cancelled in %0d; waiting consumer left in %0d, correct-path reader in %0d",
+             load.issued, load.left_epoch, load.left_spec, first.ckpt, first.released, branches[0].ckpt,
+             branches[31].ckpt, branches[31].released, kill.ckpt, mispredict, 6'(load.left_epoch - kill.ckpt),
+             load.res_given, load.cancelled, waiting.issued, reader.issued);
+    if (load.res_given < 0)
+      fail($sformatf("the result tag %0d of the load %s was never given: the spine cancelled it in cycle %0d by the kill rule of the mispredict on checkpoint %0d, since it left with epoch %0d and speculative bit %0d",
+                     load.dst_tag, load.describe(), load.cancelled, kill.ckpt, load.left_epoch, load.left_spec));
+    if (waiting.issue_count == 0)
+      fail($sformatf("%s, waiting for the load since cycle %0d, did not leave within 64 cycles of the mispredict",
+                     waiting.describe(), waiting.renamed));
+    if (reader.issue_count == 0)
+      fail($sformatf("the correct-path reader %s of the load's tag did not leave within 64 cycles of the mispredict",
+                     reader.describe()));
+    spine.lost_checked = 0;
+    wait_quiet();
+    case_name = "";
+  endtask
+
   task automatic run_epochs();
     isu_op open;
     int most = 0;
-    case_reused_number(open);
-    resolve(open, 0);
-    wait_quiet();
-    case_release_in_dispatch();
+    if (existing_cases()) begin
+      case_reused_number(open);
+      resolve(open, 0);
+      wait_quiet();
+      case_release_in_dispatch();
 
-    // random run at the checkpoint limit, killed operations dropped by the rule
-    spine.mode = 2;
-    spine.random_branch_percent = 45;
-    spine.resolve_min = 10;
-    spine.resolve_max = 40;
-    spine.resolve_any_order = 1;
-    spine.mispredict_percent = 6;
-    spine.result_min = 1;
-    spine.result_max = 5;
-    spine.generate_left = 900;
-    while (spine.generate_left > 0 && failure == "") begin
-      step();
-      if (model_ckpt_in_use > most) most = model_ckpt_in_use;
+      // random run at the checkpoint limit, killed operations dropped by the rule
+      spine.mode = 2;
+      spine.random_branch_percent = 45;
+      spine.resolve_min = 10;
+      spine.resolve_max = 40;
+      spine.resolve_any_order = 1;
+      spine.mispredict_percent = 6;
+      spine.result_min = 1;
+      spine.result_max = 5;
+      spine.generate_left = 900;
+      while (spine.generate_left > 0 && failure == "") begin
+        step();
+        if (model_ckpt_in_use > most) most = model_ckpt_in_use;
+      end
+      drain();
+      if (most != 32) fail($sformatf("the random part reached %0d checkpoints in use, not the limit of 32", most));
     end
-    drain();
-    if (most != 32) fail($sformatf("the random part reached %0d checkpoints in use, not the limit of 32", most));
+    if (wanted("branch_link")) begin
+      case_branch_link(1);
+      case_branch_link(0);
+    end
+    if (wanted("epoch_alias")) case_epoch_alias();
   endtask
 
   // R5: groups that leave over several cycles, and result to issue timing
@@ -1254,14 +1525,84 @@ module isu_tb;
     case_idle_reset();
   endtask
 
-  // mispredicts with the killed path at every position of the pipeline
+  // a wrong-path group offered while dec_ready is low in the mispredict cycle, then kept or withdrawn
+  task automatic case_wrong_path(bit keep);
+    isu_op producer = mul(3, 20);
+    isu_op branch = branch_op(1);
+    isu_op wrong [4];
+    isu_op right [4];
+    longint mispredict;
+    longint first_refused = -1;
+    int refused = 0;
+    bit ready_in_mispredict;
+    case_name = keep ? "wrong_path kept" : "wrong_path withdrawn";
+    directed_knobs();
+    wait_quiet();
+
+    // a watermark of 1 on queue 0 stalls dispatch behind a waiting operation, so the input buffer fills
+    apply_in_idle(packet(0, 1, 0));
+    hold(producer);
+    hold(branch);
+    push(producer, branch);
+    push(alu(0, -1, 20), alu(2, 3));
+    push(alu(0, -1, 20), alu(2, 4));
+    push(alu(1, 5), alu(2, 6));
+    push(alu(3, 7), alu(1, 8));
+    for (int s = 0; s < 4; s++) wrong[s] = alu(s, 10 + s, 5);
+    push(wrong[0], wrong[1], wrong[2], wrong[3]);
+    wait_issued(branch);
+    while (refused < 3 && cycle < branch.issued + 60 && failure == "") begin
+      if (spine.offer.size() > 0 && spine.offer[0] == wrong[0].id && dut_dec_ready === 1'b0) begin
+        if (first_refused < 0) first_refused = cycle;
+        refused++;
+      end else refused = 0;
+      step();
+    end
+    if (refused < 3) fail("the group W was never held off by dec_ready low");
+
+    resolve(branch, 1);
+    mispredict = cycle;
+    ready_in_mispredict = dut_dec_ready;
+    step();
+    if (spine.offer.size() < 4 || spine.offer[0] != wrong[0].id)
+      fail("the group W is not the next group offered after the mispredict");
+    if (!keep) repeat (4) void'(spine.offer.pop_front());
+    for (int s = 0; s < 4; s++) right[s] = alu(s, 14 + s, s % 2 == 1 ? 13 + s : -1);
+    push(right[0], right[1], right[2], right[3]);
+    step(30);
+    give_result(producer);
+    wait_quiet();
+    $display("%s: W offered from cycle %0d, dec_ready %0d in the mispredict cycle %0d; W accepted in %0d, renamed in %0d, left in %0d; the correct-path group accepted in %0d, renamed in %0d (M + %0d), left in %0d",
+             case_name, first_refused, ready_in_mispredict, mispredict, wrong[0].accepted, wrong[0].renamed,
+             wrong[0].issued, right[0].accepted, right[0].renamed, right[0].renamed - mispredict, right[0].issued);
+    if (ready_in_mispredict) fail("dec_ready was high in the mispredict cycle");
+    foreach (wrong[s])
+      if (wrong[s].renamed >= 0 || wrong[s].issue_count > 0)
+        fail($sformatf("wrong-path %s, offered while dec_ready was low in the mispredict cycle %0d, was accepted in cycle %0d, renamed in %0d and left in %0d",
+                       wrong[s].describe(), mispredict, wrong[s].accepted, wrong[s].renamed, wrong[s].issued));
+    if (right[0].renamed < 0 || right[0].renamed > mispredict + 5)
+      fail($sformatf("the first correct-path group was renamed in cycle %0d, more than 5 cycles after the mispredict in %0d",
+                     right[0].renamed, mispredict));
+    apply_in_idle(packet(0, ENTRIES, 0));
+    case_name = "";
+  endtask
+
   task automatic run_mispredicts();
+    show_mispredict = 1;
+    show_decode = 0;
+    if (existing_cases()) run_killed_positions();
+    if (wanted("wrong_path")) begin
+      case_wrong_path(0);
+      case_wrong_path(1);
+    end
+  endtask
+
+  // mispredicts with the killed path at every position of the pipeline
+  task automatic run_killed_positions();
     int left_in_m1 = 0;
     int selected_in_m1 = 0;
     int waiting = 0;
     int buffered = 0;
-    show_mispredict = 1;
-    show_decode = 0;
     for (int d = 0; d < 10; d++) begin
       isu_op branch = branch_op(d % 4);
       isu_op producer = mul(3, 30);
@@ -1645,6 +1986,7 @@ module isu_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", only_case));
     spine.seed(seed);
     spine.trace = $test$plusargs("trace");
     sb.trace = spine.trace;
