@@ -145,3 +145,133 @@ by their label in the RTL.
        against the requirements' four result-tag buses.
      - the floorplan check (``make check-floorplan``: signal pins on the south
        edge only, supply pins on M7 at the north and south edges)
+
+Second review
+-------------
+
+A second review of the plan, again by reading only, raised five cases after
+the first layout. Each was given a directed test that was run on the design as
+it then stood (RTL and model of commit 9ca078a) before anything was changed.
+The outcomes of those runs are in doc/verification.rst. The fix of R15
+replaces that of R2, and the fix of R16 replaces that of R1 and takes the
+eight compares a source that R11 declined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - A branch-and-link writes r14 and takes checkpoint k as its own epoch.
+       Its mispredict kills it by its own rule, so the spine drops its
+       result, while the restored map names its tag. The reader of r14 waited
+       for ever (multi-cycle variant failed, single-cycle variant passed).
+     - serious
+     - A branch takes the epoch and speculative bit of the operations before
+       it, and the spine resolves it on (epoch + 1) mod 64.
+     - ``test=epochs`` (``case_branch_link``, single-cycle and multi-cycle
+       result)
+   * - R13
+     - A load left with epoch 0 and its speculative bit set. Checkpoint 0 and
+       32 more were released during its miss, and a mispredict on checkpoint
+       33 matched (0 - 33) mod 64 = 31, so the spine dropped the load's
+       result.
+     - serious
+     - Output ``rel_valid`` and ``rel_ckpt`` gives each release a cycle later,
+       and the spine clears the speculative bits that it holds.
+     - ``test=epochs`` (``case_epoch_alias``), every run's cycle compare of
+       ``rel*`` with the model
+   * - R14
+     - A wrong-path group offered while ``dec_ready`` was low in the
+       mispredict cycle and still offered afterwards was accepted in M + 2 and
+       issued as correct-path work. The block behaved as specified, so the
+       fault was in the contract.
+     - serious
+     - Decode must withdraw or replace such a group in M + 1, stated as an
+       exception to holding an offer. No RTL change.
+     - ``test=mispredicts`` (``case_wrong_path``, mispredict with
+       ``dec_ready`` low), and the bench's check of its own driver
+   * - R15
+     - Two operations in entries 15 and 16 of one queue waited 40 cycles for
+       a load. Allocation stopped with 30 entries free, and renaming ran at
+       1.70 a cycle against 4, stopping for 26 cycles.
+     - serious
+     - The sections are replaced by allocation of the lowest free entry and
+       an age matrix, from which the oldest eligible entry is selected. N is
+       taken down to 24 for area.
+     - ``test=sections`` (``case_section_stall``), assertions
+       ``a_write_youngest`` and ``a_select_found`` in the issue queue
+   * - R16
+     - One ``res0`` tag was displaced by a single-cycle producer's tag into
+       the hold register, whose mask delayed the producer's single-cycle
+       consumer. The dependent gap was 2, and the figure excluded held tags,
+       so it had passed.
+     - serious
+     - Each result-tag bus has a select lane and a result lane, every source
+       compares with all eight tags, and the hold register and mask are
+       removed. The figure has no exclusion.
+     - ``test=result_bus`` (``case_held_tag_gap``), the
+       ``dependent_issue_gap_cycles`` figure of every run
+
+Review of the changed plan
+--------------------------
+
+The plan with the fixes of R12 to R16 was reviewed again from the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The result lanes double the wakeup compares, and the age matrix adds
+       N(N-1)/2 flip-flops a queue. Recomputed at N = 32 the block grows to
+       about 70,000 placed cells and starts the frozen outline at about 57%.
+       At N = 24 it is still about 59,000.
+     - serious
+     - N is set to 24, the bottom of its range. The planned size is
+       corrected to the measured one, and the outline is sized again at 46%
+       for the changed RTL, which is frozen again.
+     - synthesis at N = 24, 28 and 32 (doc/spec.rst, Sizes),
+       ``make check-floorplan``
+   * - R18
+     - The wakeup-loop estimate was carried over from the plan with sections,
+       four compares a source and a 30 um band.
+     - moderate
+     - The result lanes compare the ``res*`` input registers, so their
+       matches start at the clock edge and only the select-lane compares lie
+       in the loop. The loop is judged on the placed and routed timing.
+     - the placed timing of each run, with the loop's worst path recorded in
+       runs/
+   * - R19
+     - ``rel_valid`` and ``rel_ckpt`` add seven signal pins, 1,047 in all.
+     - minor
+     - Counted in the floorplan, with ``rel*`` between ``br*`` and
+       ``err_report`` at the east end.
+     - ``make check-floorplan`` (pin order)
+   * - R20
+     - The speculative bit of a rename group with a branch could be read as
+       counting the group's own new checkpoint. A load before the first
+       branch after reset would then be speculative on a checkpoint that
+       never clears it.
+     - minor
+     - The interface states that the checkpoint allocated in the rename cycle
+       does not count.
+     - the cycle compare with the model in every run
+   * - R21
+     - "No resolution of checkpoint k from M + 1" forbids resolving the
+       number when it is allocated again.
+     - minor
+     - Reworded: no resolution of a freed checkpoint until its number is
+       allocated again.
+     - ``test=epochs`` and the random runs, whose spine resolves reused
+       numbers
