@@ -148,10 +148,10 @@ requirements fix.
 The wakeup loop runs from the ready flip-flops of an entry through the
 age-matrix select, the one-hot multiplexer of the destination tag, the select
 lane of the result-tag bus across all four queues and the 7-bit compares of
-every source of every entry, back to the ready flip-flops. At N = 32 that is
-1,024 compares of seven bits against the four select lanes. The plan
-estimated 0.92 ns of logic and wire at SS in LVT for a bus of about 180 um
-with 256 loads, about 1.05 ns with derates and uncertainty, and about 1.34 ns
+every source of every entry, back to the ready flip-flops. At N = 24 that is
+768 compares of seven bits against the four select lanes. For the planned
+N = 32 (1,024 compares) the plan estimated 0.92 ns of logic and wire at SS in
+LVT for a bus of about 180 um with 256 loads, about 1.05 ns with derates and uncertainty, and about 1.34 ns
 in RVT. The queue band therefore uses LVT cells with SLVT on the loop, and
 every other condition of select (the read-clock enable, the watermark, the
 free entry) is computed from flip-flops so that nothing late gates it.
@@ -186,16 +186,18 @@ bits 87 to 45, the branch and single flags and a parity bit.
 Sizes
 -----
 
-The first table gives the planned estimates. N stays at 32, the top of its
-range, because the measured size is above the plan: the planned size is
-corrected to the measured one in the second table, and nothing is cut or
-added to meet it.
+The first table gives the estimates of the plan, made for N = 32 with two
+sections a queue and four compares a source. The result lanes and the age
+matrix of the second review (doc/design_review.rst, R15 to R17) added about
+40% to the queues, so N was taken down to 24, the bottom of its range, and the
+planned size is corrected to the measured one in the last table. Nothing is
+cut or added to meet it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Estimate of the plan
    * - flip-flops
      - about 8,100: issue-queue entries 4,100, input buffer 900, stage and
        issue registers 1,600, free list 700, map, busy table and checkpoint
@@ -212,39 +214,68 @@ added to meet it.
    * - core at 46% utilization
      - about 15,700 um2, so a die of about 178 x 89 um
    * - signal pins
-     - 1,040 on the south edge, a mean pitch of about 0.17 um
+     - 1,047 on the south edge with ``rel*``, a mean pitch of about 0.19 um
 
-.. list-table:: Measured at N = 32 (sign-off run S2, commit fc13256)
+.. list-table:: Synthesis of the RTL with the review changes, by N
+   :header-rows: 1
+
+   * - N
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - 32
+     - 59,168
+     - 9,372
+     - 8,499
+   * - 28
+     - 53,318
+     - 8,368
+     - 7,648
+   * - 24
+     - 47,878
+     - 7,432
+     - 6,898
+   * - 32, before the review changes
+     - 41,936
+     - 7,437
+     - 6,193
+
+Each entry of the four queues costs about 1,460 synthesized cells, so 50,000
+placed cells would need N of about 19, below the range.
+
+.. list-table:: Measured at N = 24 (flow at commit 9bdb570)
    :header-rows: 1
 
    * - Item
      - Measured
    * - synthesized cells
-     - 41,922, of which 7,437 flip-flops and 254 clock gates
+     - 47,878, of which 7,432 flip-flops and 314 clock gates
    * - placed standard cells (no fill or taps)
-     - 51,546, after scan, the clock tree and hold repair
+     - 58,491, after scan, the clock tree and hold repair
    * - standard-cell area
-     - 7,601 um2
+     - 8,459 um2
    * - SRAM area
      - 1,226 um2
    * - die
-     - 194.40 x 97.20 um (18,896 um2), core 190.08 x 92.88 um
+     - 203.04 x 101.52 um (20,612 um2), core 198.72 x 97.20 um
    * - utilization
-     - 45.5% at the floorplan, 50.4% routed
+     - 45.2% at the floorplan, 50.1% routed
 
-The planned size of about 50,000 standard cells is corrected to about 51,500
-at N = 32 (52,300 in run S1, with the first grid). The die is larger than
-the first estimate because the floorplan sizes
-every flip-flop at its scan flip-flop's area.
+The planned size of about 50,000 standard cells is corrected to about 58,500
+at N = 24. Before the review changes the block had 51,546 placed cells at
+N = 32 (sign-off run S2). The die is larger than the first estimate because
+the floorplan sizes every flip-flop at its scan flip-flop's area.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a3c8fae with N = 32, and the outline is fixed at
-194.40 x 97.20 um (18,896 um2), set from the first synthesis at 46% starting
-utilization. From the freeze the RTL changes only for a reason from a report,
-a review or a failing test, and each such change names its reason in its
-commit.
+The RTL was first frozen at commit a3c8fae with N = 32 and an outline of
+194.40 x 97.20 um. The second review changed the queues, the wakeup and the
+ports, so the RTL is frozen again at commit 10fc2bd with N = 24, and the
+outline is fixed at 203.04 x 101.52 um (20,612 um2), set from the synthesis of
+that RTL at 46% starting utilization. From the freeze the RTL changes only for
+a reason from a report, a review or a failing test, and each such change
+names its reason in its commit.
 
 Clocks, modes and reset
 -----------------------
