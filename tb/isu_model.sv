@@ -1,5 +1,5 @@
 module isu_model #(
-  parameter int IQ_ENTRIES = 32
+  parameter int IQ_ENTRIES = 24
 ) (
   input  logic              clk_core,
   input  logic              rst_n,
@@ -69,6 +69,9 @@ module isu_model #(
   input  logic              br_mispredict,
   input  logic [5:0]        br_ckpt,
 
+  output logic              rel_valid,
+  output logic [5:0]        rel_ckpt,
+
   output logic [7:0]        err_report,
 
   // model outputs, for the testbench's checks and figures:
@@ -107,7 +110,6 @@ module isu_model #(
 );
 
   localparam int N = IQ_ENTRIES;
-  localparam int HALF = IQ_ENTRIES / 2;
   localparam int LIST = 96;
 
   typedef struct packed {
@@ -198,11 +200,13 @@ module isu_model #(
 
   // issue queues
   entry_t            queue_entry [4][IQ_ENTRIES];
-  int                tail_section [4];
-  int                tail_position [4];
+  int unsigned       entry_age [4][IQ_ENTRIES];
+  int unsigned       next_age [4];
   int                watermark [4];
-  logic              hold_full [4];
-  logic [6:0]        hold_tag [4];
+
+  // release register
+  logic              release_valid;
+  logic [5:0]        release_number;
 
   // issue registers
   logic [3:0]        issue_valid;
@@ -229,16 +233,12 @@ module isu_model #(
   logic [3:0]        p_select;
   int                p_select_index [4];
   logic [3:0]        p_select_killed;
-  logic [3:0]        p_bus_valid;
-  logic [6:0]        p_bus_tag [4];
-  logic [3:0]        p_hold_full;
-  logic [6:0]        p_hold_tag [4];
+  logic [3:0]        p_select_lane;
+  logic [6:0]        p_select_tag [4];
 
   logic [3:0]        p_dispatch;
   int                p_dispatch_slot [4];
   int                p_dispatch_index [4];
-  int                p_dispatch_section [4];
-  int                p_dispatch_position [4];
   logic [3:0]        p_dispatch_ready1;
   logic [3:0]        p_dispatch_ready2;
 
@@ -283,20 +283,15 @@ module isu_model #(
     return spec && !(p_release && epoch == p_release_number);
   endfunction
 
+  // both lanes of the four result-tag buses
   function automatic logic on_bus(logic [6:0] tag);
     logic hit;
     hit = 1'b0;
-    for (int q = 0; q < 4; q++)
-      if (p_bus_valid[q] && p_bus_tag[q] == tag) hit = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      if (p_select_lane[q] && p_select_tag[q] == tag) hit = 1'b1;
+      if (res_q_valid[q] && res_q_tag[q] == tag) hit = 1'b1;
+    end
     return hit;
-  endfunction
-
-  function automatic logic section_empty(int q, int section);
-    logic empty;
-    empty = 1'b1;
-    for (int i = section * HALF; i < (section + 1) * HALF; i++)
-      if (queue_entry[q][i].valid) empty = 1'b0;
-    return empty;
   endfunction
 
   function automatic int occupancy(int q);
@@ -310,7 +305,7 @@ module isu_model #(
   function automatic logic eligible(int q, int i);
     entry_t e;
     e = queue_entry[q][i];
-    return e.valid && e.src1_ready && e.src2_ready && !(e.single && e.dst_valid && hold_full[q]);
+    return e.valid && e.src1_ready && e.src2_ready;
   endfunction
 
   function automatic logic packet_legal(logic [111:0] op);
@@ -363,10 +358,8 @@ module isu_model #(
 
     for (int q = 0; q < 4; q++) begin
       for (int i = 0; i < N; i++) queue_entry[q][i].valid = 1'b0;
-      tail_section[q] = 0;
-      tail_position[q] = 0;
+      next_age[q] = 0;
       watermark[q] = N;
-      hold_full[q] = 1'b0;
       inject_payload[q] = 1'b0;
     end
 
@@ -385,8 +378,7 @@ module isu_model #(
     p_signature_reload = 1'b0;
     p_select = '0;
     p_select_killed = '0;
-    p_bus_valid = '0;
-    p_hold_full = '0;
+    p_select_lane = '0;
     p_dispatch = '0;
     p_dispatch_ready1 = '0;
     p_dispatch_ready2 = '0;
@@ -404,12 +396,9 @@ module isu_model #(
     p_push = '0;
     for (int q = 0; q < 4; q++) begin
       p_select_index[q] = 0;
-      p_bus_tag[q] = '0;
-      p_hold_tag[q] = '0;
+      p_select_tag[q] = '0;
       p_dispatch_slot[q] = 0;
       p_dispatch_index[q] = 0;
-      p_dispatch_section[q] = tail_section[q];
-      p_dispatch_position[q] = tail_position[q];
       p_rename_operation[q] = '0;
     end
 
@@ -444,16 +433,12 @@ module isu_model #(
     for (int q = 0; q < 4; q++)
       if (issue_valid[q] && issue_entry[q].bad) p_errors[4] = 1'b1;
 
-    // select, older section first
+    // select, the oldest eligible entry by dispatch order
     for (int q = 0; q < 4; q++) begin
-      for (int pass = 0; pass < 2; pass++) begin
-        int section;
-        section = (pass == 0) ? 1 - tail_section[q] : tail_section[q];
-        for (int i = section * HALF; i < (section + 1) * HALF; i++) begin
-          if (!p_select[q] && eligible(q, i)) begin
-            p_select[q] = 1'b1;
-            p_select_index[q] = i;
-          end
+      for (int i = 0; i < N; i++) begin
+        if (eligible(q, i) && (!p_select[q] || entry_age[q][i] < entry_age[q][p_select_index[q]])) begin
+          p_select[q] = 1'b1;
+          p_select_index[q] = i;
         end
       end
       if (p_select[q])
@@ -461,23 +446,13 @@ module isu_model #(
                                        queue_entry[q][p_select_index[q]].epoch);
     end
 
-    // result buses and hold registers
+    // select lanes; the result lanes are the registered res inputs
     for (int q = 0; q < 4; q++) begin
       entry_t e;
       e = queue_entry[q][p_select_index[q]];
       if (p_select[q] && e.single && e.dst_valid) begin
-        p_bus_valid[q] = 1'b1;
-        p_bus_tag[q] = e.dst;
-        p_hold_full[q] = res_q_valid[q];
-        p_hold_tag[q] = res_q_tag[q];
-      end else if (hold_full[q]) begin
-        p_bus_valid[q] = 1'b1;
-        p_bus_tag[q] = hold_tag[q];
-        p_hold_full[q] = res_q_valid[q];
-        p_hold_tag[q] = res_q_tag[q];
-      end else if (res_q_valid[q]) begin
-        p_bus_valid[q] = 1'b1;
-        p_bus_tag[q] = res_q_tag[q];
+        p_select_lane[q] = 1'b1;
+        p_select_tag[q] = e.dst;
       end
     end
 
@@ -490,30 +465,16 @@ module isu_model #(
 
       if (slot >= 0 && !is_killed(dispatch_op[slot].spec, dispatch_op[slot].epoch) &&
           occupancy(q) < watermark[q]) begin
-        logic found;
-        found = 1'b1;
-        if (tail_position[q] < HALF) begin
-          p_dispatch_index[q] = tail_section[q] * HALF + tail_position[q];
-          p_dispatch_position[q] = tail_position[q] + 1;
-        end else if (section_empty(q, 1 - tail_section[q])) begin
-          p_dispatch_section[q] = 1 - tail_section[q];
-          p_dispatch_index[q] = p_dispatch_section[q] * HALF;
-          p_dispatch_position[q] = 1;
-        end else if (section_empty(q, tail_section[q])) begin
-          p_dispatch_index[q] = tail_section[q] * HALF;
-          p_dispatch_position[q] = 1;
-        end else begin
-          found = 1'b0;
-        end
+        operation_t o;
+        o = dispatch_op[slot];
+        p_dispatch[q] = 1'b1;
+        p_dispatch_slot[q] = slot;
+        p_dispatch_ready1[q] = !o.src1_valid || tag_ready[o.src1] || on_bus(o.src1);
+        p_dispatch_ready2[q] = !o.src2_valid || tag_ready[o.src2] || on_bus(o.src2);
 
-        if (found) begin
-          operation_t o;
-          o = dispatch_op[slot];
-          p_dispatch[q] = 1'b1;
-          p_dispatch_slot[q] = slot;
-          p_dispatch_ready1[q] = !o.src1_valid || tag_ready[o.src1] || on_bus(o.src1);
-          p_dispatch_ready2[q] = !o.src2_valid || tag_ready[o.src2] || on_bus(o.src2);
-        end
+        // lowest free entry, which exists below the watermark
+        for (int i = N - 1; i >= 0; i--)
+          if (!queue_entry[q][i].valid) p_dispatch_index[q] = i;
       end
     end
 
@@ -607,8 +568,8 @@ module isu_model #(
             p_rename_old_tag[s] = old_tag;
             p_pops++;
           end
-          p_rename_epoch[s] = op[5] ? ckpt_next : shared_epoch;
-          p_rename_spec[s] = op[5] ? 1'b1 : shared_spec;
+          p_rename_epoch[s] = shared_epoch;
+          p_rename_spec[s] = shared_spec;
 
           o.valid = 1'b1;
           o.queue = op[3:2];
@@ -692,19 +653,16 @@ module isu_model #(
       end
     end
 
-    // wakeup
-    for (int b = 0; b < 4; b++) begin
-      if (p_bus_valid[b]) begin
-        tag_ready[p_bus_tag[b]] = 1'b1;
-        for (int q = 0; q < 4; q++) begin
-          for (int i = 0; i < N; i++) begin
-            if (queue_entry[q][i].valid) begin
-              if (queue_entry[q][i].src1 == p_bus_tag[b]) queue_entry[q][i].src1_ready = 1'b1;
-              if (queue_entry[q][i].src2 == p_bus_tag[b]) queue_entry[q][i].src2_ready = 1'b1;
-            end
-          end
+    // wakeup from both lanes of every bus
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < N; i++)
+        if (queue_entry[q][i].valid) begin
+          if (on_bus(queue_entry[q][i].src1)) queue_entry[q][i].src1_ready = 1'b1;
+          if (on_bus(queue_entry[q][i].src2)) queue_entry[q][i].src2_ready = 1'b1;
         end
-      end
+    for (int q = 0; q < 4; q++) begin
+      if (p_select_lane[q]) tag_ready[p_select_tag[q]] = 1'b1;
+      if (res_q_valid[q]) tag_ready[res_q_tag[q]] = 1'b1;
     end
 
     // release
@@ -749,12 +707,10 @@ module isu_model #(
         e.bad = inject_payload[q];
         inject_payload[q] = 1'b0;
         queue_entry[q][p_dispatch_index[q]] = e;
-        tail_section[q] = p_dispatch_section[q];
-        tail_position[q] = p_dispatch_position[q];
+        entry_age[q][p_dispatch_index[q]] = next_age[q];
+        next_age[q]++;
         dispatch_op[p_dispatch_slot[q]].valid = 1'b0;
       end
-      hold_full[q] = p_hold_full[q];
-      hold_tag[q] = p_hold_tag[q];
     end
 
     // resolution
@@ -861,6 +817,8 @@ module isu_model #(
   task automatic drive_outputs();
     dec_ready <= ready_q;
     err_report <= errors;
+    rel_valid <= release_valid;
+    rel_ckpt <= release_valid ? release_number : 'x;
 
     iss0_valid <= issue_valid[0];
     iss1_valid <= issue_valid[1];
@@ -925,6 +883,8 @@ module isu_model #(
     br_q_mispredict = 1'b0;
     br_q_ckpt = '0;
     issue_valid = '0;
+    release_valid = 1'b0;
+    release_number = '0;
     issue_known = '0;
     issue_op_known = '0;
     for (int q = 0; q < 4; q++) issue_entry[q] = 'x;
@@ -938,14 +898,18 @@ module isu_model #(
   // nonblocking assignment to keep the testbench's sampling free of races.
   always @(posedge clk_core) begin
     logic [3:0] next_issue_valid;
+    logic       next_release_valid;
 
-    // the reset forces iss*_valid low already in its first cycle
+    // the reset forces iss*_valid and rel_valid low already in its first cycle
     for (int q = 0; q < 4; q++)
       next_issue_valid[q] = rst_q && rst_n && p_select[q] && !p_select_killed[q];
+    next_release_valid = rst_q && rst_n && p_release;
+    release_number = p_release_number;
 
     if (!rst_q) reset_state();
     else commit_normal();
     issue_valid = next_issue_valid;
+    release_valid = next_release_valid;
 
     // iss fields undefined from a reset until the next selection
     if (!rst_n) begin

@@ -17,11 +17,11 @@ class isu_op;
   bit [87:0]   body;
 
   // handshake and rename as the block sees them
+  longint      offered = -1;
   longint      accepted = -1;
   int          seq = -1;
   longint      renamed = -1;
   longint      dispatched = -1;
-  int          entry = -1;
   int          rename_index;
   bit          flushed;
 
@@ -54,9 +54,11 @@ class isu_op;
   longint      res_due = -1;
   bit          retired;
 
-  // epoch and speculative bit as seen on iss*, and the cycle the spine cancelled its result
+  // epoch and speculative bit as seen on iss*, the bit as the spine holds it after rel*,
+  // and the cycle in which the spine dropped the operation by the kill rule
   bit [5:0]    left_epoch;
   bit          left_spec;
+  bit          held_spec;
   longint      cancelled = -1;
 
   // plans of a directed test; -1 leaves them to the spine

@@ -19,11 +19,8 @@ class isu_scoreboard;
   int        live_ckpts [$];
   int        shadow_next;
 
-  // result buses as the block drives them
-  bit        hold_full [4];
-  int        hold_op [4];
+  // result lanes, and the selections of each queue
   int        res_log [4][longint];
-  longint    last_hold_full [4];
   int        recent_id [4][$];
   longint    recent_cycle [4][$];
 
@@ -32,10 +29,12 @@ class isu_scoreboard;
   longint    buffer_accepted [$];
   bit [3:0]  buffer_left [$];
 
-  // last mispredict taken by the block
+  // last mispredict taken by the block, and the last release
   longint    mispredict_cycle = -10;
   longint    mispredict_before = -10;
   bit [5:0]  mispredict_ckpt;
+  longint    release_cycle = -10;
+  bit [5:0]  release_ckpt;
 
   // figures
   int        decode_to_issue = -1;
@@ -73,10 +72,7 @@ class isu_scoreboard;
     order.delete();
     for (int q = 0; q < 4; q++) begin
       waiting[q].delete();
-      hold_full[q] = 0;
-      hold_op[q] = -1;
       res_log[q].delete();
-      last_hold_full[q] = -10;
       recent_id[q].delete();
       recent_cycle[q].delete();
     end
@@ -172,6 +168,8 @@ class isu_scoreboard;
       op.src2_tag = map_tag[op.src2_reg];
       op.src2_producer = map_producer[op.src2_reg];
       op.dst_tag = 0;
+      op.epoch = next_ckpt - 1;
+      op.epoch_owner = ckpt_owner[6'(next_ckpt - 1)];
       if (op.dst_valid) begin
         bit [6:0] tag = free_tags[head % 96];
         head = (head + 1) % 192;
@@ -184,17 +182,12 @@ class isu_scoreboard;
       end
       if (op.branch) begin
         op.ckpt = next_ckpt;
-        op.epoch = next_ckpt;
-        op.epoch_owner = op.id;
         ckpt_owner[next_ckpt] = op.id;
         next_ckpt++;
         op.ckpt_map = map_tag;
         op.ckpt_producer = map_producer;
         op.ckpt_head = head;
         live_ckpts.push_back(op.id);
-      end else begin
-        op.epoch = next_ckpt - 1;
-        op.epoch_owner = ckpt_owner[6'(next_ckpt - 1)];
       end
       op.shadow_done = 1;
       shadow_next++;
@@ -243,6 +236,8 @@ class isu_scoreboard;
     b = ops[live_ckpts[0]];
     if (b.resolved >= 0 && !b.mispredicted && b.resolved <= cycle - 2) begin
       b.released = cycle;
+      release_cycle = cycle;
+      release_ckpt = b.ckpt;
       void'(live_ckpts.pop_front());
     end
   endfunction
@@ -268,9 +263,7 @@ class isu_scoreboard;
   endfunction
 
   function bit eligible(isu_op op, longint cycle);
-    if (sources_ready(op) > cycle) return 0;
-    if (op.broadcasts_on_select() && hold_full[op.queue]) return 0;
-    return 1;
+    return sources_ready(op) <= cycle;
   endfunction
 
   // selection by queue q in cycle S, seen on iss{q} in S + 1
@@ -304,29 +297,15 @@ class isu_scoreboard;
     if (sources_ready(op) > cycle)
       fail($sformatf("%s is selected in cycle %0d before its sources are ready (cycle %0d)",
                      op.describe(), cycle, sources_ready(op)));
-    if (op.broadcasts_on_select() && hold_full[q])
-      fail($sformatf("%s with a single-cycle destination is selected in cycle %0d while the hold register of bus %0d is full",
-                     op.describe(), cycle, q));
   endfunction
 
-  // result bus q in cycle t, once the selection of cycle t is known
+  // both lanes of bus q in cycle t, once the selection of cycle t is known
   function void bus_step(int q, isu_op chosen, longint cycle);
-    int res_op = res_log[q].exists(cycle - 1) ? res_log[q][cycle - 1] : -1;
-    if (hold_full[q]) last_hold_full[q] = cycle;
-    if (chosen != null && chosen.broadcasts_on_select()) begin
-      chosen.bus = cycle;
-      if (res_op >= 0) begin
-        hold_full[q] = 1;
-        hold_op[q] = res_op;
-      end
-    end else if (hold_full[q]) begin
-      ops[hold_op[q]].bus = cycle;
-      hold_full[q] = res_op >= 0;
-      hold_op[q] = res_op;
-    end else if (res_op >= 0) begin
-      ops[res_op].bus = cycle;
+    if (chosen != null && chosen.broadcasts_on_select()) chosen.bus = cycle;
+    if (res_log[q].exists(cycle - 1)) begin
+      ops[res_log[q][cycle - 1]].bus = cycle;
+      res_log[q].delete(cycle - 1);
     end
-    if (res_log[q].exists(cycle - 3)) res_log[q].delete(cycle - 3);
   endfunction
 
   // operation leaving on iss{q} in cycle I with valid high
@@ -342,6 +321,7 @@ class isu_scoreboard;
     if (op.queue != q) fail($sformatf("%s leaves on iss%0d", op.describe(), q));
     op.left_epoch = epoch;
     op.left_spec = spec;
+    op.held_spec = spec;
     if (op.issue_count > 0) fail($sformatf("%s leaves again in cycle %0d (first in %0d)", op.describe(), cycle, op.issued));
     if (op.killed >= 0 && cycle > op.killed)
       fail($sformatf("%s leaves in cycle %0d although a mispredict killed it in cycle %0d", op.describe(), cycle, op.killed));
@@ -406,8 +386,7 @@ class isu_scoreboard;
   // decode to issue and dependent issue gap, each under its own conditions
   function void measure(isu_op op);
     if (op.renamed >= 0 && op.renamed == op.accepted + 1 + op.rename_index
-        && sources_ready(op) <= op.renamed + 2 && older_selected_until(op, 1) <= op.renamed + 1
-        && !(op.broadcasts_on_select() && last_hold_full[op.queue] >= op.renamed + 2)) begin
+        && sources_ready(op) <= op.renamed + 2 && older_selected_until(op, 1) <= op.renamed + 1) begin
       int value = int'(op.issued - op.accepted);
       decode_samples++;
       if (trace && value > 4)
@@ -428,9 +407,8 @@ class isu_scoreboard;
       if (older_selected_in(op, producer.selected + 1, op.selected)) continue;
       gap_pairs++;
       if (trace && op.issued - producer.issued > 1)
-        $display("trace: %s left %0d cycles after its single-cycle producer %s, selected in %0d, hold register of bus %0d last full in %0d",
-                 op.describe(), op.issued - producer.issued, producer.describe(), producer.selected, op.queue,
-                 last_hold_full[op.queue]);
+        $display("trace: %s left %0d cycles after its single-cycle producer %s, selected in %0d", op.describe(),
+                 op.issued - producer.issued, producer.describe(), producer.selected);
       if (int'(op.issued - producer.issued) > dependent_gap) dependent_gap = int'(op.issued - producer.issued);
     end
   endfunction

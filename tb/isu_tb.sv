@@ -4,7 +4,7 @@ module isu_tb;
 
   import isu_tb_pkg::*;
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 24;
 
   // clock and inputs
   real          period_ns = 1.25;
@@ -30,6 +30,8 @@ module isu_tb;
   logic [6:0]   dut_iss_src2 [4];
   logic [5:0]   dut_iss_epoch [4];
   logic [3:0]   dut_iss_spec;
+  logic         dut_rel_valid;
+  logic [5:0]   dut_rel_ckpt;
   logic [7:0]   dut_err;
   logic [15:0]  scan_out;
 
@@ -42,6 +44,8 @@ module isu_tb;
   logic [6:0]   model_iss_src2 [4];
   logic [5:0]   model_iss_epoch [4];
   logic [3:0]   model_iss_spec;
+  logic         model_rel_valid;
+  logic [5:0]   model_rel_ckpt;
   logic [7:0]   model_err;
   logic         model_in_reset;
   logic [3:0]   model_iss_known;
@@ -114,6 +118,8 @@ module isu_tb;
     .br_valid (br_valid),
     .br_mispredict (br_mispredict),
     .br_ckpt (br_ckpt),
+    .rel_valid (dut_rel_valid),
+    .rel_ckpt (dut_rel_ckpt),
     .err_report (dut_err),
     .scan_en (1'b0),
     .scan_in (16'b0),
@@ -183,6 +189,8 @@ module isu_tb;
     .br_valid (br_valid),
     .br_mispredict (br_mispredict),
     .br_ckpt (br_ckpt),
+    .rel_valid (model_rel_valid),
+    .rel_ckpt (model_rel_ckpt),
     .err_report (model_err),
     .model_in_reset (model_in_reset),
     .model_iss_known (model_iss_known),
@@ -281,6 +289,10 @@ module isu_tb;
   function automatic void compare();
     if (dut_dec_ready !== model_dec_ready)
       fail($sformatf("dec_ready is %b, the model gives %b", dut_dec_ready, model_dec_ready));
+    if (dut_rel_valid !== model_rel_valid)
+      fail($sformatf("rel_valid is %b, the model gives %b", dut_rel_valid, model_rel_valid));
+    if (model_rel_valid === 1'b1 && dut_rel_ckpt !== model_rel_ckpt)
+      fail($sformatf("rel_ckpt is %0d, the model gives %0d", dut_rel_ckpt, model_rel_ckpt));
     for (int q = 0; q < 4; q++) begin
       if (dut_iss_valid[q] !== model_iss_valid[q])
         fail($sformatf("iss%0d_valid is %b, the model gives %b", q, dut_iss_valid[q], model_iss_valid[q]));
@@ -367,16 +379,13 @@ module isu_tb;
     last_fields[q] = fields;
   endfunction
 
-  // dispatch cycle and queue entry of each operation, from the model's decisions of this cycle, which are
-  // settled by the falling edge; the ports do not show them
+  // dispatch cycle of each operation, from the model's decisions of this cycle, which are settled by the
+  // falling edge; the ports do not show it
   function automatic void note_dispatch();
     for (int q = 0; q < 4; q++)
       if (model.p_dispatch[q]) begin
         isu_op op = sb.op_of(int'(model.dispatch_op[model.p_dispatch_slot[q]].body[31:0]) - 1);
-        if (op != null) begin
-          op.dispatched = cycle;
-          op.entry = model.p_dispatch_index[q];
-        end
+        if (op != null) op.dispatched = cycle;
       end
   endfunction
 
@@ -397,10 +406,24 @@ module isu_tb;
   // everything the bench sees at the end of cycle t
   function automatic void observe();
     bit in_reset = !rst_before;
-    if (started && in_reset && (dut_dec_ready !== 1'b0 || dut_iss_valid !== 4'b0))
-      fail($sformatf("dec_ready %b and iss_valid %b while the logic is in reset", dut_dec_ready, dut_iss_valid));
+    if (started && in_reset && (dut_dec_ready !== 1'b0 || dut_iss_valid !== 4'b0 || dut_rel_valid !== 1'b0))
+      fail($sformatf("dec_ready %b, iss_valid %b and rel_valid %b while the logic is in reset", dut_dec_ready,
+                     dut_iss_valid, dut_rel_valid));
     if (started) compare();
     if (started && cycle >= err_from_cycle) check_errors();
+
+    // the release of the cycle before, from the scoreboard's own checkpoints
+    if (started && !in_reset) begin
+      bit expected = sb.release_cycle == cycle - 1;
+      if (dut_rel_valid !== expected)
+        fail($sformatf("rel_valid is %b, but %s", dut_rel_valid,
+                       expected ? $sformatf("checkpoint %0d was released in cycle %0d", sb.release_ckpt, cycle - 1)
+                                : $sformatf("no checkpoint was released in cycle %0d", cycle - 1)));
+      else if (expected && dut_rel_ckpt !== sb.release_ckpt)
+        fail($sformatf("rel_ckpt is %0d, but checkpoint %0d was released in cycle %0d", dut_rel_ckpt,
+                       sb.release_ckpt, cycle - 1));
+      if (dut_rel_valid === 1'b1) spine.released(dut_rel_ckpt);
+    end
 
     if (started) begin
       if (sb.mispredict_cycle == cycle - 1) sb.flush_buffer();
@@ -421,6 +444,7 @@ module isu_tb;
       if (spine.pending_mispredict >= 0) begin
         sb.mispredict(sb.ops[spine.pending_mispredict], cycle);
         spine.pending_mispredict = -1;
+        spine.withdraw();
         mispredict_open = cycle;
         mispredict_offered = 0;
       end
@@ -714,7 +738,7 @@ module isu_tb;
   endtask
 
 
-  // R1: a single-cycle selection and a result tag on one bus in one cycle
+  // R1: a single-cycle selection and a result tag on the two lanes of one bus in one cycle
   task automatic case_bus_conflict();
     isu_op producer = mul(0, 1);
     isu_op first, second, consumer;
@@ -732,11 +756,11 @@ module isu_tb;
     check("multi-cycle producer leaves", producer.issued, start + 4);
     check("its result tag is given", producer.res_given, start + 5);
     check("single-cycle operation selected with the result on its bus leaves", first.issued, start + 7);
-    check("consumer of the held tag leaves", consumer.issued, producer.res_given + 4);
-    check("single-cycle operation behind the hold register leaves", second.issued, start + 9);
+    check("consumer of the result tag leaves", consumer.issued, producer.res_given + 3);
+    check("next single-cycle operation of the queue leaves", second.issued, start + 8);
   endtask
 
-  // R1: eight result tags on one bus, an add arriving while the hold register is full
+  // R1: eight result tags on one bus in a row, with single-cycle operations selected by its queue
   task automatic case_bus_burst();
     isu_op producers [8];
     isu_op consumers [8];
@@ -760,20 +784,23 @@ module isu_tb;
     start = first.accepted + 2;
     for (int i = 0; i < 8; i++) producers[i].res_due = start + i;
     wait_quiet();
-    check("single-cycle operation taking the bus from the first result leaves", first.issued, start + 2);
+    check("single-cycle operation sharing the bus with the first result leaves", first.issued, start + 2);
     for (int i = 0; i < 8; i++) begin
       check($sformatf("result %0d is given", i), producers[i].res_given, start + i);
-      check($sformatf("consumer of held result %0d leaves", i), consumers[i].issued, start + i + 4);
+      check($sformatf("consumer of result %0d leaves", i), consumers[i].issued, start + i + 3);
     end
-    check("add that waits while the hold register is full leaves", add.issued, start + 11);
-    $display("burst: the add was in its queue from cycle %0d at the latest and left in cycle %0d, %0d cycles after the last result",
-             add.renamed + 1, add.issued, add.issued - producers[7].res_given);
+
+    // the add's group is renamed when the dispatch register empties, so it leaves at the earliest in start + 9
+    check("add renamed behind the consumers", add.renamed, start + 6);
+    check("add that waits beside the results leaves", add.issued, add.renamed + 3);
+    $display("burst: the add was renamed in cycle %0d and left in cycle %0d, %0d cycles after the last result",
+             add.renamed, add.issued, add.issued - producers[7].res_given);
   endtask
 
-  // a res0 tag displaced into the hold register by a single-cycle producer, and its consumer on queue 0
+  // R16: a res0 tag on the result lane while a single-cycle producer of queue 0 takes the select lane
   task automatic case_held_tag_gap();
     isu_op multi = mul(0, 1);
-    isu_op producer, consumer;
+    isu_op producer, consumer, reader;
     case_name = "held_tag_gap";
     directed_knobs();
     wait_quiet();
@@ -783,7 +810,8 @@ module isu_tb;
     step(2);
     producer = alu(0, 2);
     consumer = alu(0, 3, 2);
-    push(producer, consumer);
+    reader = alu(1, 4, 1);
+    push(producer, consumer, reader);
     wait_accepted(producer);
     multi.res_due = producer.accepted + 2;
     wait_quiet();
@@ -793,16 +821,82 @@ module isu_tb;
     check("res0 tag of the multi-cycle operation", multi.res_given, producer.accepted + 2);
     check("single-cycle producer selected the cycle after the res0 tag", producer.selected, multi.res_given + 1);
     if (consumer.issued - producer.issued != 1)
-      fail($sformatf("%s left %0d cycles after its single-cycle producer %s, not 1: the producer was selected in cycle %0d with the res0 tag of cycle %0d due on bus 0, and the hold register of bus 0 was full in cycle %0d",
+      fail($sformatf("%s left %0d cycles after its single-cycle producer %s, not 1: the producer was selected in cycle %0d with the res0 tag of cycle %0d on the result lane of bus 0",
                      consumer.describe(), consumer.issued - producer.issued, producer.describe(), producer.selected,
-                     multi.res_given, sb.last_hold_full[0]));
+                     multi.res_given));
+    check("reader of the res0 tag on queue 1", reader.issued, multi.res_given + 3);
     case_name = "";
   endtask
 
+  // the select lane (single) or the result lane of bus p wakes both sources of waiting operations in every
+  // queue; each round takes a new tag
+  task automatic case_lane_wakeup(int p, bit single);
+    isu_op gate = mul((p + 1) % 4, 20);
+    isu_op producer = single ? alu(p, 21, 20) : mul(p, 21);
+    isu_op first [4];
+    isu_op second [4];
+    longint woken;
+    hold(gate);
+    hold(producer);
+    for (int q = 0; q < 4; q++) begin
+      first[q] = alu(q, -1, 21);
+      second[q] = alu(q, -1, -1, 21);
+    end
+    push(gate, producer);
+    push(first[0], first[1], first[2], first[3]);
+    push(second[0], second[1], second[2], second[3]);
+    step(12);
+    give_result(gate);
+    if (!single) give_result(producer);
+    wait_quiet();
+    woken = single ? producer.selected : producer.res_given + 1;
+    for (int q = 0; q < 4; q++) begin
+      check($sformatf("reader by src1 on queue %0d of tag %0d on bus %0d", q, producer.dst_tag, p), first[q].issued,
+            woken + 2);
+      check($sformatf("reader by src2 on queue %0d of tag %0d on bus %0d", q, producer.dst_tag, p), second[q].issued,
+            woken + 3);
+    end
+  endtask
+
+  // every entry of every queue waits by both sources for one tag on one lane of bus p. The tag is the
+  // free list's pop number k after a reset, 32 + k, so k = 95, 32 and 1 give tags 127, 64 and 33, whose
+  // ones and zeros cover every bit of each compare. The waiters' own tags differ from round to round.
+  task automatic case_entry_wakeup(int p, bit single, int pops);
+    isu_op gate, producer;
+    int fillers = single ? pops - 1 : pops;
+    reset_block(2);
+    for (int i = 0; i < fillers; i += 4)
+      push(alu(0, 24), i + 1 < fillers ? alu(1, 25) : null, i + 2 < fillers ? alu(2, 26) : null,
+           i + 3 < fillers ? alu(3, 27) : null);
+    wait_quiet();
+    gate = mul((p + 1) % 4, 20);
+    producer = single ? alu(p, 21, 20) : mul(p, 21);
+    hold(gate);
+    hold(producer);
+    if (single) push(gate, producer);
+    else push(producer);
+    for (int i = 0; i < ENTRIES; i++) push(alu(0, 28, 21, 21), alu(1, 29, 21, 21), alu(2, 30, 21, 21), alu(3, 31, 21, 21));
+    step(ENTRIES + 8);
+    if (producer.dst_tag != 7'(32 + pops)) fail($sformatf("the producer took tag %0d, not %0d", producer.dst_tag, 32 + pops));
+    give_result(gate);
+    if (!single) give_result(producer);
+    wait_quiet();
+  endtask
+
   task automatic run_result_bus();
+    int wakeup_pops [3] = '{95, 32, 1};
     if (existing_cases()) begin
       case_bus_conflict();
       case_bus_burst();
+      repeat (2) for (int p = 0; p < 4; p++) begin
+        case_lane_wakeup(p, 1);
+        case_lane_wakeup(p, 0);
+      end
+      for (int p = 0; p < 4; p++)
+        foreach (wakeup_pops[k]) begin
+          case_entry_wakeup(p, 1, wakeup_pops[k]);
+          case_entry_wakeup(p, 0, wakeup_pops[k]);
+        end
       show_decode = 1;
       spine.mode = 1;
       spine.workload_multi = 35;
@@ -815,34 +909,48 @@ module isu_tb;
     if (wanted("held_tag_gap")) case_held_tag_gap();
   endtask
 
-  // R2: an entry waiting in section 0 while section 1 fills, stalls dispatch and drains
-  task automatic case_sections(int q);
-    isu_op long_producer = mul(3, 20);
-    isu_op fill_producer = mul(3, 22);
+  // R2: a long waiter in entry 8 of a full queue, while the entries around it drain and are taken by
+  // younger operations; each select must follow dispatch order, not the entry number
+  task automatic case_reused_entries(int q);
+    isu_op long_producer = mul(q == 3 ? 0 : 3, 20);
+    isu_op fill_producer = mul(q == 3 ? 0 : 3, 22);
     isu_op waiting_op;
-    isu_op blocked [16];
+    isu_op blocked [23];
     isu_op stalled [4];
     isu_op young [6];
     hold(long_producer);
     hold(fill_producer);
     push(long_producer, fill_producer);
+
+    // every entry takes a new destination tag and a ready source from an earlier case
+    for (int i = 0; i < 23; i++) begin
+      int other = spine.range(0, 19);
+      blocked[i] = i % 2 == 0 ? alu(q, 24 + i % 8, 22, other) : alu(q, 24 + i % 8, other, 22);
+    end
     waiting_op = alu(q, 21, 20);
-    push(waiting_op);
-    for (int i = 0; i < 15; i++) push(alu(q, spine.range(0, 19)));
-    for (int i = 0; i < 16; i++) blocked[i] = alu(q, -1, 22);
-    for (int i = 0; i < 16; i += 4) push(blocked[i], blocked[i + 1], blocked[i + 2], blocked[i + 3]);
+    push(blocked[0], blocked[1], blocked[2], blocked[3]);
+    push(blocked[4], blocked[5], blocked[6], blocked[7]);
+    push(waiting_op, blocked[8], blocked[9], blocked[10]);
+    for (int i = 11; i < 23; i += 4) push(blocked[i], blocked[i + 1], blocked[i + 2], blocked[i + 3]);
     for (int i = 0; i < 4; i++) stalled[i] = alu(q, spine.range(0, 19));
     push(stalled[0], stalled[1], stalled[2], stalled[3]);
     step(80);
     if (waiting_op.issue_count > 0) fail("the long-waiting operation left before its producer's result");
     foreach (blocked[i]) if (blocked[i].issue_count > 0) fail("an operation left before its producer's result");
-    foreach (stalled[i]) if (stalled[i].issue_count > 0)
-      fail($sformatf("%s left although both sections of queue %0d hold valid entries", stalled[i].describe(), q));
+    foreach (stalled[i]) if (stalled[i].dispatched >= 0 || stalled[i].issue_count > 0)
+      fail($sformatf("%s entered queue %0d while its %0d entries were valid", stalled[i].describe(), q, ENTRIES));
+
+    // the ready operations take the entries freed below the blocked ones and still leave last
     give_result(fill_producer);
     step(60);
+    foreach (blocked[i])
+      check($sformatf("blocked operation %0d of queue %0d leaves", i, q), blocked[i].issued,
+            fill_producer.res_given + 3 + i);
     foreach (stalled[i])
-      if (stalled[i].issue_count == 0 || stalled[i].issued <= blocked[15].issued)
-        fail($sformatf("%s did not wait for section 1 to drain", stalled[i].describe()));
+      check($sformatf("ready operation %0d dispatched into a freed entry leaves", i), stalled[i].issued,
+            fill_producer.res_given + 26 + i);
+
+    // younger waiters on the same tag below the long waiter
     for (int i = 0; i < 6; i++) young[i] = alu(q, -1, 20);
     push(young[0], young[1], young[2]);
     push(young[3], young[4], young[5]);
@@ -850,8 +958,63 @@ module isu_tb;
     give_result(long_producer);
     wait_quiet();
     check("long-waiting operation leaves", waiting_op.issued, long_producer.res_given + 3);
-    foreach (young[i]) if (young[i].issued <= waiting_op.issued)
-      fail($sformatf("%s in the young section left before the older long-waiting operation", young[i].describe()));
+    foreach (young[i])
+      check($sformatf("younger waiter %0d leaves after it", i), young[i].issued, long_producer.res_given + 4 + i);
+  endtask
+
+  // queue q filled, partly drained and filled again, so that age and entry number disagree, and then its
+  // waiters released in groups by their producers a few cycles apart
+  task automatic case_age_shuffle(int q);
+    isu_op producers [8];
+    for (int k = 0; k < 8; k++) begin
+      producers[k] = mul((q + 1) % 4, 20 + k);
+      hold(producers[k]);
+    end
+    push(producers[0], producers[1], producers[2], producers[3]);
+    push(producers[4], producers[5], producers[6], producers[7]);
+    for (int i = 0; i < 24; i++) begin
+      int k = spine.range(0, 7);
+      push(alu(q, 28 + i % 4, 20 + k));
+    end
+    step(40);
+    for (int k = 0; k < 3; k++) begin
+      give_result(producers[k]);
+      step(1);
+    end
+    step(30);
+    for (int i = 0; i < 16; i++) begin
+      int k = spine.range(3, 7);
+      push(alu(q, 28 + i % 4, 20 + k));
+    end
+    step(30);
+    for (int k = 3; k < 8; k++) begin
+      int gap = spine.range(1, 3);
+      give_result(producers[k]);
+      step(gap);
+    end
+    wait_quiet();
+  endtask
+
+  // every queue filled in age order, entry i waiting for producer i mod m, and the producers released one at a
+  // time, so that each pair of entries m apart is once the oldest two eligible of its queue
+  task automatic case_age_stride(int m);
+    isu_op producers [$];
+    for (int r = 0; r < m; r++) begin
+      producers.push_back(mul(r % 4, r));
+      hold(producers[r]);
+    end
+    for (int r = 0; r < m; r += 4)
+      push(producers[r], r + 1 < m ? producers[r + 1] : null, r + 2 < m ? producers[r + 2] : null,
+           r + 3 < m ? producers[r + 3] : null);
+    wait_issued(producers[m - 1]);
+    step(2);
+    for (int i = 0; i < ENTRIES; i++) push(alu(0, -1, i % m), alu(1, -1, i % m), alu(2, -1, i % m), alu(3, -1, i % m));
+    step(ENTRIES + 8);
+    for (int r = 0; r < m; r++) begin
+      give_result(producers[r]);
+      step((ENTRIES - 1 - r) / m + 4);
+    end
+    wait_quiet();
   endtask
 
   // the entry last read is written again while its port is idle: iss{q}_op must hold
@@ -878,7 +1041,8 @@ module isu_tb;
     wait_quiet();
   endtask
 
-  // queue 0 with X in entry 15 and Y in entry 16 waiting for a load, and four-queue groups behind them
+  // R15: X and Y wait in queue 0 for a load, 16 operations into the queue, while four-queue groups stream
+  // behind them; rename must keep four a cycle through the 40 cycles of the wait
   task automatic case_section_stall();
     isu_op load = mul(3, 20);
     isu_op first, second;
@@ -896,7 +1060,7 @@ module isu_tb;
     hold(load);
     push(load);
 
-    // entries 0 to 14 of queue 0, then X
+    // 15 ready operations of queue 0, then X
     for (int g = 0; g < 4; g++) begin
       isu_op slots [4];
       for (int s = 0; s < 4; s++) slots[s] = alu(0);
@@ -944,13 +1108,16 @@ module isu_tb;
       step();
     end
     wait_quiet();
-    if (first.entry != 15 || second.entry != 16 || first.dispatched != start || second.dispatched != start + 1)
-      fail($sformatf("X took entry %0d in cycle %0d and Y entry %0d in cycle %0d, not entries 15 and 16 in cycles %0d and %0d",
-                     first.entry, first.dispatched, second.entry, second.dispatched, start, start + 1));
-    $display("section_stall: X took entry %0d in cycle %0d and Y entry %0d in %0d, load result in %0d, X left in %0d, Y in %0d; %0d operations renamed in the 40 cycles of the wait (%0.2f a cycle); longest run without a rename %0d cycles from cycle %0d, with at least %0d free tags and at most %0d operations of a queue renamed and waiting",
-             first.entry, first.dispatched, second.entry, second.dispatched, load.res_given, first.issued, second.issued,
-             renamed, renamed / 40.0, longest, longest_from, fewest_tags, most_used);
+    if (first.dispatched != start || second.dispatched != start + 1)
+      fail($sformatf("X was dispatched in cycle %0d and Y in cycle %0d, not in %0d and %0d", first.dispatched,
+                     second.dispatched, start, start + 1));
+    $display("section_stall: X dispatched in cycle %0d and Y in %0d, load result in %0d, X left in %0d, Y in %0d; %0d operations renamed in the 40 cycles of the wait (%0.2f a cycle); longest run without a rename %0d cycles from cycle %0d, with at least %0d free tags and at most %0d operations of a queue renamed and waiting",
+             first.dispatched, second.dispatched, load.res_given, first.issued, second.issued, renamed, renamed / 40.0,
+             longest, longest_from, fewest_tags, most_used);
     check("load result", load.res_given, start + 40);
+    check("X leaves", first.issued, load.res_given + 3);
+    check("Y leaves", second.issued, load.res_given + 4);
+    if (renamed != 160) fail($sformatf("%0d operations renamed in the 40 cycles of the wait, not 160", renamed));
     if (longest > 0)
       fail($sformatf("renaming stopped for %0d cycles from cycle %0d with groups waiting, at least %0d tags free and at most %0d operations in any queue; %0d operations renamed in the 40 cycles, not 160",
                      longest, longest_from, fewest_tags, most_used, renamed));
@@ -959,17 +1126,23 @@ module isu_tb;
 
   task automatic run_sections();
     if (existing_cases()) begin
-      case_sections(0);
-      case_sections(1);
+      repeat (2) for (int q = 0; q < 4; q++) case_reused_entries(q);
+      repeat (3) for (int q = 0; q < 4; q++) case_age_shuffle(q);
+      for (int m = 1; m < ENTRIES; m++) case_age_stride(m);
       reset_block(2);
       for (int q = 0; q < 4; q++) case_rewrite_while_idle(q);
+
+      // random load crowding each queue in turn
       spine.mode = 2;
       spine.random_queue_skew = 60;
       spine.result_min = 1;
       spine.result_max = 30;
       spine.resolve_max = 8;
-      spine.generate_left = 400;
-      while (spine.generate_left > 0 && failure == "") step();
+      for (int q = 0; q < 4; q++) begin
+        spine.skewed_queue = q;
+        spine.generate_left = 100;
+        while (spine.generate_left > 0 && failure == "") step();
+      end
       drain();
     end
     if (wanted("section_stall")) case_section_stall();
@@ -1146,12 +1319,14 @@ module isu_tb;
     give_result(consumer_producer);
     wait_quiet();
     check("consumer of the delayed tag leaves", consumer.issued, consumer_producer.res_given + 3);
-    push(packet(0, 32, 2));
+    push(packet(0, ENTRIES, 2));
     wait_quiet();
   endtask
 
-  // a branch with a destination, mispredicted while its result is outstanding, and a reader on the correct path
+  // R12: a branch with a destination, mispredicted while its result is outstanding, and a reader on the
+  // correct path
   task automatic case_branch_link(bit single);
+    isu_op open = branch_op(1);
     isu_op link = spine.operation(2, single, 5, 4, -1);
     isu_op reader, after;
     longint mispredict;
@@ -1163,8 +1338,13 @@ module isu_tb;
     link.plan_result = 8;
     link.plan_resolve = 2;
     link.plan_mispredict = 1;
+
+    // an older open checkpoint makes the branch speculative, so only its epoch keeps it out of the rule
+    hold(open);
+    push(open);
     push(alu(0, 6), link, alu(1, 5), alu(3, 7, 5));
     wait_issued(link);
+    if (!link.left_spec) fail("the branch-and-link left without its speculative bit");
     while (!link.mispredicted && cycle < link.issued + 40 && failure == "") step();
     if (!link.mispredicted) fail("the branch-and-link was never resolved");
     mispredict = link.resolved;
@@ -1183,12 +1363,14 @@ module isu_tb;
                      reader.describe(), reader.src1_tag, mispredict));
     if (after.issue_count == 0)
       fail($sformatf("%s, a consumer of that reader, did not leave within 64 cycles of the mispredict", after.describe()));
+    check("reader of the link register leaves", reader.issued, single ? reader.renamed + 3 : link.res_given + 3);
     spine.lost_checked = 0;
+    resolve(open, 0);
     wait_quiet();
     case_name = "";
   endtask
 
-  // a load that outlives its released epoch while 32 more checkpoints are released, then a mispredict
+  // R13: a load that outlives its released epoch while 32 more checkpoints are released, then a mispredict
   task automatic case_epoch_alias();
     isu_op first = branch_op(0);
     isu_op load = mul(3, 20);
@@ -1411,8 +1593,9 @@ module isu_tb;
     int renamed;
     for (int g = 0; g < 150; g++) begin
       int q = g % 4;
-      push(alu(q, spine.range(0, 31)), branch_op((q + 1) % 4), alu((q + 2) % 4, spine.range(0, 31)),
-           branch_op((q + 3) % 4));
+      int first = spine.range(0, 31);
+      int second = spine.range(0, 31);
+      push(alu(q, first), branch_op((q + 1) % 4), alu((q + 2) % 4, second), branch_op((q + 3) % 4));
     end
     step(50);
     start = cycle;
@@ -1525,8 +1708,9 @@ module isu_tb;
     case_idle_reset();
   endtask
 
-  // a wrong-path group offered while dec_ready is low in the mispredict cycle, then kept or withdrawn
-  task automatic case_wrong_path(bit keep);
+  // R14: a wrong-path group W offered while dec_ready is low in the mispredict cycle, which decode withdraws
+  // in M + 1 for the first correct-path group
+  task automatic case_wrong_path();
     isu_op producer = mul(3, 20);
     isu_op branch = branch_op(1);
     isu_op wrong [4];
@@ -1534,8 +1718,9 @@ module isu_tb;
     longint mispredict;
     longint first_refused = -1;
     int refused = 0;
+    int withdrawn;
     bit ready_in_mispredict;
-    case_name = keep ? "wrong_path kept" : "wrong_path withdrawn";
+    case_name = "wrong_path";
     directed_knobs();
     wait_quiet();
 
@@ -1560,29 +1745,29 @@ module isu_tb;
     end
     if (refused < 3) fail("the group W was never held off by dec_ready low");
 
+    withdrawn = spine.withdrawn;
     resolve(branch, 1);
     mispredict = cycle;
     ready_in_mispredict = dut_dec_ready;
     step();
-    if (spine.offer.size() < 4 || spine.offer[0] != wrong[0].id)
-      fail("the group W is not the next group offered after the mispredict");
-    if (!keep) repeat (4) void'(spine.offer.pop_front());
+    if (spine.offer.size() > 0 || spine.withdrawn != withdrawn + 4)
+      fail($sformatf("the spine withdrew %0d operations at the end of the mispredict cycle and still holds %0d slots, not W alone",
+                     spine.withdrawn - withdrawn, spine.offer.size()));
     for (int s = 0; s < 4; s++) right[s] = alu(s, 14 + s, s % 2 == 1 ? 13 + s : -1);
     push(right[0], right[1], right[2], right[3]);
     step(30);
     give_result(producer);
     wait_quiet();
-    $display("%s: W offered from cycle %0d, dec_ready %0d in the mispredict cycle %0d; W accepted in %0d, renamed in %0d, left in %0d; the correct-path group accepted in %0d, renamed in %0d (M + %0d), left in %0d",
-             case_name, first_refused, ready_in_mispredict, mispredict, wrong[0].accepted, wrong[0].renamed,
-             wrong[0].issued, right[0].accepted, right[0].renamed, right[0].renamed - mispredict, right[0].issued);
+    $display("wrong_path: W offered from cycle %0d, dec_ready %0d in the mispredict cycle %0d; W accepted in %0d; the correct-path group offered in %0d, accepted in %0d, renamed in %0d (M + %0d), left in %0d",
+             first_refused, ready_in_mispredict, mispredict, wrong[0].accepted, right[0].offered, right[0].accepted,
+             right[0].renamed, right[0].renamed - mispredict, right[0].issued);
     if (ready_in_mispredict) fail("dec_ready was high in the mispredict cycle");
     foreach (wrong[s])
-      if (wrong[s].renamed >= 0 || wrong[s].issue_count > 0)
-        fail($sformatf("wrong-path %s, offered while dec_ready was low in the mispredict cycle %0d, was accepted in cycle %0d, renamed in %0d and left in %0d",
-                       wrong[s].describe(), mispredict, wrong[s].accepted, wrong[s].renamed, wrong[s].issued));
-    if (right[0].renamed < 0 || right[0].renamed > mispredict + 5)
-      fail($sformatf("the first correct-path group was renamed in cycle %0d, more than 5 cycles after the mispredict in %0d",
-                     right[0].renamed, mispredict));
+      if (wrong[s].accepted >= 0)
+        fail($sformatf("wrong-path %s, offered while dec_ready was low in the mispredict cycle %0d, was accepted in cycle %0d",
+                       wrong[s].describe(), mispredict, wrong[s].accepted));
+    check("first correct-path group offered", right[0].offered, mispredict + 1);
+    check("and renamed", right[0].renamed, mispredict + 3);
     apply_in_idle(packet(0, ENTRIES, 0));
     case_name = "";
   endtask
@@ -1590,11 +1775,36 @@ module isu_tb;
   task automatic run_mispredicts();
     show_mispredict = 1;
     show_decode = 0;
-    if (existing_cases()) run_killed_positions();
-    if (wanted("wrong_path")) begin
-      case_wrong_path(0);
-      case_wrong_path(1);
+    if (existing_cases()) begin
+      run_killed_positions();
+      repeat (2) case_killed_in_select();
     end
+    if (wanted("wrong_path")) case_wrong_path();
+  endtask
+
+  // wrong-path readers of a correct-path result on every queue, eligible from M + 1, so that each queue
+  // selects a killed operation in M + 1 and shows it with iss_valid low
+  task automatic case_killed_in_select();
+    isu_op producer = mul(3, 20);
+    isu_op branch = branch_op(2);
+    isu_op wrong [4];
+    longint mispredict;
+    hold(producer);
+    hold(branch);
+    for (int q = 0; q < 4; q++) wrong[q] = alu(q, 21 + q, 20);
+    push(producer, branch);
+    push(wrong[0], wrong[1], wrong[2], wrong[3]);
+    wait_issued(branch);
+    step(6);
+    give_result(producer);
+    step();
+    resolve(branch, 1);
+    mispredict = cycle;
+    step();
+    push(alu(0, 21), alu(1, 22), alu(2, 23), alu(3, 24));
+    wait_quiet();
+    foreach (wrong[q])
+      check($sformatf("wrong-path reader on queue %0d selected", q), wrong[q].selected, mispredict + 1);
   endtask
 
   // mispredicts with the killed path at every position of the pipeline
@@ -1685,7 +1895,7 @@ module isu_tb;
     wait_quiet();
   endtask
 
-  // with the watermark at N at least a section of blocked operations is taken
+  // with the watermark left at N a blocked queue takes N operations
   task automatic case_watermark_unchanged(int q);
     isu_op producer = mul(q == 3 ? 0 : 3, 11);
     int groups;
@@ -1694,8 +1904,7 @@ module isu_tb;
     wait_accepted(producer);
     for (int i = 0; i < 40; i++) push(alu(q, -1, 11));
     count_accepted(12, groups);
-    if (groups < ENTRIES / 2 + 3)
-      fail($sformatf("only %0d groups accepted with queue %0d blocked at watermark %0d", groups, q, ENTRIES));
+    check($sformatf("groups accepted with queue %0d blocked at watermark %0d", q, ENTRIES), groups, ENTRIES + 3);
     give_result(producer);
     wait_quiet();
   endtask
@@ -1762,7 +1971,8 @@ module isu_tb;
     case_packet_with_branch();
     apply_in_idle(packet(2, 255));
     for (int command = 7; command < 16; command++) begin
-      apply_in_idle(packet(command, spine.range(0, 255), spine.range(0, 3)), 5);
+      int value = spine.range(0, 255);
+      apply_in_idle(packet(command, value, spine.range(0, 3)), 5);
       clear_errors();
     end
     // reserved kinds with every command and a value that would act, then traffic that shows any effect
@@ -1988,6 +2198,7 @@ module isu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", only_case));
     spine.seed(seed);
+    spine.queue_entries = ENTRIES;
     spine.trace = $test$plusargs("trace");
     sb.trace = spine.trace;
     clear_expectations();
