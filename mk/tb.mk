@@ -1,6 +1,6 @@
 # top-level testbench of the isu
 
-ifndef SIM
+ifndef SIM_RUN
 -include tools/tools.mk
 endif
 
@@ -19,7 +19,7 @@ TB_SOURCES := $(TB_RTL_FILES) $(TB_MODEL_FILES) $(TB_FILES) $(wildcard tb/*.svh)
 
 # the result of a run is its last line, leaving out the lines that Verilator adds after $finish
 define tb_runs
-	@failed=0; \
+	@failed=0; $(3) \
 	for run in $(TB_RUNS); do \
 	  log=$(1)/$$run.log; \
 	  start=$$(date +%s.%N); \
@@ -44,12 +44,15 @@ $(TB_BUILD)/verilator/isu_tb: $(TB_SOURCES)
 sim: $(TB_BUILD)/verilator/isu_tb
 	$(call tb_runs,$(TB_BUILD)/verilator,$(TB_BUILD)/verilator/isu_tb)
 
-# the same runs in four states, in the team's simulator
+# the same runs in four states, in the team's simulator, each from the bench's file list with the
+# run's plusargs at its end
 $(TB_BUILD)/4state/files.f: $(TB_SOURCES)
 	@mkdir -p $(TB_BUILD)/4state
 	@printf '%s\n' $(TB_RTL_FILES) $(TB_MODEL_FILES) > $@
 	@cat tb/isu_tb.f >> $@
 
+TB_4STATE_RUN = tb_4state() { list=$(TB_BUILD)/4state/run.f; { cat $(TB_BUILD)/4state/files.f; printf '%s\n' "$$@"; } > $$list; $(SIM_RUN) isu_tb $$list; };
+
 sim-4state: $(TB_BUILD)/4state/files.f
-	@test -n "$(SIM)" || (echo "SIM is not set: tools/tools.mk names the simulator"; exit 1)
-	$(call tb_runs,$(TB_BUILD)/4state,$(SIM) sim -f $(TB_BUILD)/4state/files.f --top isu_tb)
+	@test -n "$(SIM_RUN)" || (echo "SIM_RUN is not set: tools/tools.mk names the simulator"; exit 1)
+	$(call tb_runs,$(TB_BUILD)/4state,tb_4state,$(TB_4STATE_RUN))
