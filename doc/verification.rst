@@ -38,35 +38,53 @@ Structure
    * - mk/tb.mk
      - make targets ``sim`` and ``sim-4state``
 
+The model and the bench both take N = 24 entries a queue, the default of
+``IQ_ENTRIES``. The bench overrides no parameter of the block.
+
 The bench samples every output at the rising edge that ends a cycle and
 drives the inputs of the next cycle at the falling edge. Stimulus comes from
 a generator of its own (xorshift64*), so a seed gives the same run in every
-simulator.
+simulator. Because simulators evaluate the arguments of a call in different
+orders, an operation takes its random bits from its own number rather than
+from the sequence, and every draw from the sequence stands in a statement of
+its own.
 
 Comparison with the model
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-From the first cycle in which the logic is in reset, ``dec_ready`` and every
-``iss{q}_valid`` are compared in every cycle. The other ``iss{q}`` fields are
-compared once the model shows a selection on that port, and ``iss{q}_op``
-once the model's value is defined and not x. ``err_report`` is compared from
-the second cycle with ``rst_n`` high. ``scan_out`` is not compared, because
-the gate-level netlist drives it from the scan chains.
+From the first cycle in which the logic is in reset, ``dec_ready``,
+``rel_valid`` and every ``iss{q}_valid`` are compared in every cycle.
+``rel_ckpt`` is compared whenever ``rel_valid`` is high, the only cycles in
+which the interface defines it. The other ``iss{q}`` fields are compared once
+the model shows a selection on that port, and ``iss{q}_op`` once the model's
+value is defined and not x. ``err_report`` is compared from the second cycle
+with ``rst_n`` high. ``scan_out`` is not compared, because the gate-level
+netlist drives it from the scan chains.
 
 The spine
 ^^^^^^^^^
 
 The spine offers decode groups, holding a group while ``dec_ready`` is low.
+When it gives a mispredict in cycle M, it withdraws at the end of M every
+group that it has not had accepted, so that from M + 1 it offers only groups
+made after the mispredict. The assertion ``a_withdrawn`` checks that no
+operation first offered up to M is offered again after M.
+
 It gives ``res{q}`` for each multi-cycle operation with a destination a set
 number of cycles after it leaves on ``iss{q}``, at most one a cycle on each
-bus, and never for a killed operation. It retires in program order: an
-operation retires once it has left, its result has been given and every
-older branch has been resolved, and then returns the tag that its
-destination replaced. It resolves a branch after the branch has left,
-correctly or with a mispredict, in the order that a run asks for. After a
-mispredict in cycle M it drops the operations that leave in M + 1 whose
-``iss{q}_spec`` is set and whose ``iss{q}_epoch`` is within 32 of the
-checkpoint.
+bus. It retires in program order: an operation retires once it has left, its
+result has been given and every older branch has been resolved, and then
+returns the tag that its destination replaced. It resolves a branch after the
+branch has left, correctly or with a mispredict, in the order that a run asks
+for, and always on checkpoint (``iss{q}_epoch`` + 1) mod 64.
+
+The spine keeps the epoch and speculative bit with which each operation left,
+and clears the bit of every operation that it holds whose epoch is given on
+``rel_ckpt``. On a mispredict it drops, by the interface's kill rule, the
+results and resolutions that it still owes and the operations that leave in
+M + 1. A run fails when the rule drops an operation on the correct path, or
+keeps one on the wrong path whose result or resolution the spine still
+owes.
 
 Checks of the scoreboard
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -79,22 +97,27 @@ mispredict. It then checks:
   with the destination, source tags, epoch, speculative bit and operation bits
   of the shadow rename;
 * no tag is given while it is in use;
-* no operation is selected before its sources are ready, with a result bus
-  model that follows the hold register (a single-cycle producer's tag wakes
-  its consumers for the next cycle, a ``res`` tag of cycle t three cycles
-  later, or four when it was held);
+* no operation is selected before its sources are ready, with a model of the
+  two lanes of each bus (a single-cycle producer's tag wakes its consumers for
+  the next cycle, a ``res`` tag of cycle t for cycle t + 2);
 * no selection passes over an older eligible operation of the same queue;
 * a killed operation never leaves after M + 1, the interface rule in M + 1
   agrees with the program for every operation that leaves then, and a
   selection in M + 1 shows on the ``iss{q}`` fields with ``iss{q}_valid`` low;
 * the ``iss{q}`` fields hold while ``iss{q}_valid`` is low;
-* ``dec_ready`` and ``iss{q}_valid`` are low in every cycle with the logic in
-  reset, and no group offered then is ever renamed;
+* ``rel_valid`` is high exactly in the cycle after each release of the
+  scoreboard's own checkpoints, with that checkpoint on ``rel_ckpt``;
+* ``dec_ready``, ``rel_valid`` and ``iss{q}_valid`` are low in every cycle with
+  the logic in reset, and no group offered then is ever renamed;
 * every bit of ``err_report`` is 0 unless a run injected its error, and then
   rises in exactly the cycle that the interface document gives.
 
 Runs
 ----
+
+The directed cases of the second review can be run alone with
+``+case=NAME`` added to their run's plusargs, and ``+case=none`` leaves them
+out.
 
 .. list-table::
    :header-rows: 1
@@ -111,18 +134,38 @@ Runs
        power.
      - R5
    * - ``+test=result_bus``
-     - A single-cycle selection and a ``res`` tag on one bus in one cycle,
-       eight ``res`` tags on one bus while an add waits behind the hold
-       register (exact cycles for every operation), then 400 groups with
-       multi-cycle operations on every queue.
-     - R1
+     - A single-cycle selection and a ``res`` tag on the two lanes of one bus
+       in one cycle, and eight ``res`` tags on one bus in a row beside
+       single-cycle operations of its queue, with exact cycles for every
+       operation (a lone add of the queue leaves three cycles after its
+       rename). Twice on each bus, each lane wakes readers by either source
+       in every queue in exact cycles. Every entry of every queue then waits
+       by both sources for one tag on each lane of each bus, with the tags
+       127, 64 and 33 taken in turn from the free list after a reset, so that
+       each bit of every compare is seen at 1 and at 0. Case
+       ``held_tag_gap``: a ``res0`` tag on the result lane in the cycle in
+       which queue 0 selects a single-cycle producer, whose consumer must
+       leave one cycle after it. Then 400 groups with multi-cycle operations
+       on every queue.
+     - R1, R16
    * - ``+test=sections``
-     - An entry waiting in section 0 while section 1 fills, stalls dispatch and
-       drains, on queues 0 and 1, then on every queue the entry last read is
-       written again while its port is idle, then random load skewed to
-       queue 0. Every selection is checked for a passed-over older eligible
-       entry.
-     - R2
+     - On every queue, twice: a long waiter dispatched into a full queue
+       between blocked operations, ready operations that take the entries
+       freed below it and still leave after every older one, and younger
+       waiters on the same tag that leave after it, all in exact cycles. On
+       every queue, three times: the queue filled, partly drained and filled
+       again, so that age and entry number disagree, and its waiters released
+       in groups by eight producers a few cycles apart. All queues filled in
+       age order with entry i waiting for producer i mod m, for m = 1 to 23,
+       and the producers released one at a time, so that every pair of
+       entries is once the two oldest eligible entries of its queue, the
+       lower-numbered one older. On every queue the entry last read is
+       written again while its port is idle. Case ``section_stall``: X and Y
+       wait 40 cycles in queue 0 for a load while groups on all four queues
+       stream behind them, and rename must keep four a cycle throughout. Then
+       random load that crowds each queue in turn. Every selection is checked
+       for a passed-over older eligible entry.
+     - R2, R15
    * - ``+test=free_list``
      - A branch checkpointed with head 0, lap 0 and P 0 whose wrong path pops
        all 96 tags, 96 tags popped before a branch without destination, and a
@@ -135,8 +178,14 @@ Runs
        checkpoint open, a second mispredict in M + 1 on an older checkpoint,
        a release while a consumer of a delayed tag waits in dispatch followed
        by 33 branches and a mispredict whose window takes in the consumer's
-       epoch, and random load at the checkpoint limit of 32.
-     - R4
+       epoch, and random load at the checkpoint limit of 32. Case
+       ``branch_link``: a speculative branch that writes r5 is mispredicted
+       with its result outstanding (single-cycle and multi-cycle), and a
+       correct-path reader of r5 must get the result. Case ``epoch_alias``: a
+       load leaves speculative on checkpoint c, c and 32 more checkpoints are
+       released during its miss, and a mispredict on c + 33 must not drop its
+       result.
+     - R4, R12, R13
    * - ``+test=decode_groups``
      - A group of four branches and four ready operations on one queue, each
        leaving by A + 7, ``res`` to ``iss`` in exactly t + 3 on every bus, a tag
@@ -153,8 +202,12 @@ Runs
    * - ``+test=mispredicts``
      - Ten mispredicts, each at a different distance from the branch's issue,
        so that killed operations are found in the input buffer, renamed and
-       waiting, selected in M + 1 and leaving in M + 1.
-     - R4
+       waiting, selected in M + 1 and leaving in M + 1, and twice a killed
+       operation selected in M + 1 on every queue. Case ``wrong_path``: a
+       wrong-path group W is offered while ``dec_ready`` is low in the
+       mispredict cycle and withdrawn in M + 1; W must never be accepted and
+       the first correct-path group is renamed in M + 3.
+     - R4, R14
    * - ``+test=config``
      - Every command with legal and illegal values, both reserved kinds with
        every command, two packets of one group on one register, an illegal
@@ -180,6 +233,55 @@ Runs
 Every run also checks at its end that each correct-path operation left
 exactly once.
 
+Runs on the design before the fix
+---------------------------------
+
+The five cases of the second review were first run on the design as it then
+stood, the RTL and model of commit 9ca078a (two sections of 16 entries, one
+lane a bus with a hold register, a branch on its own checkpoint's epoch). The
+twelve runs took 2.34 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Case
+     - Finding
+     - Result on 9ca078a
+   * - ``branch_link``
+     - R12
+     - The single-cycle variant passed. The multi-cycle variant failed: the
+       branch's result tag was cancelled by the kill rule of its own
+       mispredict, and the reader of its register had not left when the
+       case gave up at M + 64.
+   * - ``epoch_alias``
+     - R13
+     - Failed. The load left with epoch 0 and its speculative bit set,
+       checkpoint 0 was released in cycle 18 and checkpoints 1 to 32 by
+       cycle 57, and the mispredict on checkpoint 33 in cycle 64 matched
+       (0 - 33) mod 64 = 31 < 32, so the load's result was never given.
+   * - ``wrong_path``
+     - R14
+     - The withdrawn variant passed, with the correct-path group renamed in
+       M + 3. In the kept variant W was accepted in M + 2 and renamed and
+       issued as correct-path work, a flaw of the contract and not of the
+       RTL.
+   * - ``section_stall``
+     - R15
+     - Failed. With X and Y in entries 15 and 16, 68 operations were renamed
+       in the 40 cycles of the wait (1.70 a cycle against 4), and renaming
+       stopped for 26 cycles with at least 61 free tags.
+   * - ``held_tag_gap``
+     - R16
+     - Failed with a dependent gap of 2. Without the exclusion of held tags,
+       the gap figure read 3, 4, 2 and 4 in result_bus, sections and the two
+       random runs.
+
+The kept variant of ``wrong_path`` lies outside the interface now, which
+requires decode to withdraw or replace W in M + 1, so it has been dropped
+from the stimulus. The spine withdraws such groups itself and
+``a_withdrawn`` checks it.
+
 Figures
 -------
 
@@ -198,21 +300,23 @@ conditions.
      - operations leaving on ``iss*`` in the same cycles, divided by 10
    * - ``decode_to_issue_cycles``
      - issue cycle minus acceptance cycle, for an operation renamed without
-       waiting, with its sources ready when it is dispatched, no operation of
-       an older group still waiting in its queue and no held tag on its bus
+       waiting, with its sources ready when it is dispatched and no operation
+       of an older group still waiting in its queue
    * - ``dependent_issue_gap_cycles``
-     - issue cycle of a consumer minus that of its single-cycle producer,
-       with nothing older waiting in the consumer's queue and no held tag on
-       its bus
+     - issue cycle of a consumer minus that of its single-cycle producer, for
+       a consumer dispatched by the producer's select cycle, whose other
+       source is ready by then, with no older operation of its queue selected
+       before it
    * - ``mispredict_to_rename_cycles``
      - rename cycle of the first group after a mispredict, offered from M + 1,
        minus M
    * - ``two_branch_renamed_per_100_cycles``
      - operations renamed per 100 cycles with two branches in every group
 
-The rename cycle is taken from the model's ``model_rename_valid`` and
-``model_rename_packet`` outputs. The figures of the last run on the RTL, in
-Verilator:
+The rename and dispatch cycles are taken from the model. Every run prints
+the dependent gap when it has a pair that meets the condition, and the gap
+must read 1 in each. The figures of the last run on the RTL, the same in
+Verilator and in the simulator:
 
 .. list-table::
    :header-rows: 1
@@ -224,56 +328,125 @@ Verilator:
        mispredict to rename 3
    * - result_bus
      - decode to issue 7, dependent gap 1
-   * - free_list
-     - mispredict to rename 3
+   * - free_list, mispredicts
+     - mispredict to rename 3 (and dependent gap 1 in mispredicts)
    * - decode_groups
-     - two-branch renamed 200.0, decode to issue 7
-   * - mispredicts
-     - mispredict to rename 3
+     - two-branch renamed 200.0, decode to issue 7, dependent gap 1
+   * - sections, epochs, reset, errors, random (both seeds)
+     - dependent gap 1
 
-The simulator gave the same figures in four states.
+Every run passed in both, and each run's log was the same line for line in
+the two. The run times of that last run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Verilator (s)
+     - Simulator, four states (s)
+   * - workload
+     - 1,425
+     - 0.28
+     - 1.05
+   * - result_bus
+     - 2,931
+     - 0.36
+     - 1.28
+   * - sections
+     - 7,145
+     - 0.55
+     - 1.59
+   * - free_list
+     - 786
+     - 0.07
+     - 0.64
+   * - epochs
+     - 2,513
+     - 0.21
+     - 1.20
+   * - decode_groups
+     - 1,196
+     - 0.14
+     - 0.62
+   * - reset
+     - 224
+     - 0.04
+     - 0.47
+   * - mispredicts
+     - 378
+     - 0.06
+     - 0.50
+   * - config
+     - 4,897
+     - 0.86
+     - 1.49
+   * - errors
+     - 1,784
+     - 0.19
+     - 0.71
+   * - random, seed 1
+     - 5,978
+     - 0.64
+     - 1.63
+   * - random, seed 2
+     - 5,722
+     - 0.60
+     - 1.74
+   * - all twelve
+     - 34,979
+     - 4.00
+     - 12.92
 
 Running
 -------
 
-``make -f mk/tb.mk sim`` builds the bench with the RTL of design.json in
-Verilator and runs every entry, printing each result, its time and its
-figures. It fails when a run fails. ``make -f mk/tb.mk sim-4state`` runs the
-same entries in the simulator named by ``SIM`` in tools/tools.mk. One run can
-be repeated with ``build/tb/verilator/isu_tb +test=NAME +seed=N``, and
-``+trace`` prints every branch resolution and every decode-to-issue sample above 4.
+``make sim`` builds the bench with the RTL of design.json in Verilator and
+runs every entry, printing each result, its time and its figures. It fails
+when a run fails. ``make sim-4state`` runs the same entries in four states in
+the simulator, through ``$(SIM_RUN)`` of tools/tools.mk with the plusargs at
+the end of the file list. One run can be repeated with
+``build/tb/verilator/isu_tb +test=NAME +seed=N``, and ``+trace`` prints every
+branch resolution, every decode-to-issue sample above 4 and every dependent
+gap above 1.
 
 Mutants and coverage
 --------------------
 
-In sign-off runs S2 and S3 the twelve runs covered 100% of the RTL's lines
-and branches, and caught 29 of the 30 mutants drawn over all modules and all
-20 drawn in control logic. The survivor inverts the reset term of a payload
-SRAM's read-clock enable (rtl/isu_payload_ram.sv), which changes only the
-SRAM clock during reset.
-
-A second draw with ``--seed 3`` on the finished bench caught 25 of 30, one
-short of the bar. Its survivors are listed here as known weaknesses of the
-bench:
+On the current RTL the twelve runs cover all 494 lines and all 111 branches
+of the RTL in the sign-off's coverage check. The sign-off's draw of mutants
+was caught 27 of 30 over all modules and 20 of 20 in control logic, and a
+second draw with ``--seed 3`` 26 of 30 and 20 of 20. The survivors are known
+weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
+     - Draw
      - Why it survives
+   * - the reset term of a payload read-clock enable (rtl/isu_payload_ram.sv)
+     - both
+     - it only adds clock edges to a payload SRAM, which no run shows at the
+       ports
+   * - the reset term of the issue registers' clock-gate enable
+       (rtl/isu_issue_port.sv)
+     - seed 3
+     - it changes only what those registers hold during reset, which the
+       interface leaves undefined
    * - bit 3 of ``select_epoch - kill_ckpt`` inverted before the compare with
        32 (rtl/isu_issue_port.sv)
+     - seed 3
      - the compare reads only bit 5 of the difference, so no input can show
        it; the sign-off's proof of that did not finish in its time
-   * - the reset term of a payload read-clock enable, and of the issue
-       registers' clock-gate enable
-     - both change only what those registers hold during reset, which the
-       interface leaves undefined
-   * - ``young_q`` stuck at 1 in the allocation of queue 1
-       (rtl/isu_issue_queue.sv)
-     - not explained from the ports; the sections run reaches the section
-       change but did not fail
-   * - one bit of the map-parity flip mask inverted
-       (rtl/isu_error_report.sv)
-     - not explained from the ports; the errors run flips every map entry in
-       turn and reads all 32 registers
+   * - one bit of the age matrix in ``older`` (rtl/isu_issue_queue.sv), in
+       row 17 of queue 2 (default draw) and row 1 of queue 0 (seed 3)
+     - both
+     - not explained from the ports. The sections run makes every pair of
+       entries the two oldest eligible entries of a queue, but only with the
+       lower-numbered entry older; the reverse order is reached only by the
+       shuffled refills.
+   * - bit 6 of entry 21 of queue 1 stuck at 0 (rtl/isu_issue_queue.sv)
+     - default
+     - not explained from the ports; every entry holds tags 127, 64 and 33 in
+       both sources and varied destination tags in the runs
