@@ -166,9 +166,9 @@ eight compares a source that R11 declined.
      - Fix
      - Covered by
    * - R12
-     - A branch-and-link writes r14 and takes checkpoint k as its own epoch.
-       Its mispredict kills it by its own rule, so the spine drops its
-       result, while the restored map names its tag. The reader of r14 waited
+     - A branch-and-link writes a register and takes checkpoint k as its
+       own epoch. Its mispredict kills it by its own rule, so the spine drops
+       its result, while the restored map names its tag. The reader of r14 waited
        for ever (multi-cycle variant failed, single-cycle variant passed).
      - serious
      - A branch takes the epoch and speculative bit of the operations before

@@ -367,7 +367,8 @@ every operation that leaves on ``iss*`` from cycle t + 1 on carries the
 cleared bit.
 
 The release of cycle t is given on ``rel_valid`` and ``rel_ckpt`` in cycle
-t + 1 (``rel_valid`` is low in a cycle that follows no release). In that cycle
+t + 1. ``rel_valid`` is low in a cycle that follows no release, and
+``rel_ckpt`` is defined only while ``rel_valid`` is high. In that cycle
 the spine clears the speculative bit of every operation with epoch c that it
 holds, before it applies the kill rule of a mispredict. Without this an
 operation that waits long in the spine (a load that misses) keeps a stale bit,
