@@ -64,5 +64,10 @@ set cts_max_skew 25
 set cts_max_sink_slew 70
 set hold_margin 10
 
+# the router's extraction reads up to 4 ps more hold than sign-off's near the margin,
+# so the routed ECO aims at 14 ps for sign-off's 10
+set eco_hold_margin 14
+set eco_setup_margin 50
+
 # routing and fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -41,7 +41,7 @@ FAST_LIBS = $(foreach vt,$(VT_FLAVOURS), \
 
 NETLIST = $(FLOW_BUILD)/synth/isu.v
 FINAL = $(FLOW_BUILD)/final
-FINAL_STAGE ?= 7_route
+FINAL_STAGE ?= 8_eco
 KIT_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_TECH = $(KIT_DIR)/asap7_m7.lyt
 SIGNOFF ?= signoff
@@ -79,9 +79,10 @@ $(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flo
 $(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_place.odb $(COMMON) $(FAST_LIBS) flow/cts.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,global_route,$(FLOW_BUILD)/5_cts.odb $(COMMON) $(FAST_LIBS) flow/global_route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/6_global_route.odb $(COMMON) $(FAST_LIBS) flow/route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/7_route.odb $(COMMON) $(FAST_LIBS) flow/eco.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,final,$(FLOW_BUILD)/$(FINAL_STAGE).odb $(COMMON) $(FAST_LIBS) flow/final.tcl,$(PNR_VERSION) $(CORNER_ENV) $(FINAL_STAGE)))
 
-.PHONY: synth die-size floorplan pdn global-place place cts global-route route final signoff clock-report early-def ci-flow ir-estimate
+.PHONY: synth die-size floorplan pdn global-place place cts global-route route eco final signoff clock-report early-def ci-flow ir-estimate
 
 synth: $(NETLIST)
 $(NETLIST): $(call stamp,synth)
@@ -137,6 +138,13 @@ $(FLOW_BUILD)/7_route.odb: $(call stamp,route)
 	@echo "router: 7_route"
 	@$(CORNER_ENV) $(PNR) $(PNR_FLAGS) flow/route.tcl > $(FLOW_BUILD)/7_route.log 2>&1 || { tail -30 $(FLOW_BUILD)/7_route.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/route_slack.txt
+
+# hold repair on the routed layout, which moves and reroutes only what it changed
+eco: $(FLOW_BUILD)/8_eco.odb
+$(FLOW_BUILD)/8_eco.odb: $(call stamp,eco)
+	@echo "router: 8_eco"
+	@$(CORNER_ENV) $(PNR) $(PNR_FLAGS) flow/eco.tcl > $(FLOW_BUILD)/8_eco.log 2>&1 || { tail -30 $(FLOW_BUILD)/8_eco.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/eco_slack.txt
 
 final: $(FINAL)/isu.def $(FINAL)/isu.gds $(FLOW_BUILD)/reports/$(FINAL_STAGE).png
 $(FINAL)/isu.def $(FINAL)/isu.odb &: $(call stamp,final)
