@@ -41,7 +41,7 @@ The outline is a rectangle twice as wide as it is tall, with its long edge to
 the south, facing the execution spine. Every signal pin is on the south edge,
 on M3 and M5, in the spine's order from west to east: slot 0, slot 1,
 ``clk_core``, ``rst_n`` and ``dec_ready``, slot 2, slot 3, then ``br*``,
-``err_report`` and the scan ports. Within a slot the decode, issue,
+``rel*``, ``err_report`` and the scan ports. Within a slot the decode, issue,
 result-tag and retire pins of that slot stay together, so the spine's lane for
 slot s needs no crossing over other lanes. There are no signal pins on the
 other edges.
@@ -60,8 +60,8 @@ clock pins. The timing views give the insertion delay from the pin, which the
 core's tree must balance against the spine's registers.
 
 ``rst_n`` is synchronous and active low, registered at the edge. The block
-holds ``dec_ready`` and every ``iss{q}_valid`` low while its logic is in
-reset and ignores ``res*``, ``ret*`` and ``br*`` given while ``rst_n`` is low.
+holds ``dec_ready``, every ``iss{q}_valid`` and ``rel_valid`` low while its
+logic is in reset and ignores ``res*``, ``ret*`` and ``br*`` given while ``rst_n`` is low.
 The spine can therefore be reset in the same cycles without a handshake.
 
 Port budgets
@@ -88,6 +88,24 @@ other part of each cycle.
      - 625 ps
    * - ``err_report``
      - 440 ps
+   * - ``rel*``
+     - 625 ps
+
+Spine and decoder duties
+------------------------
+
+Three rules of the interface document bind the logic outside the block and
+are easy to miss:
+
+* A branch is resolved on ``br_ckpt`` = (``iss{q}_epoch`` + 1) mod 64, the
+  checkpoint one above the epoch that the branch left with.
+* The spine keeps the epoch and speculative bit of each operation it holds,
+  and clears the bit of every operation of epoch c when ``rel_valid`` is high
+  with ``rel_ckpt`` = c. It applies the kill rule of a mispredict to those
+  bits.
+* After a mispredict in cycle M the decoder withdraws or replaces in M + 1 any
+  group that it offered and the block did not accept, since the block keeps
+  every group that it accepts from M + 1.
 
 Scan
 ----
