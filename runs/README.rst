@@ -69,3 +69,23 @@ Area is the placed standard-cell and macro area.
      - 0 (32,566 stock markers not judged)
      - 8,827
      - s3_signoff.rst
+   * - T1
+     - 9bdb570
+     - routed, sign-off timing and layout checks only, before the ECO
+     - +86.9 (sign-off, func)
+     - 0
+     - +4.8 (func and shift, FF)
+     - 0 over capacity
+     - router 0, deck not run
+     - 9,619
+     - s4_signoff.rst
+   * - S4
+     - 8029058
+     - whole sign-off after the second review, with the hold ECO, SIGNOFF PASS
+     - +86.9 (sign-off, func)
+     - 0
+     - +11.1 (func and shift, FF)
+     - 0 over capacity
+     - 0 (34,848 stock markers not judged)
+     - 9,668
+     - s4_signoff.rst
