@@ -189,7 +189,7 @@ Sizes
 The first table gives the estimates of the plan, made for N = 32 with two
 sections a queue and four compares a source. The result lanes and the age
 matrix of the second review (doc/design_review.rst, R15 to R17) added about
-40% to the queues, so N was taken down to 24, the bottom of its range, and the
+40% to the synthesized block at N = 32, so N was taken down to 24, the bottom of its range, and the
 planned size is corrected to the measured one in the last table. Nothing is
 cut or added to meet it.
 
