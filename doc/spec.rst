@@ -486,6 +486,12 @@ with G. It stays under 3% up to 1.32 times the measured power. The routed
 block uses about 9% of the M7 tracks and 22% of the M6 tracks for signals, so
 the grid leaves the buses room on both.
 
+The grid was kept at the same widths and pitches when the die was sized again
+after the second review. On that layout (sign-off run S4) the workload drew
+33.4 mW at the typical corner, 8% more, and the drop was 2.55% on VDD and
+2.30% on VSS. Its worst point is now the clock root buffers at the centre of
+the die.
+
 Verification
 ------------
 
