@@ -89,3 +89,13 @@ Area is the placed standard-cell and macro area.
      - 0 (34,848 stock markers not judged)
      - 9,668
      - s4_signoff.rst
+   * - S5
+     - 98fb72d
+     - whole sign-off from a clean clone, SIGNOFF PASS, record passed
+     - +86.9 (sign-off, func)
+     - 0
+     - +11.1 (func and shift, FF)
+     - 0 over capacity
+     - 0 (34,848 stock markers not judged)
+     - 9,668
+     - s5_signoff.rst

@@ -23,7 +23,10 @@ Figures are from sign-off run S4 at commit 8029058
 ([runs/s4_signoff.rst](runs/s4_signoff.rst)) unless the row says otherwise.
 The sign-off's verdict on that run was `SIGNOFF PASS isu`. The design of S4
 is the one after the second review of the plan (doc/design_review.rst, R12 to
-R21). Runs S2 and S3 signed off the design before it.
+R21). Run S5 repeated the whole sign-off from a clean clone of commit
+98fb72d with the same verdict and figures, and its record check passed
+([runs/s5_signoff.rst](runs/s5_signoff.rst)). Runs S2 and S3 signed off the
+design before the second review.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -49,8 +52,8 @@ R21). Runs S2 and S3 signed off the design before it.
 
 ## Status
 
-The design is signed off: run S4 gave `SIGNOFF PASS` at the only level,
-`isu`, and the project's own checks passed on the same layout. The RTL is
+The design is signed off: runs S4 and S5 gave `SIGNOFF PASS` at the only
+level, `isu`, and the project's own checks passed on the same layout. The RTL is
 frozen again at commit 10fc2bd with N = 24 after the second review, and the
 outline is fixed at 203.04 x 101.52 um (doc/spec.rst, section RTL freeze).
 No item is pending, so there is no signoff/pending.
@@ -70,8 +73,6 @@ Open points and known weaknesses:
   a die of this size.
 - Three mutants of the default draw survive (listed in doc/verification.rst),
   and a draw with seed 3 catches 26 of 30, exactly the bar.
-- The record check has not yet compared a run against the figures that S4
-  wrote to runs/signoff.csv.
 - The hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF at SS and
   FF, netlist, SDC) are written from the final layout after the sign-off run
   and are not judged by it.
