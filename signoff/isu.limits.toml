@@ -97,6 +97,12 @@ value = "die_width_um / die_height_um"
 min = 1.995
 max = 2.005
 
+# outline fixed at RTL freeze: 203.04 x 101.52 um, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20610.0
+max = 20615.0
+
 # throughput, from the workload run of the testbench
 [[goal]]
 figure = "bench_renamed_per_100_cycles"
