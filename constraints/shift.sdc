@@ -7,8 +7,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is 1 while the chains shift, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own tree is timed against the shift clock at every
+# scan-enable pin and clock-gate test enable, and both inputs of each scan multiplexer are timed
 
 source constraints/environment.sdc
 

@@ -208,3 +208,32 @@ handoff: final
 	    flow/handoff.tcl > $(HANDOFF)/FF.log 2>&1 || { tail -20 $(HANDOFF)/FF.log; exit 1; }
 	@cp $(FINAL)/isu.gds $(HANDOFF_SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# hold buffers by the class of their worst hold path, for each stage that repairs hold
+HOLD_STAGES = 5_cts 6_global_route 8_eco
+HOLD_TABLES = $(HOLD_STAGES:%=$(FLOW_BUILD)/reports/hold_buffers_%.csv)
+
+.PHONY: hold-buffers
+hold-buffers: $(HOLD_TABLES)
+	@$(PYTHON) scripts/hold_buffers.py --build $(FLOW_BUILD) --stages $(HOLD_STAGES) --out $(FLOW_BUILD)/reports/hold_buffers.rst
+
+$(FLOW_BUILD)/reports/hold_buffers_%.csv: $(FLOW_BUILD)/%.odb flow/hold_buffers.tcl
+	@$(CORNER_ENV) HOLD_STAGE=$* HOLD_TABLE=$@ $(if $(wildcard $(FLOW_BUILD)/$*.spef),HOLD_SPEF=$(FLOW_BUILD)/$*.spef) \
+	    $(PNR) $(PNR_FLAGS) flow/hold_buffers.tcl > $(FLOW_BUILD)/hold_buffers_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/hold_buffers_$*.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/hold_buffers_$*.log
+
+# scan_en arrival and slack in shift mode, at the slow and the fast corner, one corner a session
+.PHONY: scan-en-report
+scan-en-report: $(FLOW_BUILD)/$(FINAL_STAGE).odb
+	@$(PNR_ENV) SHIFT_SDC=$(SHIFT_SDC) REPORT_DB=$(FLOW_BUILD)/$(FINAL_STAGE).odb REPORT_SPEF=$(FLOW_BUILD)/$(FINAL_STAGE).spef \
+	    REPORT_CORNER=SS REPORT_LIBS="$(STD_LIBS)" REPORT_FILE=$(FLOW_BUILD)/reports/scan_en_SS.txt \
+	    $(PNR) $(PNR_FLAGS) flow/scan_en_report.tcl > $(FLOW_BUILD)/scan_en_SS.log 2>&1 || { tail -20 $(FLOW_BUILD)/scan_en_SS.log; exit 1; }
+	@$(PNR_ENV) SHIFT_SDC=$(SHIFT_SDC) REPORT_DB=$(FLOW_BUILD)/$(FINAL_STAGE).odb REPORT_SPEF=$(FLOW_BUILD)/$(FINAL_STAGE).spef \
+	    REPORT_CORNER=FF REPORT_LIBS="$(FAST_LIBS)" REPORT_FILE=$(FLOW_BUILD)/reports/scan_en_FF.txt \
+	    $(PNR) $(PNR_FLAGS) flow/scan_en_report.tcl > $(FLOW_BUILD)/scan_en_FF.log 2>&1 || { tail -20 $(FLOW_BUILD)/scan_en_FF.log; exit 1; }
+	@for corner in SS FF; do echo "$$corner"; cat $(FLOW_BUILD)/reports/scan_en_$$corner.txt; done
+
+# any script of one's own in the flow's setting: make pnr-script SCRIPT=FILE
+.PHONY: pnr-script
+pnr-script:
+	@$(CORNER_ENV) $(PNR) $(PNR_FLAGS) $(SCRIPT)
