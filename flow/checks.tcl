@@ -114,7 +114,7 @@ proc from_scan_enable {net} {
     }
     return [expr {!$inverted}]
 }
-set chains [open $build/scan_chains.txt]
+set chains [open $build/scan_chains_place.txt]
 set listed {}
 foreach line [split [read $chains] "\n"] {
     if {[regexp {^chain (\d+) (\d+) } $line -> chain length]} {

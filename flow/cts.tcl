@@ -15,6 +15,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 
 report_cts -out_file $build/reports/cts_tree.txt
+source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -23,7 +25,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -39,7 +39,7 @@ set routed_pins [net_pins]
 global_route -start_incremental
 
 # without -hold_missed_only the repair also pads ends that already meet the margin, with twice the buffers
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -hold_missed_only
+repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -hold_missed_only
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}] cells added"
 
 # only new and resized cells move

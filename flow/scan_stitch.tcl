@@ -24,7 +24,7 @@ proc output_net {inst} {
     return $net
 }
 
-set order [open $build/scan_chains.txt w]
+set order [open $build/scan_chains_place.txt w]
 puts $order "# chain length inverted scan_in scan_out, then the flops from scan_in on"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]

@@ -62,7 +62,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 25
 set cts_max_sink_slew 70
+set sram_gate_lift 1
+set sram_gate_cell ICGx6p67DC_ASAP7_75t_L
 set hold_margin 10
+
+# the kit's delay cells are barred with the other xp cells, and serve hold repair alone.
+# One HB4xp67 gives about the delay of three BUFx2 at FF.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # the router's extraction reads up to 4 ps more hold than sign-off's near the margin,
 # so the routed ECO aims at 14 ps for sign-off's 10

@@ -44,6 +44,13 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
+# hold repair with the delay cells allowed
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::hold_cells
+}
+
 proc load_stage {name} {
     read_views
     read_db $::build/$name.odb

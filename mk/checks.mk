@@ -5,6 +5,8 @@ SRAM_MODELS = models/fakeram_32x46.v models/fakeregfile_32x46.v
 FLOORPLAN_CHECK = --floorplan $(FLOW_BUILD)/1_floorplan.def --settings $(FLOW_SETTINGS) --flow flow \
     --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEFS)
 SCAN_NETLIST = $(CHECK_BUILD)/scan/isu_$(CHECK_STAGE).v
+# chains are stitched after global placement and stitched again in the tree's order
+SCAN_CHAINS = $(FLOW_BUILD)/$(if $(filter 3_% 4_%,$(CHECK_STAGE)),scan_chains_place.txt,scan_chains.txt)
 SCAN_CHECK = --kit-models $(PLATFORM_DIR)/verilog/stdcell --models $(SRAM_MODELS) --sim "$(SIM_RUN)"
 XPROP_FILES = $(RTL_FILES) $(wildcard models/*.v)
 
@@ -29,12 +31,12 @@ scan-netlist: place
 	    || { cat $(CHECK_BUILD)/scan/write_netlist.log; exit 1; }
 
 check-scan: scan-netlist
-	$(PYTHON) scripts/scan_shift.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(SCAN_NETLIST) \
+	$(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	    --out $(CHECK_BUILD)/scan $(SCAN_CHECK)
 
 # swapped SI pins, a reordered chain file and a wrong inversion must each fail
 test-check-scan: scan-netlist
-	$(PYTHON) tests/scan_shift_bad.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(SCAN_NETLIST) \
+	$(PYTHON) tests/scan_shift_bad.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	    --out $(CHECK_BUILD)/scan_bad $(SCAN_CHECK)
 
 check-xprop:
