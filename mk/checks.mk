@@ -2,8 +2,9 @@ CHECK_BUILD = build/checks
 CHECK_STAGE ?= 4_place
 SRAM_MODELS = models/fakeram_32x46.v models/fakeregfile_32x46.v
 
+PIN_TABLE = doc/pin_order.csv
 FLOORPLAN_CHECK = --floorplan $(FLOW_BUILD)/1_floorplan.def --settings $(FLOW_SETTINGS) --flow flow \
-    --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEFS)
+    --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --pin-table $(PIN_TABLE)
 SCAN_NETLIST = $(CHECK_BUILD)/scan/isu_$(CHECK_STAGE).v
 # chains are stitched after global placement and stitched again in the tree's order
 SCAN_CHAINS = $(FLOW_BUILD)/$(if $(filter 3_% 4_%,$(CHECK_STAGE)),scan_chains_place.txt,scan_chains.txt)
@@ -11,17 +12,22 @@ SCAN_CHECK = --kit-models $(PLATFORM_DIR)/verilog/stdcell --models $(SRAM_MODELS
 XPROP_FILES = $(RTL_FILES) $(wildcard models/*.v)
 
 .PHONY: checks check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop \
-    scan-netlist
+    scan-netlist pin-order
 
 checks: check-floorplan check-scan check-xprop test-check-floorplan test-check-scan test-check-xprop
 
 check-floorplan: place setup
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(FLOORPLAN_CHECK)
 
-# a copy with one pin on the north edge and one chain a flop short must fail on those two items alone
+# a copy with a pin on the north edge, a chain a flop short and SLVT logic fails on those and the pin table,
+# and a copy with two signal pins swapped fails on the pin table alone
 test-check-floorplan: place setup
 	$(PYTHON) tests/check_floorplan_bad.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def \
 	    --out $(CHECK_BUILD)/floorplan_bad $(FLOORPLAN_CHECK)
+
+# written from the final layout and committed, so that a moved pin shows in review
+pin-order: final
+	$(PYTHON) scripts/pin_order.py --def $(FLOW_BUILD)/final/isu.def --out $(PIN_TABLE)
 
 # written on every run, so it never lags the stage it comes from
 scan-netlist: place

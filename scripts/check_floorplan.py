@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -18,6 +19,8 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 PHYSICAL_CELLS = r"^(TAPCELL|FILLER|DECAP)"
 FILL_CELLS = r"^(FILLER|DECAP)"
 SLVT_SHARE = 0.25
+TABLE_FIELDS = ["pin", "use", "edge", "layer", "x", "y", "width", "length", "index"]
+EDGES = ["south", "east", "north", "west", "inside"]
 
 
 def read_settings(path):
@@ -73,20 +76,14 @@ def statements(text, section):
             yield words[1:]
 
 
-def read_def(path):
-    text = Path(path).read_text()
+def def_header(text):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"die": die, "components": {}, "pins": {}, "nets": {}}
+    return units, die
 
-    for words in statements(text, "COMPONENTS"):
-        component = {"master": words[1], "x": None}
-        for keyword in ("PLACED", "FIXED", "COVER"):
-            if keyword in words:
-                at = words.index(keyword)
-                component.update(x=int(words[at + 2]) / units, y=int(words[at + 3]) / units, orient=words[at + 5])
-        design["components"][words[0]] = component
 
+def def_pins(text, units):
+    pins = {}
     for words in statements(text, "PINS"):
         pin = {"use": words[words.index("USE") + 1] if "USE" in words else "SIGNAL", "ports": []}
         layer = None
@@ -99,12 +96,122 @@ def read_def(path):
                 if words[at + 5] != "N":
                     raise ValueError(f"pin {words[0]} is turned {words[at + 5]}")
                 pin["ports"].append((layer, [x + rect[0], y + rect[1], x + rect[2], y + rect[3]]))
-        design["pins"][words[0]] = pin
+        pins[words[0]] = pin
+    return pins
+
+
+def read_pins(path):
+    text = Path(path).read_text()
+    units, die = def_header(text)
+    return {"die": die, "pins": def_pins(text, units)}
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units, die = def_header(text)
+    design = {"die": die, "components": {}, "pins": def_pins(text, units), "nets": {}}
+
+    for words in statements(text, "COMPONENTS"):
+        component = {"master": words[1], "x": None}
+        for keyword in ("PLACED", "FIXED", "COVER"):
+            if keyword in words:
+                at = words.index(keyword)
+                component.update(x=int(words[at + 2]) / units, y=int(words[at + 3]) / units, orient=words[at + 5])
+        design["components"][words[0]] = component
 
     for words in statements(text, "NETS"):
         head = " ".join(words[1:]).split("+")[0]
         design["nets"][words[0]] = re.findall(r"\( (\S+) (\S+) \)", head)
     return design
+
+
+def outline_edge(rect, die):
+    for edge, side, value in (("south", 1, die[1]), ("north", 3, die[3]), ("west", 0, die[0]), ("east", 2, die[2])):
+        if abs(rect[side] - value) < 1e-6:
+            return edge
+    return "inside"
+
+
+def pin_table(design):
+    # signal pins and supply ports are counted apart on each edge, west to east or south to north
+    ports = []
+    for name, pin in design["pins"].items():
+        use = pin["use"].lower()
+        for layer, rect in pin["ports"]:
+            edge = outline_edge(rect, design["die"])
+            x, y = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
+            extent = rect[2] - rect[0], rect[3] - rect[1]
+            along, (width, length) = ((y, x), extent[::-1]) if edge in ("west", "east") else ((x, y), extent)
+            ports.append({"pin": name, "use": use, "edge": edge, "layer": layer, "x": f"{x:.3f}", "y": f"{y:.3f}",
+                          "width": f"{width:.3f}", "length": f"{length:.3f}", "along": along})
+    ports.sort(key=lambda port: (port["use"] != "signal", EDGES.index(port["edge"]), port["along"], port["pin"]))
+    counts = {}
+    for port in ports:
+        sequence = (port["use"] == "signal", port["edge"])
+        port["index"] = str(counts.get(sequence, 0))
+        counts[sequence] = counts.get(sequence, 0) + 1
+        del port["along"]
+    return ports
+
+
+def read_pin_table(path):
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != TABLE_FIELDS:
+        raise ValueError(f"{path} has the columns {reader.fieldnames}, not {TABLE_FIELDS}")
+    return list(reader)
+
+
+def write_pin_table(rows, path, source):
+    with open(path, "w", newline="") as table:
+        table.write(f"# written by scripts/pin_order.py from {source}\n")
+        table.write("# index counts west to east on each edge, "
+                    "signal pins and supply ports (VDD and VSS together) apart\n")
+        writer = csv.DictWriter(table, TABLE_FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def pin_changes(rows, committed):
+    # a pin is keyed by its name and the place of the port among that pin's rows
+    def keyed(table):
+        found = {}
+        ports = {}
+        for row in table:
+            ports[row["pin"]] = ports.get(row["pin"], -1) + 1
+            found[(row["pin"], ports[row["pin"]])] = row
+        return found
+
+    built, table = keyed(rows), keyed(committed)
+    changes = {
+        "added": [name for name, _ in sorted(built.keys() - table.keys())],
+        "missing": [name for name, _ in sorted(table.keys() - built.keys())],
+        "moved": [], "resized": [], "on another layer": [], "out of order": [],
+    }
+    common = sorted(built.keys() & table.keys())
+    for key in common:
+        new, old = built[key], table[key]
+        if (new["edge"], new["x"], new["y"]) != (old["edge"], old["x"], old["y"]):
+            changes["moved"].append(f"{key[0]} from {old['edge']} ({old['x']}, {old['y']}) to "
+                                    f"{new['edge']} ({new['x']}, {new['y']})")
+        if (new["width"], new["length"]) != (old["width"], old["length"]):
+            changes["resized"].append(f"{key[0]} from {old['width']} x {old['length']} to "
+                                      f"{new['width']} x {new['length']}")
+        if new["layer"] != old["layer"]:
+            changes["on another layer"].append(f"{key[0]} from {old['layer']} to {new['layer']}")
+
+    # order among the pins that stay on their edge, so that one pin taken away does not shift the rest
+    def sequence(key):
+        return table[key]["use"] == "signal", table[key]["edge"]
+
+    stay = [key for key in common if (built[key]["edge"], built[key]["use"]) == (table[key]["edge"], table[key]["use"])]
+    for along in {sequence(key) for key in stay}:
+        keys = [key for key in stay if sequence(key) == along]
+        old = sorted(keys, key=lambda key: int(table[key]["index"]))
+        new = sorted(keys, key=lambda key: int(built[key]["index"]))
+        changes["out of order"] += [f"{key[0]} at {at}, was {old.index(key)}" for at, key in enumerate(new)
+                                    if key != old[at]]
+    return changes
 
 
 def macro_box(component, size):
@@ -166,6 +273,10 @@ class Floorplan:
     @property
     def floorplan(self):
         return self.load(read_def, self.args.floorplan)
+
+    @property
+    def committed_pins(self):
+        return self.load(read_pin_table, self.args.pin_table)
 
     def master(self, name):
         if name not in self.lef:
@@ -279,6 +390,21 @@ class Floorplan:
         east_runs = [kind for at, kind in enumerate(east) if at == 0 or east[at - 1] != kind]
         ok = runs == GROUP_ORDER and centre == CENTRE_ORDER and east_runs == EAST_ORDER
         return ok, f"west to east {' '.join(runs)}; centre {' '.join(centre)}; east {' '.join(east_runs)}"
+
+    def check_pin_table(self):
+        committed = self.committed_pins
+        signal = [row for row in committed if row["use"] == "signal"]
+        floorplan = [row for row in pin_table(self.floorplan) if row["use"] == "signal"]
+        failed = []
+        for stage, changes in (("", pin_changes(pin_table(self.placed), committed)),
+                               ("floorplan ", pin_changes(floorplan, signal))):
+            failed += [f"{stage}{len(items)} {kind} ({'; '.join(items[:2])})"
+                       for kind, items in changes.items() if items]
+        table = Path(self.args.pin_table).name
+        if failed:
+            return False, f"against {table}: {', '.join(failed)}"
+        return True, (f"{len(signal)} signal pins and {len(committed) - len(signal)} supply ports as in {table}, "
+                      "the floorplan's signal pins too")
 
     def check_macros(self):
         pins = self.signal_pins()
@@ -439,6 +565,7 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pin-table", required=True)
     args = parser.parse_args()
 
     floorplan = Floorplan(args)
@@ -449,6 +576,7 @@ def main():
         ("signal pins", floorplan.check_signal_pins),
         ("supply pins", floorplan.check_supply_pins),
         ("pin order", floorplan.check_pin_order),
+        ("pin table", floorplan.check_pin_table),
         ("macros", floorplan.check_macros),
         ("scan chains", floorplan.check_scan),
         ("routing layers", floorplan.check_layers),

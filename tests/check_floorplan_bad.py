@@ -10,7 +10,9 @@ import check_floorplan  # noqa: E402
 
 MOVED_PIN = "dec0_valid"
 CUT_CHAIN = 0
-BROKEN = {"signal pins", "scan chains", "slvt share"}
+BROKEN = {"signal pins", "scan chains", "slvt share", "pin table"}
+SWAPPED_PINS = ("res1_tag[2]", "res1_tag[3]")
+SWAPPED_BROKEN = {"pin table"}
 
 
 def escaped(name):
@@ -48,6 +50,29 @@ def shortened(defin):
     raise SystemExit(f"no flop of chain {CUT_CHAIN} can be cut out")
 
 
+def swapped(text):
+    # the two pins trade layer, size and place
+    ports = []
+    for name in SWAPPED_PINS:
+        statement = rf"^    - {re.escape(name)} \+ NET .*?\+ PORT\s+(\+ LAYER .*?) ;$"
+        found = list(re.finditer(statement, text, re.S | re.M))
+        if len(found) != 1:
+            raise SystemExit(f"pin {name} found {len(found)} times")
+        ports.append(found[0].span(1))
+    (first_start, first_end), (second_start, second_end) = sorted(ports)
+    return (text[:first_start] + text[second_start:second_end] + text[first_end:second_start]
+            + text[first_start:first_end] + text[second_end:])
+
+
+def verdict(label, code, failed, good_failed, broken):
+    ok = code != 0 and failed == good_failed | broken and not (good_failed & broken)
+    new = ", ".join(sorted(failed - good_failed)) or "nothing new"
+    before = ", ".join(sorted(good_failed)) or "nothing"
+    print(f"{'PASS' if ok else 'FAIL'} {label} fails on {new} (expected {', '.join(sorted(broken))}, "
+          f"the original fails on {before})")
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="defin", required=True)
@@ -82,22 +107,25 @@ def main():
         raise SystemExit(f"pin {MOVED_PIN} not found")
 
     # every low-Vt inverter and NAND becomes its SLVT twin, which passes a quarter of the cells
-    text, swapped = re.subn(r"\b((?:INV|NAND2|NOR2|AO|OA)\w*_ASAP7_75t_)L\b", r"\1SL", text)
+    text, swapped_cells = re.subn(r"\b((?:INV|NAND2|NOR2|AO|OA)\w*_ASAP7_75t_)L\b", r"\1SL", text)
     bad = out / "isu_bad.def"
     bad.write_text(text)
-    print(f"bad copy: {MOVED_PIN} on the north edge, {flop} cut out of chain {CUT_CHAIN}, {swapped} cells made SLVT")
+    print(f"bad copy: {MOVED_PIN} on the north edge, {flop} cut out of chain {CUT_CHAIN}, "
+          f"{swapped_cells} cells made SLVT")
+
+    swap = out / "isu_swapped.def"
+    swap.write_text(swapped(Path(known.defin).read_text()))
+    print(f"swapped copy: {SWAPPED_PINS[0]} and {SWAPPED_PINS[1]} trade places")
 
     print("original:")
     good_code, good_failed = failures(checker, arguments, known.defin)
     print("bad copy:")
     bad_code, bad_failed = failures(checker, arguments, str(bad))
+    print("swapped copy:")
+    swap_code, swap_failed = failures(checker, arguments, str(swap))
 
-    expected = good_failed | BROKEN
-    ok = bad_code != 0 and bad_failed == expected and not (good_failed & BROKEN)
-    new = ", ".join(sorted(bad_failed - good_failed)) or "nothing new"
-    before = ", ".join(sorted(good_failed)) or "nothing"
-    print(f"{'PASS' if ok else 'FAIL'} bad copy fails on {new} (expected {', '.join(sorted(BROKEN))}, "
-          f"the original fails on {before})")
+    ok = verdict("bad copy", bad_code, bad_failed, good_failed, BROKEN)
+    ok &= verdict("swapped copy", swap_code, swap_failed, good_failed, SWAPPED_BROKEN)
     return 0 if ok else 1
 
 
