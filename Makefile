@@ -6,6 +6,6 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help FORCE
 help:
 	@echo "layout: synth synth-equiv die-size floorplan pdn global-place place cts global-route route eco final early-def ci-flow ir-estimate"
-	@echo "reports and sign-off: clock-report signoff"
+	@echo "reports and sign-off: clock-report hold-buffers scan-en-report signoff release handoff update-views"
 
 FORCE:

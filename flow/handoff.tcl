@@ -26,8 +26,22 @@ write_spef $out/isu_$corner.spef
 read_spef $out/isu_$corner.spef
 write_timing_model -library_name isu_$corner -cell_name isu $out/isu_$corner.lib
 
+# the views carry their source in place of the writer's own first line
+proc retitle {file title} {
+    set in [open $file]
+    gets $in
+    set body [read $in]
+    close $in
+    set out [open $file w]
+    puts $out $title
+    puts -nonewline $out $body
+    close $out
+}
+retitle $out/isu_$corner.lib "/* timing view of isu at $corner, written by make handoff from the final layout */"
+
 # abstract and netlist, once
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/isu.lef
+    retitle $out/isu.lef "# abstract of isu, written by make handoff from the final layout"
     write_verilog $out/isu.v
 }

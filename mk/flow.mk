@@ -169,9 +169,14 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-scan check-xprop clock-report
 
-signoff: final
+signoff: final handoff
 	@status=0; $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/isu.toml || status=1; \
 	    $(MAKE) --no-print-directory CHECK_STAGE=final/isu $(OWN_CHECKS) || status=1; exit $$status
+
+# a release: the same run with the release bars, in which nothing may be open
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # insertion, skew and clock-pin slew at the slow, fast and typical corners
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
@@ -196,10 +201,12 @@ ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
 	@grep -E '^Total |Supply voltage|Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/reports/ir.txt
 
 # hand-off views of the final layout, one corner a session
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+# the abstract and the timing views are committed, and the sign-off compares them with these
+COMMITTED_VIEWS = views/isu.lef views/isu_SS.lib views/isu_FF.lib
 
-.PHONY: handoff
+.PHONY: handoff update-views
 handoff: final
 	@mkdir -p $(HANDOFF)
 	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_LIBS="$(STD_LIBS)" $(PNR) $(PNR_FLAGS) \
@@ -208,6 +215,12 @@ handoff: final
 	    flow/handoff.tcl > $(HANDOFF)/FF.log 2>&1 || { tail -20 $(HANDOFF)/FF.log; exit 1; }
 	@cp $(FINAL)/isu.gds $(HANDOFF_SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# after a change of the layout: copy the new views into the tree and commit them
+update-views: handoff
+	@mkdir -p views
+	@cp $(COMMITTED_VIEWS:views/%=$(HANDOFF)/%) views/
+	@git status --short views
 
 # hold buffers by the class of their worst hold path, for each stage that repairs hold
 HOLD_STAGES = 5_cts 6_global_route 8_eco

@@ -1,10 +1,14 @@
 include = "signoff/isu.limits.toml"
 design = "design.json"
 
+# the layout build, which a trial layout may replace: -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/isu.v"
-def = "build/flow/final/isu.def"
-gds = "build/flow/final/isu.gds"
+synth = "$flow/synth/isu.v"
+def = "$flow/final/isu.def"
+gds = "$flow/final/isu.gds"
 
 # the M7 stack: the kit's technology LEF less M8, M9, V7 and V8, built by make setup
 [platform]
@@ -41,3 +45,16 @@ reason = "the scan chains are stitched after global placement"
 # the stack ends at M7, so no shape may lie on V7, M8, V8, M9 or V9
 [decks]
 own = ["signoff/decks/no_upper_metal.drc"]
+
+# the committed hand-off views are those of the signed-off layout
+[[rebuilt]]
+committed = "views/isu.lef"
+built = "build/handoff/isu.lef"
+
+[[rebuilt]]
+committed = "views/isu_SS.lib"
+built = "build/handoff/isu_SS.lib"
+
+[[rebuilt]]
+committed = "views/isu_FF.lib"
+built = "build/handoff/isu_FF.lib"
