@@ -99,3 +99,33 @@ Area is the placed standard-cell and macro area.
      - 0 (34,848 stock markers not judged)
      - 9,668
      - s5_signoff.rst
+   * - H0
+     - a818bd0
+     - rebuilt S4 layout; hold buffers counted, ``scan_en`` timed in shift mode
+     - +86.9 (sign-off, func)
+     - 0
+     - +11.1 (sign-off, func and shift, FF)
+     - 0 over capacity
+     - not run
+     - 9,735
+     - h_hold_scan_en.rst
+   * - H1 to H6
+     - a818bd0 with the changes of a789f4b, step by step
+     - tree stage or routed, flow reports only
+     - +75.1 to +105.2 (flow, routed)
+     - 0
+     - +14.0 (flow, after the ECO)
+     - 0 over capacity
+     - router 0, deck not run
+     - 9,428 to 9,482
+     - h_hold_scan_en.rst
+   * - T2
+     - a789f4b
+     - routed layout of H5, sign-off timing and logic only
+     - +116.2 (sign-off, func)
+     - 0
+     - +12.0 (func and shift, FF)
+     - 0 over capacity
+     - router 0, deck not run
+     - 9,451
+     - h_hold_scan_en.rst
