@@ -298,13 +298,18 @@ asynchronous clocks and no crossings.
    * - shift
      - ``clk_core``
      - 10 ns
-     - ``scan_en`` = 1
+     - none
 
-Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Every
-flip-flop is a scan flip-flop in one of 16 chains of nearly equal length,
-stitched by location after global placement, with ``scan_in`` and
-``scan_out`` at the east end of the south edge. The kit's scan flip-flops have
-no asynchronous reset, which is why the reset is synchronous.
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. The shift
+mode leaves ``scan_en`` free, so that the ``scan_en`` tree itself is timed as
+data with the 40% budget of the scan ports, at every scan-enable pin and every
+clock gate's test enable, and both inputs of each scan multiplexer are timed
+at 10 ns. Every flip-flop is a scan flip-flop in one of 16 chains of nearly
+equal length, with ``scan_in`` and ``scan_out`` at the east end of the south
+edge. The chains are stitched by location after global placement and again
+after the clock tree in the order of the tree's leaves, so that most scan hops
+join two flip-flops on one leaf net. The kit's scan flip-flops have no
+asynchronous reset, which is why the reset is synchronous.
 
 Clock gating is used throughout, always through ``isu_clock_gate``. Storage
 that is written rarely is gated: issue-queue entry fields written only at
@@ -313,7 +318,11 @@ checkpoint staging register, the issue registers and every SRAM clock, which
 is gated to its access cycles. Every gate takes ``scan_en`` on its test
 enable, and every gate enable is forced on while the reset is active, so that
 state behind a closed gate cannot keep its power-up value. The SRAM clock pins
-are driven from the register tree, not from a separate macro tree.
+are driven from the register tree, not from a separate macro tree. Each SRAM
+gate drives its SRAM with no buffer between them and hangs one level higher in
+the tree than the registers, so that the SRAMs take their clock about 20 ps
+early. Every SRAM input needs 50 ps of hold and has over 140 ps of setup
+slack, and the early clock saves most of the hold buffers on those inputs.
 
 ``rst_n`` is synchronous and active low. It is registered at the edge, and the
 registered reset resets the control logic. The raw ``rst_n`` feeds the D input
