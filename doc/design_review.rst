@@ -8,6 +8,12 @@ run, assertion or flow run that covers it. Runs are named by their plusargs
 (``test=NAME``) and are listed in doc/verification.rst. Assertions are named
 by their label in the RTL.
 
+A serious finding whose fix is a rule of the RTL also names a fault, a patch
+in tests/faults/ that takes the fix out of a copy of the RTL. The sign-off
+applies each patch with ``patch -p1`` and requires the testbench to fail,
+while the unchanged RTL passes. A serious finding without a fault gives the
+reason.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 28 28
@@ -29,7 +35,8 @@ by their label in the RTL.
      - ``test=result_bus`` (a consumer whose bus also takes a ``res`` tag, and
        eight ``res`` tags on one bus with one ready add waiting), assertion
        ``a_hold_blocks``, gap and decode-to-issue figures printed from runs
-       with ``res`` traffic
+       with ``res`` traffic. No fault, because the fix of R16 removed the
+       hold register and mask, and the fault of R16 puts the mask back.
    * - R2
      - An entry waits in section 0 while section 1 fills and drains. Under
        the first rule the tail wrapped into section 0, selected a younger
@@ -40,7 +47,8 @@ by their label in the RTL.
        the one holding the last allocated entry.
      - ``test=sections`` (the sequence, with a check on every select that no
        older eligible entry was passed over), assertion ``a_write_free`` in
-       the issue queue
+       the issue queue. No fault, because the sections were replaced by the
+       fix of R15.
    * - R3
      - A branch checkpoints head 0 with P 0 and the wrong path pops all 96
        tags, which leaves the same words as 96 tags popped before a branch
@@ -50,7 +58,7 @@ by their label in the RTL.
        a flip-flop vector, and the count is restored as tail minus head.
      - ``test=free_list`` (both sequences, and a wrong path that pops exactly
        96 tags, checking the count, no signature error and rename by M+3),
-       assertion ``a_count_range``
+       assertion ``a_count_range``, fault ``free_list_no_lap.patch``
    * - R4
      - An operation held in the dispatch register missed a release and was
        killed 32 branches later by a reused number. After a restore of k the
@@ -67,8 +75,9 @@ by their label in the RTL.
        older checkpoint open, and a release while a consumer waits in
        dispatch followed by 32 branches and a mispredict of the reused
        number), ``test=random`` runs (seeds 1 and 2) at the limit of 32 whose spine drops
-       killed operations by the interface rule, and the scoreboard's check
-       that every correct-path operation issues exactly once
+       killed operations by the interface rule, the scoreboard's check
+       that every correct-path operation issues exactly once, fault
+       ``dispatch_keeps_spec.patch``
    * - R5
      - A group of four branches is renamed over four cycles, or four ready
        operations steer to one empty queue, and slot 3 left in A+8 with a
@@ -77,8 +86,9 @@ by their label in the RTL.
      - ``iss{q}_op`` comes straight from the payload SRAM's read port, so the
        base is four cycles and both cases leave by A+7.
      - ``test=decode_groups`` (both groups), ``test=result_bus`` (the ``res``
-       to ``iss`` timing of t+3), the ``decode_to_issue_cycles`` figure of every run, and the
-       placed timing of the SRAM-to-pin path in the run records
+       to ``iss`` timing of t+3), the ``decode_to_issue_cycles`` figure of every run, the
+       placed timing of the SRAM-to-pin path in the run records, fault
+       ``issue_extra_stage.patch``
    * - R6
      - Groups with two branches each rename in two cycles, 200 per 100 cycles
        against 400, because the checkpoint SRAMs take one write a cycle.
@@ -90,7 +100,8 @@ by their label in the RTL.
      - ``test=workload`` (at most one branch a group, 400 renamed and 400
        issued per 100 cycles), ``test=decode_groups`` (two branches a group,
        recorded as ``two_branch_renamed_per_100_cycles``, 200 in the last
-       run)
+       run). No fault, because the fix restates the target and leaves the
+       RTL as it was.
    * - R7
      - With a registered ``dec_ready`` a group accepted in the first cycle in
        which the registered reset acts was dropped by the reset.
@@ -102,7 +113,7 @@ by their label in the RTL.
      - ``test=reset`` (reset in a saturating decode stream, a reset alone,
        and ``dec``, ``ret`` and ``br`` in the first cycle after the reset
        ends), the project's four-state reset simulation (``make
-       check-xprop``)
+       check-xprop``), fault ``dec_ready_late_reset.patch``
    * - R8
      - The kit's SRAM views carry 1.345 pJ a clock edge, so with the 1 mW of
        the limits added the fourteen SRAMs counted 63 mW instead of 14 mW.
@@ -111,7 +122,8 @@ by their label in the RTL.
        power groups removed and their timing unchanged. The SRAM clocks are
        gated to their access cycles.
      - ``make check-views`` (no power group left, every timing table equal to
-       the kit's), the sign-off's power and ir checks on the layout
+       the kit's), the sign-off's power and ir checks on the layout. No
+       fault, because the fix lies in the views and the flow, not in the RTL.
    * - R9
      - The wakeup loop was recomputed at about 1.05 ns at SS in LVT with
        derates and margins, and about 1.34 ns in RVT.
@@ -174,7 +186,7 @@ eight compares a source that R11 declined.
      - A branch takes the epoch and speculative bit of the operations before
        it, and the spine resolves it on (epoch + 1) mod 64.
      - ``test=epochs`` (``case_branch_link``, single-cycle and multi-cycle
-       result)
+       result), fault ``branch_own_epoch.patch``
    * - R13
      - A load left with epoch 0 and its speculative bit set. Checkpoint 0 and
        32 more were released during its miss, and a mispredict on checkpoint
@@ -184,7 +196,7 @@ eight compares a source that R11 declined.
      - Output ``rel_valid`` and ``rel_ckpt`` gives each release a cycle later,
        and the spine clears the speculative bits that it holds.
      - ``test=epochs`` (``case_epoch_alias``), every run's cycle compare of
-       ``rel*`` with the model
+       ``rel*`` with the model, fault ``no_release_port.patch``
    * - R14
      - A wrong-path group offered while ``dec_ready`` was low in the
        mispredict cycle and still offered afterwards was accepted in M + 2 and
@@ -194,7 +206,8 @@ eight compares a source that R11 declined.
      - Decode must withdraw or replace such a group in M + 1, stated as an
        exception to holding an offer. No RTL change.
      - ``test=mispredicts`` (``case_wrong_path``, mispredict with
-       ``dec_ready`` low), and the bench's check of its own driver
+       ``dec_ready`` low), and the bench's check of its own driver. No
+       fault, because the fix is a rule of the interface.
    * - R15
      - Two operations in entries 15 and 16 of one queue waited 40 cycles for
        a load. Allocation stopped with 30 entries free, and renaming ran at
@@ -204,7 +217,8 @@ eight compares a source that R11 declined.
        an age matrix, from which the oldest eligible entry is selected. N is
        taken down to 24 for area.
      - ``test=sections`` (``case_section_stall``), assertions
-       ``a_write_youngest`` and ``a_select_found`` in the issue queue
+       ``a_write_youngest`` and ``a_select_found`` in the issue queue, fault
+       ``select_by_entry.patch``
    * - R16
      - One ``res0`` tag was displaced by a single-cycle producer's tag into
        the hold register, whose mask delayed the producer's single-cycle
@@ -215,7 +229,8 @@ eight compares a source that R11 declined.
        compares with all eight tags, and the hold register and mask are
        removed. The figure has no exclusion.
      - ``test=result_bus`` (``case_held_tag_gap``), the
-       ``dependent_issue_gap_cycles`` figure of every run
+       ``dependent_issue_gap_cycles`` figure of every run, fault
+       ``result_lane_mask.patch``
 
 Review of the changed plan
 --------------------------
@@ -242,7 +257,7 @@ requirements and the plan alone.
        corrected to the measured one, and the outline is sized again at 46%
        for the changed RTL, which is frozen again.
      - synthesis at N = 24, 28 and 32 (doc/spec.rst, Sizes),
-       ``make check-floorplan``
+       ``make check-floorplan``. No fault, because the fix is a size.
    * - R18
      - The wakeup-loop estimate was carried over from the plan with sections,
        four compares a source and a 30 um band.

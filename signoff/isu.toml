@@ -58,3 +58,36 @@ built = "build/handoff/isu_SS.lib"
 [[rebuilt]]
 committed = "views/isu_FF.lib"
 built = "build/handoff/isu_FF.lib"
+
+# each serious review finding whose fix is a local rule of the RTL: the fix taken out must fail the testbench
+[[fault]]
+patch = "tests/faults/free_list_no_lap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dispatch_keeps_spec.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/issue_extra_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dec_ready_late_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/branch_own_epoch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_release_port.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/select_by_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_lane_mask.patch"
+fails = "bench"
