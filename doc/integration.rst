@@ -6,6 +6,10 @@ execution spine. The block is delivered as a routed, flat hard macro on the
 M1 to M7 stack with its own views. This note gives what the core and the chip
 need to place, connect and time it.
 
+Run figures are named by their run in runs/ (S4 is the latest whole sign-off,
+and S5 repeated it with the same figures). Geometry comes from flow/settings.tcl
+and from the final layout through the pin order table.
+
 Hand-off views
 --------------
 
@@ -17,39 +21,253 @@ each timing view and its parasitics in a session with one corner loaded.
 
    * - View
      - File
+     - Checked by
    * - layout
-     - ``isu.gds``
+     - ``isu.gds``, a copy of build/flow/final/isu.gds
+     - the sign-off's drc (the kit's deck, and signoff/decks/no_upper_metal.drc,
+       which allows no shape on V7, M8, V8, M9 or V9) and lvs, which read
+       this GDS
    * - abstract
      - ``isu.lef``
+     - the sign-off's rebuilt check, which requires the committed copy to
+       equal the one just built
    * - timing, slow and fast
      - ``isu_SS.lib``, ``isu_FF.lib``, written without the input drivers,
        which the model would otherwise count into every arc
+     - the rebuilt check, with every figure of the committed copies within 1%
+       or 0.5 ps of the ones just built
    * - netlist
      - ``isu.v``
-   * - parasitics
+     - none directly. It is written from the final database, and the
+       sign-off writes its own netlist from the same layout, proves it equal
+       to the synthesized netlist and the RTL (equiv, rtl) and simulates it
+       (gatesim).
+   * - parasitics, slow and fast
      - ``isu_SS.spef``, ``isu_FF.spef``
+     - none directly. The router extracts them with the kit's rules, while the
+       sign-off extracts and times its own.
    * - constraints
      - ``func.sdc``, ``shift.sdc`` and ``environment.sdc`` from constraints/
+     - the sign-off's sdc, constrained, exceptions, clocks and slack checks, in
+       both modes at SS, TT and FF
+   * - pin order
+     - doc/pin_order.csv, committed
+     - ``make check-floorplan`` (item pin table), at 4_place and again on the
+       final DEF after the sign-off
    * - technology
      - the trimmed M7 technology LEF (build/kit/asap7_tech_m7.lef), built by
        ``make setup`` from the installed kit
+     - ``make check-views`` and ``make test-upper-metal-deck``
+
+Technology setup
+~~~~~~~~~~~~~~~~
+
+Integration builds the M1 to M7 stack from the installed kit with
+``make setup``, with ``FLOW_HOME`` set to the flow installation whose
+platforms/asap7 holds the kit. flow/setup/trim_metal.py copies the kit's
+technology LEF (lef/asap7_tech_1x_201209.lef) to build/kit/asap7_tech_m7.lef
+and leaves out the layers V7, M8, V8, M9 and V9 and every via and via rule
+that names one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit file
+     - Statements removed
+   * - asap7_tech_1x_201209.lef
+     - ``LAYER`` V7, M8, V8, M9 and V9
+   * - asap7_tech_1x_201209.lef
+     - ``VIA`` VIA78, VIA89 and VIA9Pad
+   * - asap7_tech_1x_201209.lef
+     - ``VIARULE`` M8_M7, M9_M8 and Pad_M9
+   * - setRC.tcl
+     - ``set_layer_rc`` of the V7 and V8 cuts
+
+Nothing else changes. The same target writes the SRAM Liberty views without
+their power groups (build/kit/fakeram_32x46.lib, fakeregfile_32x46.lib) and a
+KLayout technology (build/kit/asap7_m7.lyt) that streams the DEF against the
+trimmed LEF. ``make check-views`` compares each copy with the kit's file, the
+LEF block by block and the Liberty table by table, loads the copies in
+OpenROAD, and shows that copies with a planted fault fail.
+``make test-upper-metal-deck`` shows that the own deck flags one M8 shape and
+passes a clean layout.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle twice as wide as it is tall, with its long edge to
-the south, facing the execution spine. Every signal pin is on the south edge,
-on M3 and M5, in the spine's order from west to east: slot 0, slot 1,
-``clk_core``, ``rst_n`` and ``dec_ready``, slot 2, slot 3, then ``br*``,
-``rel*``, ``err_report`` and the scan ports. Within a slot the decode, issue,
-result-tag and retire pins of that slot stay together, so the spine's lane for
-slot s needs no crossing over other lanes. There are no signal pins on the
-other edges.
+The outline is a rectangle twice as wide as it is tall, 203.04 x 101.52 um,
+with its long edge to the south, facing the execution spine. Every signal pin
+is on the south edge, on M3 and M5, in the spine's order from west to east:
+slot 0, slot 1, ``clk_core``, ``rst_n`` and ``dec_ready``, slot 2, slot 3,
+then ``br*``, ``rel*``, ``err_report`` and the scan ports. Within a slot the
+decode, issue, result-tag and retire pins of that slot stay together, so the
+spine's lane for slot s needs no crossing over other lanes. There are no
+signal pins on the other edges.
+
+Signal pins alternate between M3 and M5 within each group. An M3 pin is
+0.018 um wide and an M5 pin 0.024 um, both 0.384 um long from the edge. Their
+centres lie on the kit's tracks as flow/floorplan.tcl makes them, at
+0.009 + 0.036k um on M3 and 0.012 + 0.048k um on M5 from the west edge.
 
 VDD and VSS are M7 pins at both ends of each vertical M7 strap, on the north
-and south edges. The chip's vertical M7 grid must land on them at the same
-pitch and offset. Nothing else of the chip may route over the block on M1 to
+and south edges. Nothing else of the chip may route over the block on M1 to
 M7.
+
+Pin order table
+~~~~~~~~~~~~~~~
+
+doc/pin_order.csv lists every pin of the final layout, one row for each
+signal pin and one for each M7 supply pin. ``make pin-order`` writes it from
+build/flow/final/isu.def with scripts/pin_order.py, and the table is
+committed. ``make check-floorplan`` compares the DEF of the stage that it
+checks with the table, and the floorplan's signal pins as well, and fails on
+any pin added, missing, moved, resized, on another layer or out of order.
+Signal pins are placed at the floorplan and supply pins with the power grid,
+and neither moves after that, so the check passes at 4_place and on the final
+DEF alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``pin``
+     - port name. VDD and VSS have a row for each M7 pin.
+   * - ``use``
+     - ``signal``, ``power`` or ``ground``
+   * - ``edge``
+     - edge of the outline that the pin touches, ``south`` or ``north``
+   * - ``layer``
+     - M3, M5 or M7
+   * - ``x``, ``y``
+     - centre of the pin in um, from the lower-left corner of the block
+       placed R0
+   * - ``width``, ``length``
+     - size in um along the edge and into the block
+   * - ``index``
+     - place along the edge from west to east, from 0
+
+Signal pins and supply pins are counted apart on each edge, and VDD and VSS
+share one count. The 1,047 signal pins have the indexes 0 to 1046 on the
+south edge. The 46 supply pins of each edge have the indexes 0 to 45,
+starting with the VSS strap at x = 4.32 um.
+
+Placement and orientation
+-------------------------
+
+The pin order is fixed to the spine, with slot 0 at the west end. A placement
+keeps it only if slot 0 stays west and the signal pins face the spine. R0 and
+MX do both. MY and R180 reverse the order along the edge, so they cannot be
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement (DEF)
+     - Signal pins
+     - Slot 0
+     - M7 supply pins
+     - Use
+   * - R0 (N)
+     - south edge, order as in the table
+     - west
+     - as in the table
+     - spine south of the block
+   * - MX (FS)
+     - north edge, same x and order, y = 101.52 um - y
+     - west
+     - north and south ends trade places at the same x
+     - spine north of the block
+   * - MY (FN)
+     - south edge, order reversed, x = 203.04 um - x
+     - east
+     - VDD and VSS trade offsets
+     - not allowed
+   * - R180 (S)
+     - north edge, order reversed
+     - east
+     - VDD and VSS trade offsets
+     - not allowed
+
+Mirroring about the x axis keeps every x, so the M7 offsets and the track
+positions of the signal pins stay the same under MX. Mirroring about the y
+axis would move each strap by half a pitch, because the width is 23.5 strap
+pitches, and would put VDD where VSS was. The abstract LEF and the table give
+the pins of the block placed R0.
+
+Supply grid and power
+---------------------
+
+The block's M7 straps run over the full height, one VDD and one VSS strap in
+each pitch (flow/pdn.tcl, flow/settings.tcl). The first strap, a VSS strap,
+lies a quarter pitch (2.16 um) inside the core, whose edge is 2.16 um
+(``core_margin``) inside the die. Each strap ends in a pin 1.0 um long on the
+north and on the south edge. The chip's vertical M7 grid must land on these
+pins with the same pitch and offsets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - M7 strap width
+     - 0.544 um
+     - flow/settings.tcl (``m7_width``)
+   * - pitch of each net
+     - 8.64 um
+     - flow/settings.tcl (``m7_pitch``)
+   * - VSS strap centres, R0 and MX
+     - x = 4.32 + 8.64k um, k = 0 to 22
+     - doc/pin_order.csv
+   * - VDD strap centres, R0 and MX
+     - x = 8.64 + 8.64k um, k = 0 to 22
+     - doc/pin_order.csv
+   * - supply pins
+     - 46 of each net, 23 on each edge, 0.544 x 1.0 um
+     - doc/pin_order.csv
+
+The block's west edge must therefore lie on the centre line of a VDD strap of
+the chip's grid, or a whole number of pitches from one. An origin on a
+multiple of 0.144 um, the least common multiple of the M3 and M5 pitches,
+keeps the signal pins on tracks with the kit's offsets, and 8.64 um is 60 such
+steps.
+
+Power and static drop are those of the testbench's workload at the typical
+corner (0.7 V), with each SRAM at the 1 mW of the limits. The sign-off solves
+the drop with the supply ideal at the block's M7 pins. The chip's own drop up
+to the pins adds to it, and a total of 3% leaves the chip the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - workload power at TT, one instance
+     - 33.4 mW
+     - S4 (S5 the same)
+   * - current in each rail, one instance
+     - 47.8 mA
+     - from S4
+   * - workload power at TT, eight instances on the same workload
+     - 267.5 mW
+     - from S4
+   * - workload power at SS
+     - to be filled from the release run
+     -
+   * - static drop with ideal supply at the pins, VDD and VSS
+     - 2.55% (17.9 mV) and 2.30% (16.1 mV)
+     - S4
+   * - share of the 3% limit that the block uses, VDD and VSS
+     - 85% and 77%
+     - from S4
+   * - left to the chip's grid down to the pins, VDD and VSS
+     - 0.45 and 0.70 points (3.1 and 4.9 mV)
+     - from S4
+
+The worst point of the drop is at the clock root buffers at the centre of the
+die (S4), away from the pins.
 
 Clock and reset
 ---------------
@@ -91,6 +309,17 @@ other part of each cycle.
    * - ``rel*``
      - 625 ps
 
+Hold is timed with a minimum input delay of 0 on every input, against the
+same mean clock arrival at the block's registers (constraints/func.sdc, and
+constraints/shift.sdc in shift mode). The block thus assumes that no input
+changes before the clock edge has reached its registers on average, which is
+its mean insertion delay after the edge at ``clk_core``. The insertion of its
+registers was 209 to 227 ps at SS and 120 to 132 ps at FF (S4, clock report
+on 8_eco). When the core balances its tree against this insertion, as the
+clock section asks, a spine output path of zero delay or more meets the
+assumption. Every hold path of the block, those from the inputs included,
+was timed this way, and the worst hold slack was +11.1 ps at FF (S4).
+
 Spine and decoder duties
 ------------------------
 
@@ -113,9 +342,37 @@ Scan
 Every flip-flop is on one of 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. The shift clock is ``clk_core`` at 100 MHz with ``scan_en``
 high, which also opens every clock gate. The kit's scan flip-flop has only an
-inverted output, so the data of a chain are inverted at each flip-flop: the
-chain order and the number of inversions of each chain are in
-build/flow/scan_chains.txt, from which the test program is written.
+inverted output, and each flip-flop passes the bit on from it, so the data of
+a chain are inverted at each flip-flop.
+
+build/flow/scan_chains.txt gives the chains of the final layout, from which
+the test program is written. They are stitched again after the clock tree in
+the order of its leaves, so the file of the final layout differs from the
+one written after global placement (scan_chains_place.txt). Its first line is a comment naming the fields.
+Each chain then has a line ``chain i length inverted scan_in[i] scan_out[i]``
+followed by ``length`` lines, each naming one flip-flop instance, in order
+from ``scan_in[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``i``
+     - chain number, 0 to 15
+   * - ``length``
+     - flip-flops on the chain
+   * - ``inverted``
+     - ``length`` mod 2. A bit shifted in at ``scan_in[i]`` leaves
+       ``scan_out[i]`` complemented when it is 1.
+
+The flip-flop at place p of a chain (0 at ``scan_in``) holds the shifted bit
+inverted p times. In S4 the chains held 464 or 465 flip-flops, 7,432 in all,
+so some chains invert and others do not, and the test program must take
+``inverted`` from the file. ``make check-scan`` shifts through every chain of
+the netlist in simulation with the order and inversions of the file, and
+``make test-check-scan`` shows that a swapped scan input, a reordered file
+and a wrong inversion each fail.
 
 Errors
 ------
