@@ -1,0 +1,31 @@
+SIGNOFF_OUT ?= build/signoff/isu
+REPORTS ?= build/reports
+REPORT_THREADS ?= 4
+REPORT_PATHS ?= 10
+
+# one timing session for each mode and corner that the sign-off timed
+REPORT_CASES = $(patsubst $(SIGNOFF_OUT)/timing/%/sta.tcl,%,$(wildcard $(SIGNOFF_OUT)/timing/*/*/sta.tcl))
+REPORT_TIMING = $(REPORT_CASES:%=$(REPORTS)/timing/%/summary.tsv)
+
+.PHONY: reports floorplan-picture
+
+reports: $(REPORT_TIMING) scripts/signoff_reports.py scripts/layout_picture.py
+	@test -n "$(REPORT_CASES)" || { echo "reports: no timing sessions under $(SIGNOFF_OUT)/timing"; exit 1; }
+	$(PYTHON) scripts/signoff_reports.py --signoff $(SIGNOFF_OUT) --timing $(REPORTS)/timing --out $(REPORTS) \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS)
+	@cat $(REPORTS)/excerpt.txt
+
+# the sign-off's netlist and parasitics, timed again for paths, port groups and clock latency
+$(REPORTS)/timing/%/summary.tsv: $(SIGNOFF_OUT)/timing/%/sta.tcl scripts/signoff_timing.tcl
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/signoff_reports.py --signoff $(SIGNOFF_OUT) --check-inputs
+	@echo "timing: $*"
+	@cd $(@D) && TIMING_SETUP=$(abspath $<) TIMING_SIGNOFF=$(abspath $(SIGNOFF_OUT)) TIMING_OUT=. TIMING_PATHS=$(REPORT_PATHS) \
+	    $(OPENROAD) -no_splash -no_init -threads $(REPORT_THREADS) -exit $(abspath scripts/signoff_timing.tcl) > sta.log 2>&1 \
+	    || { tail -20 sta.log; rm -f summary.tsv; exit 1; }
+
+floorplan-picture: $(REPORTS)/floorplan.png
+
+$(REPORTS)/floorplan.png: $(FLOW_BUILD)/4_place.odb scripts/floorplan_picture.py scripts/layout_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_BUILD)/4_place.def --lef $(CELL_LEFS) $(SRAM_LEFS) --out $@
