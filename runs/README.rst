@@ -129,3 +129,13 @@ Area is the placed standard-cell and macro area.
      - router 0, deck not run
      - 9,451
      - h_hold_scan_en.rst
+   * - S6
+     - 3ef6246
+     - whole sign-off from a clean clone, SIGNOFF PASS, figures recorded
+     - +116.2 (sign-off, func)
+     - 0
+     - +12.0 (func and shift, FF)
+     - 0 over capacity
+     - 0 (35,720 stock markers not judged)
+     - 9,384
+     - s6_signoff.rst
