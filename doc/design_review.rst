@@ -290,3 +290,17 @@ requirements and the plan alone.
        allocated again.
      - ``test=epochs`` and the random runs, whose spine resolves reused
        numbers
+
+Terms without a function at the ports
+-------------------------------------
+
+Two mutants that survive every draw (doc/verification.rst) show reset terms
+that no port can see. The payload SRAMs' read-clock gates take
+``read | reset``, although an SRAM read in reset only refreshes the read
+register, and ``iss{q}_op`` is defined only with ``iss{q}_valid``. The issue
+registers' gate takes ``select | reset``, although the interface leaves those
+registers undefined until the first selection after reset. Both follow the
+general rule that every gate opens in reset, which matters only where state
+behind a gate is read as valid later. They cost a few gates and some clock
+edges in reset. The RTL stays frozen for them, and a later revision can drop
+both terms.

@@ -145,8 +145,12 @@ out.
        each bit of every compare is seen at 1 and at 0. Case
        ``held_tag_gap``: a ``res0`` tag on the result lane in the cycle in
        which queue 0 selects a single-cycle producer, whose consumer must
-       leave one cycle after it. Then 400 groups with multi-cycle operations
-       on every queue.
+       leave one cycle after it. Case ``entry_lanes``: on each queue in turn,
+       every entry holds a producer behind one gate with its consumer waiting
+       in the next queue, once with single-cycle producers, whose consumers
+       must leave one cycle after them, and once with multi-cycle producers,
+       whose consumers must wait for their result tags. Then 400 groups with
+       multi-cycle operations on every queue.
      - R1, R16
    * - ``+test=sections``
      - On every queue, twice: a long waiter dispatched into a full queue
@@ -159,7 +163,14 @@ out.
        age order with entry i waiting for producer i mod m, for m = 1 to 23,
        and the producers released one at a time, so that every pair of
        entries is once the two oldest eligible entries of its queue, the
-       lower-numbered one older. On every queue the entry last read is
+       lower-numbered one older. Case ``age_pairs``: the queues are filled
+       with placeholders and refilled one entry at a time along 24 paths
+       through the entries (k, k + 1, k - 1, k + 2 and so on, forward and
+       backward), so that every ordered pair of entries of every queue, 2,208
+       in all, is once the two oldest eligible entries of its queue in either
+       order. The case counts the pairs from the model and fails if one is
+       missing, and every operation must leave in age order once its gate
+       opens. On every queue the entry last read is
        written again while its port is idle. Case ``section_stall``: X and Y
        wait 40 cycles in queue 0 for a load while groups on all four queues
        stream behind them, and rename must keep four a cycle throughout. Then
@@ -398,6 +409,11 @@ the two. The run times of that last run:
      - 4.00
      - 12.92
 
+The cases ``age_pairs`` and ``entry_lanes`` came later. With them the twelve
+runs took 4.6 s together in Verilator, of which 1.7 s in sections and 0.35 s
+in result_bus, and the worst figures over all runs stayed as above
+(decode to issue 7, dependent gap 1, mispredict to rename 3).
+
 Running
 -------
 
@@ -414,10 +430,24 @@ Mutants and coverage
 --------------------
 
 On the current RTL the twelve runs cover all 494 lines and all 111 branches
-of the RTL in the sign-off's coverage check. The sign-off's draw of mutants
-was caught 27 of 30 over all modules and 20 of 20 in control logic, and a
-second draw with ``--seed 3`` 26 of 30 and 20 of 20. The survivors are known
-weaknesses of the bench:
+of the RTL in the sign-off's coverage check. With the cases ``age_pairs`` and
+``entry_lanes`` the sign-off's default draw of mutants was caught 29 of 30
+over all modules and 20 of 20 in control logic, and the draw with
+``--seed 3`` 27 of 30 and 20 of 20 (runs M1 and M2 in runs/README.rst).
+Before these cases the figures were 27 of 30 and 26 of 30.
+
+The age-matrix bits (row 17 of queue 2 in the default draw, row 1 of queue 0
+in seed 3) survived because the runs made every pair of entries the two
+oldest eligible entries of a queue only with the lower-numbered entry older.
+``age_pairs`` gives every ordered pair, and both are caught. Bit 6 of
+entry 21 of queue 1 is the entry's ``broadcast`` bit, set for a single-cycle
+producer with a destination, whose tag its select lane then carries. Entries
+are taken lowest first, so entry 21 of a queue held a single-cycle producer
+with a waiting consumer only in crowded random traffic, and no run had one
+there. ``entry_lanes`` puts such a producer in every entry of every queue, and
+the mutant is caught.
+
+The survivors of both draws change nothing that doc/interface.rst defines:
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +455,12 @@ weaknesses of the bench:
    * - Mutant
      - Draw
      - Why it survives
-   * - the reset term of a payload read-clock enable (rtl/isu_payload_ram.sv)
+   * - the reset term of a payload read-clock enable (rtl/isu_payload_ram.sv),
+       stuck at 1 or inverted
      - both
-     - it only adds clock edges to a payload SRAM, which no run shows at the
-       ports
+     - it only adds or moves read clock edges of a payload SRAM in reset and
+       in idle cycles, and no run shows an SRAM read at the ports outside a
+       selection
    * - the reset term of the issue registers' clock-gate enable
        (rtl/isu_issue_port.sv)
      - seed 3
@@ -439,14 +471,3 @@ weaknesses of the bench:
      - seed 3
      - the compare reads only bit 5 of the difference, so no input can show
        it; the sign-off's proof of that did not finish in its time
-   * - one bit of the age matrix in ``older`` (rtl/isu_issue_queue.sv), in
-       row 17 of queue 2 (default draw) and row 1 of queue 0 (seed 3)
-     - both
-     - not explained from the ports. The sections run makes every pair of
-       entries the two oldest eligible entries of a queue, but only with the
-       lower-numbered entry older; the reverse order is reached only by the
-       shuffled refills.
-   * - bit 6 of entry 21 of queue 1 stuck at 0 (rtl/isu_issue_queue.sv)
-     - default
-     - not explained from the ports; every entry holds tags 127, 64 and 33 in
-       both sources and varied destination tags in the runs

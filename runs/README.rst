@@ -139,3 +139,13 @@ Area is the placed standard-cell and macro area.
      - 0 (35,720 stock markers not judged)
      - 9,384
      - s6_signoff.rst
+   * - M1, M2
+     - 10fc2bd RTL, testbench with age_pairs and entry_lanes
+     - sign-off design, bench, coverage and mutants only, default draw and seed 3
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - m_mutants.rst

@@ -389,6 +389,27 @@ module isu_tb;
       end
   endfunction
 
+  // ordered pairs (older, younger) of entries that were the two oldest eligible entries of a queue, taken from the
+  // model's entries, which follow the interface's allocation and age rules
+  bit           pair_watch;
+  bit           pair_seen [4][ENTRIES][ENTRIES];
+
+  function automatic void note_age_pair();
+    for (int q = 0; q < 4; q++) begin
+      int first = -1;
+      int second = -1;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (!(model.queue_entry[q][i].valid && model.queue_entry[q][i].src1_ready && model.queue_entry[q][i].src2_ready))
+          continue;
+        if (first < 0 || model.entry_age[q][i] < model.entry_age[q][first]) begin
+          second = first;
+          first = i;
+        end else if (second < 0 || model.entry_age[q][i] < model.entry_age[q][second]) second = i;
+      end
+      if (second >= 0) pair_seen[q][first][second] = 1;
+    end
+  endfunction
+
   function automatic void dump_waiting();
     int shown = 0;
     $display("watchdog: %0d groups offered, %0d free tags in the shadow list, %0d live checkpoints",
@@ -482,6 +503,7 @@ module isu_tb;
   // inputs of the cycle that has just begun, in its middle
   always @(negedge clk_core) begin
     note_dispatch();
+    if (pair_watch) note_age_pair();
     spine.drive(cycle);
     if (mispredict_open == cycle - 1 && spine.offered) mispredict_offered = 1;
     rst_n <= reset_left == 0;
@@ -883,6 +905,61 @@ module isu_tb;
     wait_quiet();
   endtask
 
+  // every entry of queue q holds a producer with a destination, entry i the producer of register i, and each has a
+  // consumer waiting in the next queue. All producers wait for one gate. A single-cycle producer must wake its
+  // consumer from its select lane, so the two leave one cycle apart; a multi-cycle one must leave its consumer
+  // waiting until its result tag is given.
+  task automatic case_entry_lanes(int q, bit single);
+    isu_op gate = mul((q + 2) % 4, ENTRIES);
+    isu_op producers [ENTRIES];
+    isu_op consumers [ENTRIES];
+    longint opened;
+    hold(gate);
+    push(gate);
+    for (int i = 0; i < ENTRIES; i++) begin
+      producers[i] = spine.operation(q, single, i, ENTRIES, -1);
+      hold(producers[i]);
+      consumers[i] = i % 2 == 0 ? alu((q + 1) % 4, -1, i) : alu((q + 1) % 4, -1, -1, i);
+      push(producers[i], consumers[i]);
+    end
+    step(ENTRIES + 12);
+    give_result(gate);
+    opened = cycle;
+    step(ENTRIES + 8);
+    foreach (producers[i])
+      check($sformatf("%s producer in entry %0d of queue %0d leaves", single ? "single-cycle" : "multi-cycle", i, q),
+            producers[i].issued, opened + 3 + i);
+    if (single) begin
+      foreach (consumers[i])
+        check($sformatf("consumer of the single-cycle producer in entry %0d of queue %0d leaves", i, q),
+              consumers[i].issued, producers[i].issued + 1);
+    end else begin
+      foreach (consumers[i])
+        if (consumers[i].issue_count > 0)
+          fail($sformatf("the consumer of the multi-cycle producer in entry %0d of queue %0d left before its result", i, q));
+      for (int i = 0; i < ENTRIES; i++) begin
+        give_result(producers[i]);
+        step();
+      end
+      step(6);
+      foreach (consumers[i])
+        check($sformatf("consumer of the multi-cycle producer in entry %0d of queue %0d leaves", i, q),
+              consumers[i].issued, producers[i].res_given + 3);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic case_all_entry_lanes();
+    case_name = "entry_lanes";
+    directed_knobs();
+    wait_quiet();
+    for (int q = 0; q < 4; q++) begin
+      case_entry_lanes(q, 1);
+      case_entry_lanes(q, 0);
+    end
+    case_name = "";
+  endtask
+
   task automatic run_result_bus();
     int wakeup_pops [3] = '{95, 32, 1};
     if (existing_cases()) begin
@@ -907,6 +984,7 @@ module isu_tb;
       drain();
     end
     if (wanted("held_tag_gap")) case_held_tag_gap();
+    if (wanted("entry_lanes")) case_all_entry_lanes();
   endtask
 
   // R2: a long waiter in entry 8 of a full queue, while the entries around it drain and are taken by
@@ -1015,6 +1093,87 @@ module isu_tb;
       step((ENTRIES - 1 - r) / m + 4);
     end
     wait_quiet();
+  endtask
+
+  // position m of the zigzag path k through the entries: k, k + 1, k - 1, k + 2, ... k + N / 2 (mod N). The N / 2
+  // paths, each taken forward and backward, hold every ordered pair of entries once as neighbours.
+  function automatic int zigzag(int k, int m, bit backward);
+    int position = backward ? ENTRIES - 1 - m : m;
+    int step = (position + 1) / 2;
+    if (position == 0) return k;
+    return position % 2 == 1 ? (k + step) % ENTRIES : (k - step + ENTRIES) % ENTRIES;
+  endfunction
+
+  // every queue filled with placeholders, entry i waiting for producer i. The producers are then released one at
+  // a time in the order of the path, and each freed entry is taken by the next operation placed, so the age order
+  // of the placed operations is the path. They all wait for one gate and leave in age order once it opens.
+  task automatic case_age_order(int k, bit backward);
+    isu_op producers [ENTRIES];
+    isu_op gate = mul(0, ENTRIES);
+    isu_op placed [ENTRIES][4];
+    longint opened;
+    for (int i = 0; i < ENTRIES; i++) begin
+      producers[i] = mul(i % 4, i);
+      hold(producers[i]);
+    end
+    hold(gate);
+    for (int i = 0; i < ENTRIES; i += 4) push(producers[i], producers[i + 1], producers[i + 2], producers[i + 3]);
+    push(gate);
+    wait_issued(gate);
+    foreach (producers[i]) wait_issued(producers[i]);
+    step(2);
+
+    for (int i = 0; i < ENTRIES; i++) push(alu(0, -1, i), alu(1, -1, -1, i), alu(2, -1, i, i), alu(3, -1, i));
+    for (int m = 0; m < ENTRIES; m++) begin
+      for (int q = 0; q < 4; q++) placed[m][q] = alu(q, -1, q % 2 == 0 ? ENTRIES : -1, q % 2 == 0 ? -1 : ENTRIES);
+      push(placed[m][0], placed[m][1], placed[m][2], placed[m][3]);
+    end
+    step(ENTRIES + 8);
+
+    // one entry of each queue freed every second cycle, so each placed group finds exactly one free entry
+    for (int m = 0; m < ENTRIES; m++) begin
+      give_result(producers[zigzag(k, m, backward)]);
+      step(2);
+    end
+    step(4);
+    foreach (producers[i])
+      if (producers[i].res_given < 0) fail($sformatf("the result of producer %0d was not given", i));
+    for (int m = 0; m < ENTRIES; m++)
+      for (int q = 0; q < 4; q++)
+        if (placed[m][q].issue_count > 0) fail($sformatf("%s left before its gate opened", placed[m][q].describe()));
+
+    give_result(gate);
+    opened = cycle;
+    wait_quiet();
+    for (int m = 0; m < ENTRIES; m++)
+      for (int q = 0; q < 4; q++)
+        check($sformatf("operation %0d placed on queue %0d in entry %0d of path %0d%s leaves", m, q,
+                        zigzag(k, m, backward), k, backward ? " backward" : ""), placed[m][q].issued, opened + 3 + m);
+  endtask
+
+  // every ordered pair (i, j) of entries of every queue is once the two oldest eligible entries with i older
+  task automatic case_age_pairs();
+    int missing = 0;
+    case_name = "age_pairs";
+    directed_knobs();
+    wait_quiet();
+    pair_watch = 1;
+    foreach (pair_seen[q, i, j]) pair_seen[q][i][j] = 0;
+    for (int k = 0; k < ENTRIES / 2; k++) begin
+      case_age_order(k, 0);
+      case_age_order(k, 1);
+    end
+    pair_watch = 0;
+    foreach (pair_seen[q, i, j])
+      if (i != j && !pair_seen[q][i][j]) begin
+        if (missing == 0)
+          fail($sformatf("entries %0d and %0d of queue %0d were never the two oldest eligible entries, %0d the older", i,
+                         j, q, i));
+        missing++;
+      end
+    $display("age_pairs: %0d of %0d ordered pairs of entries were the two oldest eligible entries of their queue",
+             4 * ENTRIES * (ENTRIES - 1) - missing, 4 * ENTRIES * (ENTRIES - 1));
+    case_name = "";
   endtask
 
   // the entry last read is written again while its port is idle: iss{q}_op must hold
@@ -1146,6 +1305,7 @@ module isu_tb;
       drain();
     end
     if (wanted("section_stall")) case_section_stall();
+    if (wanted("age_pairs")) case_age_pairs();
   endtask
 
   // R3: wrong paths that pop every free tag, and the restore of head, lap and P
