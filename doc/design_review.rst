@@ -296,8 +296,8 @@ Terms without a function at the ports
 
 Two mutants that survive every draw (doc/verification.rst) show reset terms
 that no port can see. The payload SRAMs' read-clock gates take
-``read | reset``, although an SRAM read in reset only refreshes the read
-register, and ``iss{q}_op`` is defined only with ``iss{q}_valid``. The issue
+``read | reset``, although the SRAM reads only while its read enable, which is
+``read`` alone, is high, so the clock edges that reset adds do nothing. The issue
 registers' gate takes ``select | reset``, although the interface leaves those
 registers undefined until the first selection after reset. Both follow the
 general rule that every gate opens in reset, which matters only where state

@@ -458,9 +458,8 @@ The survivors of both draws change nothing that doc/interface.rst defines:
    * - the reset term of a payload read-clock enable (rtl/isu_payload_ram.sv),
        stuck at 1 or inverted
      - both
-     - it only adds or moves read clock edges of a payload SRAM in reset and
-       in idle cycles, and no run shows an SRAM read at the ports outside a
-       selection
+     - it only adds or removes read clock edges of a payload SRAM while its
+       read enable is low, when the SRAM does not read
    * - the reset term of the issue registers' clock-gate enable
        (rtl/isu_issue_port.sv)
      - seed 3
