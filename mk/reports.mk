@@ -41,3 +41,13 @@ view-check: $(REPORTS)/ports.txt views/isu_SS.lib views/isu_FF.lib scripts/view_
 	        $(PNR) $(PNR_FLAGS) flow/view_timing.tcl > $(VIEW_CHECK)/$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/$$corner.log; exit 1; }; \
 	done
 	@$(PYTHON) scripts/view_budgets.py table --signoff $(SIGNOFF_OUT) --ports $(REPORTS)/ports.txt --out $(VIEW_CHECK)
+
+# workload power at SS beside the sign-off's typical figure
+.PHONY: power-ss
+power-ss: $(REPORTS)/power_SS.txt
+
+$(REPORTS)/power_SS.txt: $(SIGNOFF_OUT)/report.json scripts/signoff_power.tcl
+	@mkdir -p $(@D)
+	@POWER_SIGNOFF=$(SIGNOFF_OUT) POWER_OUT=$@ $(OPENROAD) -no_splash -no_init -threads $(REPORT_THREADS) -exit scripts/signoff_power.tcl \
+	    > $(REPORTS)/power_SS.log 2>&1 || { tail -20 $(REPORTS)/power_SS.log; rm -f $@; exit 1; }
+	@grep -E '^(Group|Total|Sequential|Combinational|Clock|Macro)' $@
