@@ -163,19 +163,23 @@ out.
        age order with entry i waiting for producer i mod m, for m = 1 to 23,
        and the producers released one at a time, so that every pair of
        entries is once the two oldest eligible entries of its queue, the
-       lower-numbered one older. Case ``age_pairs``: the queues are filled
-       with placeholders and refilled one entry at a time along 24 paths
-       through the entries (k, k + 1, k - 1, k + 2 and so on, forward and
-       backward), so that every ordered pair of entries of every queue, 2,208
-       in all, is once the two oldest eligible entries of its queue in either
-       order. The case counts the pairs from the model and fails if one is
-       missing, and every operation must leave in age order once its gate
-       opens. On every queue the entry last read is
+       lower-numbered one older. On every queue the entry last read is
        written again while its port is idle. Case ``section_stall``: X and Y
        wait 40 cycles in queue 0 for a load while groups on all four queues
-       stream behind them, and rename must keep four a cycle throughout. Then
-       random load that crowds each queue in turn. Every selection is checked
-       for a passed-over older eligible entry.
+       stream behind them, and rename must keep four a cycle throughout. Case
+       ``age_pairs``: every queue is filled with placeholders, entry i waiting
+       for producer i, and the producers are released one every second cycle
+       in the order of a path through the entries (k, k + 1, k - 1, k + 2 and
+       so on up to k + 12, mod 24). Each freed entry is taken by the next of
+       24 operations that wait for one gate, so their age order is the path.
+       The twelve paths, each taken forward and backward, hold every ordered
+       pair of entries once as neighbours, so each of the 552 ordered pairs of
+       each queue (2,208 in all) is once the two oldest eligible entries, the
+       first of the pair older. When the gate opens, the operations must leave
+       one a cycle in age order, and the case fails if the model's entries
+       show a pair that was never the oldest two. Then random load that
+       crowds each queue in turn. Every selection is checked for a
+       passed-over older eligible entry.
      - R2, R15
    * - ``+test=free_list``
      - A branch checkpointed with head 0, lap 0 and P 0 whose wrong path pops
@@ -409,10 +413,13 @@ the two. The run times of that last run:
      - 4.00
      - 12.92
 
-The cases ``age_pairs`` and ``entry_lanes`` came later. With them the twelve
-runs took 4.6 s together in Verilator, of which 1.7 s in sections and 0.35 s
-in result_bus, and the worst figures over all runs stayed as above
-(decode to issue 7, dependent gap 1, mispredict to rename 3).
+The cases ``age_pairs`` and ``entry_lanes`` came later. They add 3,100
+cycles to sections (10,245 in all) and 700 to result_bus (3,631), so the
+twelve runs take 38,779 cycles. They took 4.7 s together in Verilator in the
+sign-off's bench check of the default draw, of which 1.75 s in sections and
+0.40 s in result_bus, and 7.8 s in four states in the simulator with ``make
+sim-4state``. Every run passed in both with the figures given above, and each
+run's log was the same line for line in the two.
 
 Running
 -------
@@ -436,16 +443,20 @@ over all modules and 20 of 20 in control logic, and the draw with
 ``--seed 3`` 27 of 30 and 20 of 20 (runs M1 and M2 in runs/README.rst).
 Before these cases the figures were 27 of 30 and 26 of 30.
 
-The age-matrix bits (row 17 of queue 2 in the default draw, row 1 of queue 0
-in seed 3) survived because the runs made every pair of entries the two
-oldest eligible entries of a queue only with the lower-numbered entry older.
-``age_pairs`` gives every ordered pair, and both are caught. Bit 6 of
-entry 21 of queue 1 is the entry's ``broadcast`` bit, set for a single-cycle
-producer with a destination, whose tag its select lane then carries. Entries
-are taken lowest first, so entry 21 of a queue held a single-cycle producer
-with a waiting consumer only in crowded random traffic, and no run had one
-there. ``entry_lanes`` puts such a producer in every entry of every queue, and
-the mutant is caught.
+The age-matrix bits (bit 0 of row 17 of queue 2 in the default draw, bit 7
+of row 1 of queue 0 in seed 3) survived because the runs made every pair of
+entries the two oldest eligible entries of a queue only with the
+lower-numbered entry older. ``age_pairs`` gives every ordered pair, and both
+are caught in the sections run. Bit 6 of entry 21 of queue 1 is the entry's
+``broadcast`` bit, set for a single-cycle operation with a destination, whose
+tag its select lane then carries. Entries are taken lowest first, so entry 21
+is reached only in a nearly full queue. The cases that fill a queue put
+single-cycle operations with destinations there, but none of their tags had
+a reader, and the lost wakeup showed at no port. ``entry_lanes`` gives every
+producer in every entry a waiting consumer, and the mutant is caught in the
+result_bus run. In the seed 3 draw one more mutant, the test enable of an
+age-matrix row's clock gate stuck at 1, was proved to change no output and
+was replaced.
 
 The survivors of both draws change nothing that doc/interface.rst defines:
 
@@ -461,12 +472,12 @@ The survivors of both draws change nothing that doc/interface.rst defines:
      - it only adds or removes read clock edges of a payload SRAM while its
        read enable is low, when the SRAM does not read
    * - the reset term of the issue registers' clock-gate enable
-       (rtl/isu_issue_port.sv)
+       (rtl/isu_issue_port.sv), stuck at 0
      - seed 3
-     - it changes only what those registers hold during reset, which the
-       interface leaves undefined
+     - it changes only what the ``iss{q}`` fields show from a reset to the
+       first selection after it, which the interface leaves undefined
    * - bit 3 of ``select_epoch - kill_ckpt`` inverted before the compare with
        32 (rtl/isu_issue_port.sv)
      - seed 3
      - the compare reads only bit 5 of the difference, so no input can show
-       it; the sign-off's proof of that did not finish in its time
+       it. The sign-off's proof of that stopped at its time limit.
