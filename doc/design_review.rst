@@ -294,13 +294,17 @@ requirements and the plan alone.
 Terms without a function at the ports
 -------------------------------------
 
-Two mutants that survive every draw (doc/verification.rst) show reset terms
-that no port can see. The payload SRAMs' read-clock gates take
-``read | reset``, although the SRAM reads only while its read enable, which is
-``read`` alone, is high, so the clock edges that reset adds do nothing. The issue
-registers' gate takes ``select | reset``, although the interface leaves those
-registers undefined until the first selection after reset. Both follow the
-general rule that every gate opens in reset, which matters only where state
-behind a gate is read as valid later. They cost a few gates and some clock
-edges in reset. The RTL stays frozen for them, and a later revision can drop
-both terms.
+The rule that every clock-gate enable is forced on during reset, so that no
+state behind a closed gate keeps its power-up value, is also applied where it
+has no effect, and the mutants that survive every draw (doc/verification.rst)
+show it. Each payload SRAM's read gate takes ``read | reset``, but the SRAM
+loads its read register only while its read enable, ``read`` alone, is high,
+so the clock edges added in reset do nothing. The same holds for the payload
+write gates (``write | reset``, write enable ``write``) and the checkpoint
+SRAM gates (``write | read | reset``, chip enable ``write | read``). The issue
+registers' gate takes ``select | reset`` and loads zeros into the ``iss{q}``
+fields during reset, although the interface leaves those fields undefined
+until the first selection after reset. These terms cost a few gates and some
+clock edges in reset. The RTL stays frozen for them, and a later revision can
+drop them or limit the rule to gates in front of state that is read as valid
+after reset.
