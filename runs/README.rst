@@ -149,3 +149,13 @@ Area is the placed standard-cell and macro area.
      - not run
      - not run
      - m_mutants.rst
+   * - S7
+     - ec28171
+     - release 1.0: whole sign-off with the release bars from a clean clone, SIGNOFF PASS, record passed
+     - +116.2 (sign-off, func)
+     - 0
+     - +12.0 (func and shift, FF)
+     - 0 over capacity
+     - 0 (35,720 stock markers not judged)
+     - 9,384
+     - s7_release.rst
