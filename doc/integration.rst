@@ -6,15 +6,21 @@ execution spine. The block is delivered as a routed, flat hard macro on the
 M1 to M7 stack with its own views. This note gives what the core and the chip
 need to place, connect and time it.
 
-Run figures are named by their run in runs/ (S4 is the latest whole sign-off,
-and S5 repeated it with the same figures). Geometry comes from flow/settings.tcl
-and from the final layout through the pin order table.
+Run figures are named by their run in runs/. S7 is the sign-off of release
+1.0, on the layout that S6 signed off before it. Geometry comes from
+flow/settings.tcl and from the final layout through the pin order table.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into build/handoff/,
 each timing view and its parasitics in a session with one corner loaded.
+``make signoff`` and ``make release`` write them before the sign-off runs.
+The abstract and the two timing views are also committed in views/
+(views/isu.lef, views/isu_SS.lib, views/isu_FF.lib), and the sign-off's
+rebuilt check holds them equal to the ones just built, so a committed view
+always belongs to the signed-off layout. ``make update-views`` copies new ones
+in after a change of the layout.
 
 .. list-table::
    :header-rows: 1
@@ -245,29 +251,31 @@ to the pins adds to it, and a total of 3% leaves the chip the rest.
      - Value
      - Run
    * - workload power at TT, one instance
-     - 33.4 mW
-     - S4 (S5 the same)
+     - 32.9 mW (18.8 mW in the cells, 14.2 mW in the SRAMs)
+     - S7
    * - current in each rail, one instance
-     - 47.8 mA
-     - from S4
+     - 47.1 mA
+     - from S7
    * - workload power at TT, eight instances on the same workload
-     - 267.5 mW
-     - from S4
-   * - workload power at SS
-     - to be filled from the release run
-     -
+     - 263.5 mW
+     - from S7
+   * - workload power at SS (0.63 V), one instance
+     - 29.9 mW: 15.9 mW in the cells, of which 0.69 mW leakage, and the
+       SRAMs at 1 mW each
+     - ``make power-ss`` on S7
    * - static drop with ideal supply at the pins, VDD and VSS
-     - 2.55% (17.9 mV) and 2.30% (16.1 mV)
-     - S4
+     - 2.49% (17.4 mV) and 2.24% (15.7 mV)
+     - S7
    * - share of the 3% limit that the block uses, VDD and VSS
-     - 85% and 77%
-     - from S4
+     - 83% and 75%
+     - from S7
    * - left to the chip's grid down to the pins, VDD and VSS
-     - 0.45 and 0.70 points (3.1 and 4.9 mV)
-     - from S4
+     - 0.51 and 0.76 points (3.6 and 5.3 mV)
+     - from S7
 
-The worst point of the drop is at the clock root buffers at the centre of the
-die (S4), away from the pins.
+The worst point of the drop lies at the clock gates of the payload SRAMs of
+queue 1, near the centre of the die (S7), away from the pins. The map is
+runs/release_1.0/ir_drop.png.
 
 Clock and reset
 ---------------
@@ -314,11 +322,63 @@ same mean clock arrival at the block's registers (constraints/func.sdc, and
 constraints/shift.sdc in shift mode). The block thus assumes that no input
 changes before the clock edge has reached its registers on average, which is
 its mean insertion delay after the edge at ``clk_core``. The insertion of its
-registers was 209 to 227 ps at SS and 120 to 132 ps at FF (S4, clock report
-on 8_eco). When the core balances its tree against this insertion, as the
-clock section asks, a spine output path of zero delay or more meets the
-assumption. Every hold path of the block, those from the inputs included,
-was timed this way, and the worst hold slack was +11.1 ps at FF (S4).
+registers was 207 to 233 ps at SS (mean 216 ps) and 119 to 136 ps at FF
+(mean 125 ps), and that of the SRAM clock pins 184 to 191 ps at SS and 105 to
+111 ps at FF, since the SRAMs are clocked early (S7, ``make reports``).
+When the core balances its tree against the mean, as the clock section asks,
+a spine output path of zero delay or more meets the assumption. Every hold
+path of the block, those from the inputs included, was timed this way, and
+the worst hold slack was +12.0 ps at FF (S7).
+
+Timing views against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views carry the block's insertion as clock tree path arcs, so the
+chip must time them with a propagated clock. ``make view-check`` times the
+SS view alone for setup and the FF view for hold, with the sign-off's port
+delays moved from the mean clock arrival to the clock pin, and sets each port
+group's worst slack beside the sign-off's (S7, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - View, setup SS
+     - Sign-off, setup SS
+     - View, hold FF
+     - Sign-off, hold FF
+   * - ``dec*`` inputs
+     - +272.9 ps
+     - +272.2 ps
+     - +31.9 ps
+     - +15.9 ps
+   * - ``res*`` inputs
+     - +328.2 ps
+     - +337.1 ps
+     - +33.5 ps
+     - +16.0 ps
+   * - ``br*`` inputs
+     - +150.2 ps
+     - +118.2 ps
+     - +40.0 ps
+     - +28.5 ps
+   * - ``iss*`` outputs
+     - +361.1 ps
+     - +326.5 ps
+     - +45.6 ps
+     - +52.3 ps
+   * - ``dec_ready``
+     - +428.5 ps
+     - +417.7 ps
+     - +92.6 ps
+     - +92.4 ps
+
+Setup agrees within 35 ps, the view being the more optimistic on ``br*`` and
+``iss*``. At FF the view reads the inputs' hold up to 18 ps better than the
+sign-off, which applies its 5% derates to the block's own clock insertion
+while the view holds it as one number. A chip that times the block by its
+views should therefore keep 20 ps of hold margin at the block's inputs, or
+time the block flat with build/handoff/isu.v and the SPEF.
 
 Spine and decoder duties
 ------------------------
@@ -367,7 +427,7 @@ from ``scan_in[i]``.
        ``scan_out[i]`` complemented when it is 1.
 
 The flip-flop at place p of a chain (0 at ``scan_in``) holds the shifted bit
-inverted p times. In S4 the chains held 464 or 465 flip-flops, 7,432 in all,
+inverted p times. In S7 the chains held 464 or 465 flip-flops, 7,432 in all,
 so some chains invert and others do not, and the test program must take
 ``inverted`` from the file. ``make check-scan`` shifts through every chain of
 the netlist in simulation with the order and inversions of the file, and

@@ -243,7 +243,7 @@ cut or added to meet it.
 Each entry of the four queues costs about 1,460 synthesized cells, so 50,000
 placed cells would need N of about 19, below the range.
 
-.. list-table:: Measured at N = 24 (flow at commit 9bdb570)
+.. list-table:: Measured at N = 24 (release run S7, commit ec28171)
    :header-rows: 1
 
    * - Item
@@ -251,17 +251,17 @@ placed cells would need N of about 19, below the range.
    * - synthesized cells
      - 47,878, of which 7,432 flip-flops and 314 clock gates
    * - placed standard cells (no fill or taps)
-     - 58,491, after scan, the clock tree and hold repair
+     - 55,914, after scan, the clock tree and hold repair
    * - standard-cell area
-     - 8,459 um2
+     - 8,158 um2
    * - SRAM area
      - 1,226 um2
    * - die
      - 203.04 x 101.52 um (20,612 um2), core 198.72 x 97.20 um
    * - utilization
-     - 45.2% at the floorplan, 50.1% routed
+     - 45.2% at the floorplan, 48.9% routed
 
-The planned size of about 50,000 standard cells is corrected to about 58,500
+The planned size of about 50,000 standard cells is corrected to about 56,000
 at N = 24. Before the review changes the block had 51,546 placed cells at
 N = 32 (sign-off run S2). The die is larger than the first estimate because
 the floorplan sizes every flip-flop at its scan flip-flop's area.
@@ -496,10 +496,10 @@ block uses about 9% of the M7 tracks and 22% of the M6 tracks for signals, so
 the grid leaves the buses room on both.
 
 The grid was kept at the same widths and pitches when the die was sized again
-after the second review. On that layout (sign-off run S4) the workload drew
-33.4 mW at the typical corner, 8% more, and the drop was 2.55% on VDD and
-2.30% on VSS. Its worst point is now the clock root buffers at the centre of
-the die.
+after the second review. On the released layout (run S7) the workload drew
+32.9 mW at the typical corner, and the drop was 2.49% on VDD and 2.24% on
+VSS. Its worst point is at the clock gates of the payload SRAMs near the
+centre of the die, which drive their SRAMs directly.
 
 Verification
 ------------
