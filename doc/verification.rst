@@ -426,7 +426,10 @@ Running
 
 ``make sim`` builds the bench with the RTL of design.json in Verilator and
 runs every entry, printing each result, its time and its figures. It fails
-when a run fails. ``make sim-4state`` runs the same entries in four states in
+when a run fails. Since the cases ``age_pairs`` and ``entry_lanes`` its build is slow:
+the main C++ file of the bench is 10.7 MB, and its compile had not ended
+after 12 minutes, while the sign-off's own build of the same bench takes
+about 4 minutes. ``make sim-4state`` runs the same entries in four states in
 the simulator, through ``$(SIM_RUN)`` of tools/tools.mk with the plusargs at
 the end of the file list. One run can be repeated with
 ``build/tb/verilator/isu_tb +test=NAME +seed=N``, and ``+trace`` prints every

@@ -85,6 +85,10 @@ Open points and known weaknesses:
   are reset terms that a later revision can drop (doc/design_review.rst).
 - The hand-off netlist and SPEF are written by `make handoff` and not judged
   directly; the sign-off writes and extracts its own from the same layout.
+- `make sim` builds the larger testbench slowly in Verilator: its main C++
+  file is 10.7 MB, and its compile had not ended after 12 minutes, where the
+  sign-off's own build of the same bench takes about 4. CI and the sign-off
+  do not use it; `make sim-4state` runs the twelve runs in 7.8 s.
 
 ## Building and testing
 
