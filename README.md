@@ -106,8 +106,8 @@ failed steps.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS with the
 hold ECO stage and the hand-off views, runs the whole sign-off, and then the
-project's own checks (40 minutes in all for S6 with six cores on an idle
-machine, 59 for S7 beside other runs): the floorplan and scan targets with
+project's own checks (40 minutes in all for S6 and 59 for S7, with six
+cores and other runs beside them): the floorplan and scan targets with
 the pin table and the SLVT share, the scan shift of the final netlist through every chain, the
 four-state reset simulation and the clock report. `make release` is the same
 run with the release bars, under which nothing may be open. After it,
