@@ -374,6 +374,71 @@ Every input is registered at the block edge and every output comes from a
 register, except ``iss{q}_op``, so only the payload read path uses much of its
 budget.
 
+900 MHz grade
+-------------
+
+The same block is also qualified at 900 MHz, the clock of the DDR5-7200
+grade, where ``clk_core`` stays an eighth of the transfer rate. The grade is a
+sign-off level of its own, ``isu_900``. It keeps the RTL, the outline, the
+SRAMs, the pins and their order, the shift mode and every target in cycles,
+and changes only the period of the func mode, the port budgets and the power.
+
+The func period is 1.111 ns, with the same uncertainty (35 ps for setup,
+8 ps for hold). The shift clock stays at 100 MHz. Each port budget keeps the
+share of the period that it has at 800 MHz, because the logic outside the
+block that drives or takes each port runs on the same clock and speeds up with
+it. ``constraints/func.sdc`` takes the period in ``CLOCK_PERIOD_PS`` and sets
+every budget as that share, rounded up to a thousandth of a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share of the period
+     - Outside the block
+     - Left inside the block
+   * - ``dec*``, ``br*``
+     - 44.8%
+     - input 497.7 ps
+     - 613.3 ps
+   * - ``res*``, ``rst_n``
+     - 50%
+     - input 555.5 ps
+     - 555.5 ps
+   * - ``ret*``
+     - 40%
+     - input 444.4 ps
+     - 666.6 ps
+   * - ``dec_ready``
+     - 44.8%
+     - output 497.7 ps
+     - 613.3 ps
+   * - ``iss*``
+     - 50%
+     - output 555.5 ps
+     - 555.5 ps
+   * - ``err_report``
+     - 35.2%
+     - output 391.1 ps
+     - 719.9 ps
+   * - ``rel*``, ``scan_in``, ``scan_out``, ``scan_en`` in func
+     - 50%
+     - 555.5 ps
+     - 555.5 ps
+
+Every path inside the block loses 139 ps against 800 MHz, and the payload
+read path to ``iss{q}_op`` loses 69.5 ps of its share.
+
+Power is derived from the released 800 MHz layout, whose workload drew
+32.94 mW at the typical corner (sign-off run S7): 14.17 mW in the SRAMs,
+18.69 mW of switching and internal power in the cells and 0.08 mW of leakage.
+Switching and internal power scale with the clock, and each SRAM is taken at
+1.125 mW, the 1 mW of 800 MHz scaled the same way. The same layout at 900 MHz
+would draw about 37.0 mW, or 52.9 mA a rail at 0.7 V, and its static drop
+would scale from 2.49% to about 2.80% of the supply, inside the 3% limit. Cells
+moved to SLVT to meet the shorter period add leakage on top of this estimate.
+The measured figures of the grade are in the README.
+
 Floorplan
 ---------
 

@@ -1,32 +1,8 @@
-include = "signoff/isu.limits.toml"
-design = "design.json"
+include = ["signoff/isu.limits.toml", "signoff/isu_layout.toml"]
 
 # the layout build, which a trial layout may replace: -D flow=build/NAME
 [vars]
 flow = "build/flow"
-
-[files]
-synth = "$flow/synth/isu.v"
-def = "$flow/final/isu.def"
-gds = "$flow/final/isu.gds"
-
-# the M7 stack: the kit's technology LEF less M8, M9, V7 and V8, built by make setup
-[platform]
-lef = ["build/kit/asap7_tech_m7.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
-
-# the kit's views with their power groups removed, so that each SRAM counts the 1 mW of the limits alone
-[[macro]]
-name = "fakeram_32x46"
-lib = { typical = "build/kit/fakeram_32x46.lib" }
-model = ["models/fakeram_32x46.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lib = { typical = "build/kit/fakeregfile_32x46.lib" }
-model = ["models/fakeregfile_32x46.v"]
 
 [[mode]]
 name = "func"
@@ -35,16 +11,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after global placement"
-
-# the stack ends at M7, so no shape may lie on V7, M8, V8, M9 or V9
-[decks]
-own = ["signoff/decks/no_upper_metal.drc"]
 
 # the committed hand-off views are those of the signed-off layout
 [[rebuilt]]
