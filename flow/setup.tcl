@@ -1,4 +1,8 @@
 source $::env(FLOW_SETTINGS)
+# a speed grade's settings, laid over the common ones
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
 set_thread_count $thread_count
 
 set build $::env(FLOW_BUILD)

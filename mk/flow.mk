@@ -2,8 +2,24 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_DIR = build/kit
 
+# the speed grade that the layout flow closes: 800 (level isu) or 900 (level isu_900, clk_core
+# at 1111 ps). The 900 MHz grade builds in a folder of its own, with its settings laid over
+# flow/settings.tcl, so that the 800 MHz build stays as it is.
+GRADE ?= 800
+GRADE_PERIOD_PS_800 = 1250
+GRADE_PERIOD_PS_900 = 1111
+CLOCK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
+ifeq ($(CLOCK_PERIOD_PS),)
+$(error GRADE is 800 or 900)
+endif
+ifeq ($(GRADE),900)
+FLOW_BUILD ?= build/flow_900
+GRADE_SETTINGS ?= $(wildcard flow/settings_900.tcl)
+endif
+
 FLOW_BUILD ?= build/flow
 FLOW_SETTINGS ?= flow/settings.tcl
+GRADE_SETTINGS ?=
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -48,11 +64,12 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 VIEWER = openroad
 
-SYNTH_ENV = SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_TOP=isu SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_OUT=$(FLOW_BUILD)/synth SYNTH_TOP=isu SYNTH_THREADS=$(SYNTH_THREADS) \
     SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FUNC_SDC)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
     SYNTH_LIBS="$(STD_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
 
-PNR_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(NETLIST) \
+PNR_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+    GRADE_SETTINGS="$(GRADE_SETTINGS)" NETLIST=$(NETLIST) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS)" \
     LIBS="$(STD_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" RC_FILE=$(RC_FILE) SDC_FILES="$(FUNC_SDC)"
 
@@ -60,7 +77,7 @@ CORNER_ENV = $(PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_p
 CLOCK_STAGE ?= $(FINAL_STAGE)
 
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
-COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
+COMMON = $(FLOW_SETTINGS) $(GRADE_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
 
 # content stamps: a stage is redone when what it reads changes, not when its date does
 stamp = $(FLOW_BUILD)/stamps/$(1).md5
@@ -234,6 +251,15 @@ $(FLOW_BUILD)/reports/hold_buffers_%.csv: $(FLOW_BUILD)/%.odb flow/hold_buffers.
 	@$(CORNER_ENV) HOLD_STAGE=$* HOLD_TABLE=$@ $(if $(wildcard $(FLOW_BUILD)/$*.spef),HOLD_SPEF=$(FLOW_BUILD)/$*.spef) \
 	    $(PNR) $(PNR_FLAGS) flow/hold_buffers.tcl > $(FLOW_BUILD)/hold_buffers_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/hold_buffers_$*.log; exit 1; }
 	@tail -1 $(FLOW_BUILD)/hold_buffers_$*.log
+
+# SLVT cells by the unit that their worst setup path ends in
+.PHONY: slvt-report
+slvt-report: $(FLOW_BUILD)/reports/slvt_$(FINAL_STAGE).txt
+
+$(FLOW_BUILD)/reports/slvt_$(FINAL_STAGE).txt: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/slvt_cells.tcl
+	@$(CORNER_ENV) SLVT_STAGE=$(FINAL_STAGE) SLVT_TABLE=$(FLOW_BUILD)/reports/slvt_$(FINAL_STAGE).csv SLVT_SUMMARY=$@ \
+	    $(PNR) $(PNR_FLAGS) flow/slvt_cells.tcl > $(FLOW_BUILD)/slvt_cells.log 2>&1 || { tail -20 $(FLOW_BUILD)/slvt_cells.log; exit 1; }
+	@cat $@
 
 # scan_en arrival and slack in shift mode, at the slow and the fast corner, one corner a session
 .PHONY: scan-en-report
