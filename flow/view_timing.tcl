@@ -1,14 +1,19 @@
-# the block's timing view alone, with the sign-off's port delays, worst slack of each port group
+# the block's timing view alone, with the sign-off's port delays and drivers, worst slack of each port group
 source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count
 set out $::env(VIEW_OUT)
 set corner $::env(VIEW_CORNER)
 
+# the cells for the sign-off's port drivers, then the view
+foreach lib $::env(VIEW_CELL_LIBS) {
+    read_liberty $lib
+}
 read_liberty $::env(VIEW_LIB)
 read_verilog $out/isu_view.v
 link_design isu_view
 
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# clk_core at the sign-off session's period
+source $out/clock_$corner.tcl
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -217,19 +217,30 @@ ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
 	@$(PNR_ENV) LIBS="$(TT_LIBS)" $(PNR) $(PNR_FLAGS) flow/ir.tcl > $(FLOW_BUILD)/ir.log 2>&1 || { tail -20 $(FLOW_BUILD)/ir.log; exit 1; }
 	@grep -E '^Total |Supply voltage|Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/reports/ir.txt
 
-# hand-off views of the final layout, one corner a session
+# hand-off views of the final layout, one corner a session, on the sign-off's extraction
 HANDOFF ?= build/handoff
 HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 # the abstract and the timing views are committed, and the sign-off compares them with these
 COMMITTED_VIEWS = views/isu.lef views/isu_SS.lib views/isu_FF.lib
 
+# one timing view: the writer's model, then its clock-to-output derates and missed input paths
+# from the flat timing of the same session
+define handoff_view
+	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_SPEF=$(HANDOFF)/isu_$(1).spef \
+	    $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(HANDOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
+	@$(PYTHON) scripts/view_arcs.py --model $(HANDOFF)/isu_$(1)_model.lib --flat $(HANDOFF)/isu_$(1)_flat.tsv \
+	    --title "/* timing view of isu at $(1), written by make handoff from the final layout */" \
+	    --out $(HANDOFF)/isu_$(1).lib >> $(HANDOFF)/$(1).log 2>&1 || { tail -5 $(HANDOFF)/$(1).log; exit 1; }
+endef
+
 .PHONY: handoff update-views
 handoff: final
 	@mkdir -p $(HANDOFF)
-	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS HANDOFF_LIBS="$(STD_LIBS)" $(PNR) $(PNR_FLAGS) \
-	    flow/handoff.tcl > $(HANDOFF)/SS.log 2>&1 || { tail -20 $(HANDOFF)/SS.log; exit 1; }
-	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF HANDOFF_LIBS="$(FAST_LIBS)" $(PNR) $(PNR_FLAGS) \
-	    flow/handoff.tcl > $(HANDOFF)/FF.log 2>&1 || { tail -20 $(HANDOFF)/FF.log; exit 1; }
+	@$(CORNER_ENV) HANDOFF_DEF=$(FINAL)/isu.def HANDOFF_SPEF=$(HANDOFF)/isu_SS.spef $(OPENROAD) -no_init -no_splash -exit \
+	    flow/handoff_parasitics.tcl > $(HANDOFF)/parasitics.log 2>&1 || { tail -20 $(HANDOFF)/parasitics.log; exit 1; }
+	@cp $(HANDOFF)/isu_SS.spef $(HANDOFF)/isu_FF.spef
+	$(call handoff_view,SS,$(STD_LIBS))
+	$(call handoff_view,FF,$(FAST_LIBS))
 	@cp $(FINAL)/isu.gds $(HANDOFF_SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
 

@@ -30,16 +30,23 @@ $(REPORTS)/floorplan.png: $(FLOW_BUILD)/4_place.odb scripts/floorplan_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/floorplan_picture.py --def $(FLOW_BUILD)/4_place.def --lef $(CELL_LEFS) $(SRAM_LEFS) --out $@
 
-# the committed timing views against the sign-off's port delays: setup from the SS view, hold from the FF view
+# the committed timing views against the sign-off's port delays and drivers: setup from the SS view,
+# hold from the FF view
 VIEW_CHECK = $(REPORTS)/views
+VIEW_SESSIONS = $(REPORTS)/timing/func/SS/summary.tsv $(REPORTS)/timing/func/FF/summary.tsv
+
+# the corner's cells stand for the sign-off's port drivers
+define view_timing
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) VIEW_OUT=$(VIEW_CHECK) VIEW_CORNER=$(1) VIEW_LIB=views/isu_$(1).lib VIEW_CELL_LIBS="$(2)" \
+	    $(PNR) $(PNR_FLAGS) flow/view_timing.tcl > $(VIEW_CHECK)/$(1).log 2>&1 || { tail -20 $(VIEW_CHECK)/$(1).log; exit 1; }
+endef
 
 .PHONY: view-check
-view-check: $(REPORTS)/ports.txt views/isu_SS.lib views/isu_FF.lib scripts/view_budgets.py flow/view_timing.tcl
-	@$(PYTHON) scripts/view_budgets.py prepare --signoff $(SIGNOFF_OUT) --lib views/isu_SS.lib --out $(VIEW_CHECK)
-	@for corner in SS FF; do \
-	    FLOW_SETTINGS=$(FLOW_SETTINGS) VIEW_OUT=$(VIEW_CHECK) VIEW_CORNER=$$corner VIEW_LIB=views/isu_$$corner.lib \
-	        $(PNR) $(PNR_FLAGS) flow/view_timing.tcl > $(VIEW_CHECK)/$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/$$corner.log; exit 1; }; \
-	done
+view-check: $(REPORTS)/ports.txt $(VIEW_SESSIONS) views/isu_SS.lib views/isu_FF.lib scripts/view_budgets.py flow/view_timing.tcl
+	@$(PYTHON) scripts/view_budgets.py prepare --signoff $(SIGNOFF_OUT) --timing $(REPORTS)/timing --lib views/isu_SS.lib \
+	    --out $(VIEW_CHECK)
+	$(call view_timing,SS,$(STD_LIBS))
+	$(call view_timing,FF,$(FAST_LIBS))
 	@$(PYTHON) scripts/view_budgets.py table --signoff $(SIGNOFF_OUT) --ports $(REPORTS)/ports.txt --out $(VIEW_CHECK)
 
 # workload power at SS beside the sign-off's typical figure

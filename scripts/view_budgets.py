@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import re
-import sys
 from pathlib import Path
 
 GROUPS = ["dec_ready", "dec", "iss", "res", "ret", "br", "rel", "err", "rst_n", "scan_en", "scan_in", "scan_out"]
@@ -39,9 +37,17 @@ def wrapper(ports):
     return "\n".join(lines)
 
 
-# port delays of one sign-off session, moved from the mean clock arrival at the registers to the clock
-# edge at the block's pin, where the view's arcs start
-def delays(session, arrival_ps):
+# Port delays of one sign-off session, moved from the reference register's clock pin to the clock edge
+# at the block's pin, where the view's arcs start. The flat timer takes that register's late clock
+# arrival for the maximum delays and its early one for the minimum delays.
+def period(session):
+    found = re.search(r"create_clock -name clk_core -period (\S+)", session.joinpath("effective.sdc").read_text())
+    if not found:
+        raise ValueError(f"no clk_core in {session}/effective.sdc")
+    return 1000 * float(found.group(1))
+
+
+def delays(session, early_ps, late_ps):
     found = []
     for line in (session / "sta.tsv").read_text().splitlines():
         fields = line.split("\t")
@@ -49,28 +55,60 @@ def delays(session, arrival_ps):
             continue
         value = float(fields[2]) * 1000
         side = "-max" if "-max" in fields else "-min"
+        arrival = late_ps if side == "-max" else early_ps
         port = fields[-1].removeprefix("ports:")
-        shifted = value + arrival_ps if fields[1] == "set_input_delay" else value - arrival_ps
+        shifted = value + arrival if fields[1] == "set_input_delay" else value - arrival
         found.append(f"{fields[1]} -clock clk_core {side} -add_delay {shifted:.1f} [get_ports {{{port}}}]")
     if not found:
         raise ValueError(f"no port delays in {session}/sta.tsv")
     return found
 
 
+# the sign-off's drivers of the input ports, clock included
+def drivers(session):
+    found = []
+    for line in (session / "sta.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "sdc" or fields[1] != "set_driving_cell":
+            continue
+        options = dict(zip(fields[2:-1:2], fields[3:-1:2]))
+        words = [f"-lib_cell {options['-lib_cell']}", f"-pin {options['-pin']}"]
+        for option in ("-input_transition_rise", "-input_transition_fall"):
+            if float(options.get(option, 0)):
+                words.append(f"{option} {float(options[option]) * 1000:.1f}")
+        found.append(f"set_driving_cell {' '.join(words)} [get_ports {{{fields[-1].removeprefix('ports:')}}}]")
+    return found
+
+
+# early and late clock arrival (ps) at the register that the session's port delays refer to
+def reference(session, timing):
+    for line in (session / "sta.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference":
+            pin = fields[2]
+            break
+    else:
+        raise ValueError(f"no reference register in {session}/sta.tsv")
+    for line in (timing / "summary.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "latency" and fields[3] == pin:
+            return pin, float(fields[4]), float(fields[5])
+    raise ValueError(f"no clock arrival at {pin} in {timing}/summary.tsv")
+
+
 def prepare(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     out.joinpath("isu_view.v").write_text(wrapper(liberty_ports(args.lib)))
-    report = json.loads(Path(args.signoff, "report.json").read_text())
-    figures = report["figures"]
     for corner in ("SS", "FF"):
-        arrival = figures.get(f"clock_arrival_clk_core_func_{corner}_ns")
-        if arrival is None:
-            sys.exit(f"no mean clock arrival at {corner} in the sign-off's figures")
         session = Path(args.signoff, "timing", "func", corner)
-        lines = [f"# port delays of the sign-off's func {corner} session, mean clock arrival {arrival * 1000:.1f} ps",
-                 *delays(session, arrival * 1000)]
+        pin, early, late = reference(session, Path(args.timing, "func", corner))
+        lines = [f"# port delays and drivers of the sign-off's func {corner} session, clock at {pin} "
+                 f"from {early:.1f} to {late:.1f} ps",
+                 *delays(session, early, late), *drivers(session)]
         out.joinpath(f"delays_{corner}.tcl").write_text("\n".join(lines) + "\n")
+        out.joinpath(f"clock_{corner}.tcl").write_text(
+            f"create_clock -name clk_core -period {period(session):.1f} [get_ports clk_core]\n")
 
 
 def table(args):
@@ -104,6 +142,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--lib")
     parser.add_argument("--ports")
+    parser.add_argument("--timing")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     prepare(args) if args.step == "prepare" else table(args)
