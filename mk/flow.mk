@@ -2,24 +2,22 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_DIR = build/kit
 
-# the speed grade that the layout flow closes: 800 (level isu) or 900 (level isu_900, clk_core
-# at 1111 ps). The 900 MHz grade builds in a folder of its own, with its settings laid over
-# flow/settings.tcl, so that the 800 MHz build stays as it is.
-GRADE ?= 800
+# The layout closes at the 900 MHz grade (clk_core at 1111 ps), and the same layout serves both
+# levels, isu at 800 MHz and isu_900. GRADE=800 builds the layout of release 1.0, closed at 1250 ps,
+# in a folder of its own.
+GRADE ?= 900
 GRADE_PERIOD_PS_800 = 1250
 GRADE_PERIOD_PS_900 = 1111
 CLOCK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
 ifeq ($(CLOCK_PERIOD_PS),)
 $(error GRADE is 800 or 900)
 endif
-ifeq ($(GRADE),900)
-FLOW_BUILD ?= build/flow_900
-GRADE_SETTINGS ?= $(wildcard flow/settings_900.tcl)
+ifeq ($(GRADE),800)
+FLOW_BUILD ?= build/flow_800
 endif
 
 FLOW_BUILD ?= build/flow
 FLOW_SETTINGS ?= flow/settings.tcl
-GRADE_SETTINGS ?=
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -68,8 +66,7 @@ SYNTH_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_OUT=$(FLOW_BUILD)/synth SYN
     SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FUNC_SDC)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
     SYNTH_LIBS="$(STD_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
 
-PNR_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) \
-    GRADE_SETTINGS="$(GRADE_SETTINGS)" NETLIST=$(NETLIST) \
+PNR_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(NETLIST) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS)" \
     LIBS="$(STD_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" RC_FILE=$(RC_FILE) SDC_FILES="$(FUNC_SDC)"
 
@@ -77,7 +74,7 @@ CORNER_ENV = $(PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_p
 CLOCK_STAGE ?= $(FINAL_STAGE)
 
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
-COMMON = $(FLOW_SETTINGS) $(GRADE_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
+COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
 
 # content stamps: a stage is redone when what it reads changes, not when its date does
 stamp = $(FLOW_BUILD)/stamps/$(1).md5
@@ -185,10 +182,14 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 # the project's own checks run after it, whatever its verdict
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-scan check-xprop clock-report
+# both speed grades, on the same layout
+LEVELS = isu isu_900
 
 signoff: final handoff
-	@status=0; $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/isu.toml || status=1; \
-	    $(MAKE) --no-print-directory CHECK_STAGE=final/isu $(OWN_CHECKS) || status=1; exit $$status
+	@status=0; for level in $(LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) --no-print-directory CHECK_STAGE=final/isu $(OWN_CHECKS) || status=1; exit $$status
 
 # a release: the same run with the release bars, in which nothing may be open
 .PHONY: release

@@ -30,6 +30,7 @@ step function signoff run signoff/isu.toml --only lock,design,bench,coverage,mut
 step flow make ci-flow early-def
 step equivalence make equivalence
 step early signoff run signoff/isu.toml --early build/flow/place/isu.def --out build/signoff/ci-early
+step early_900 signoff run signoff/isu_900.toml --early build/flow/place/isu.def --out build/signoff/ci-early-900
 step floorplan make check-floorplan
 
 if [ ${#failures[@]} -gt 0 ]; then
