@@ -14,3 +14,7 @@ vars = { CLOCK_PERIOD_PS = "1111" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the workload runs clk_core at the grade's period, so that power and drop are those of 900 MHz
+[power]
+workload = "test=workload +period_ns=1.111"
