@@ -159,3 +159,33 @@ Area is the placed standard-cell and macro area.
      - 0 (35,720 stock markers not judged)
      - 9,384
      - s7_release.rst
+   * - G0
+     - ec28171 layout, isu_900 limits
+     - release 1.0 layout, sign-off timing of isu_900 only
+     - -22.8 (sign-off, func, 900 MHz), 11 endpoints
+     - -86.3
+     - +11.95 (func and shift, FF)
+     - not read
+     - not run
+     - 9,384
+     - a1_900.rst
+   * - A1
+     - 883c8bb
+     - whole flow at 1111 ps, sign-off timing, power and ir of isu_900
+     - +41.5 (sign-off, func, 900 MHz)
+     - 0
+     - +10.9 (func and shift, FF)
+     - 0 over capacity
+     - router 0, deck not run
+     - 9,505 (flow)
+     - a1_900.rst
+   * - V1
+     - 3eb6e7e flow, S7 layout
+     - hand-off views of the release 1.0 layout, view check against S7
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - v1_views.rst
