@@ -175,7 +175,7 @@ Area is the placed standard-cell and macro area.
      - +41.5 (sign-off, func, 900 MHz)
      - 0
      - +10.9 (func and shift, FF)
-     - 0 over capacity
+     - 0 over capacity, 17 edges over the adjusted capacity by one track (13 in release 1.0)
      - router 0, deck not run
      - 9,505 (flow)
      - a1_900.rst
