@@ -189,3 +189,13 @@ Area is the placed standard-cell and macro area.
      - not run
      - not run
      - v1_views.rst
+   * - S8
+     - 3cbf4b7
+     - whole sign-off of isu and isu_900 on the 900 MHz layout from a clean clone, SIGNOFF PASS at both, figures recorded
+     - +159.3 (isu), +41.5 (isu_900)
+     - 0
+     - +10.9 (func and shift, FF)
+     - 0 over capacity, 17 edges over the adjusted capacity by one track
+     - 0 (35,072 stock markers not judged)
+     - 9,438
+     - s8_signoff.rst
