@@ -6,9 +6,12 @@ execution spine. The block is delivered as a routed, flat hard macro on the
 M1 to M7 stack with its own views. This note gives what the core and the chip
 need to place, connect and time it.
 
-Run figures are named by their run in runs/. S7 is the sign-off of release
-1.0, on the layout that S6 signed off before it. Geometry comes from
-flow/settings.tcl and from the final layout through the pin order table.
+The block comes in two speed grades on one layout: ``isu`` with
+``clk_core`` at 800 MHz and ``isu_900`` at 900 MHz. Both are signed off on the
+same GDS, and every view below serves both. Run figures are named by their
+run in runs/. S9 is the sign-off of release 1.1 at both levels, on the layout
+that S8 signed off before it. Geometry comes from flow/settings.tcl and from
+the final layout through the pin order table.
 
 Hand-off views
 --------------
@@ -39,9 +42,11 @@ in after a change of the layout.
        equal the one just built
    * - timing, slow and fast
      - ``isu_SS.lib``, ``isu_FF.lib``, written without the input drivers,
-       which the model would otherwise count into every arc
+       which the model would otherwise count into every arc, on the sign-off's
+       extraction, with the sign-off's derates in every arc (run V1)
      - the rebuilt check, with every figure of the committed copies within 1%
-       or 0.5 ps of the ones just built
+       or 0.5 ps of the ones just built, and ``make view-check`` against the
+       flat sign-off
    * - netlist
      - ``isu.v``
      - none directly. It is written from the final database, and the
@@ -49,9 +54,10 @@ in after a change of the layout.
        to the synthesized netlist and the RTL (equiv, rtl) and simulates it
        (gatesim).
    * - parasitics, slow and fast
-     - ``isu_SS.spef``, ``isu_FF.spef``
-     - none directly. The router extracts them with the kit's rules, while the
-       sign-off extracts and times its own.
+     - ``isu_SS.spef``, ``isu_FF.spef``, one set of RC rules for both corners
+     - none directly. They are extracted by OpenROAD's extractor with the kit's
+       rules and cut resistances, as the sign-off extracts its own, and were
+       equal to the sign-off's but for the date line in run V1.
    * - constraints
      - ``func.sdc``, ``shift.sdc`` and ``environment.sdc`` from constraints/
      - the sign-off's sdc, constrained, exceptions, clocks and slack checks, in
@@ -240,48 +246,58 @@ keeps the signal pins on tracks with the kit's offsets, and 8.64 um is 60 such
 steps.
 
 Power and static drop are those of the testbench's workload at the typical
-corner (0.7 V), with each SRAM at the 1 mW of the limits. The sign-off solves
-the drop with the supply ideal at the block's M7 pins. The chip's own drop up
-to the pins adds to it, and a total of 3% leaves the chip the rest.
+corner (0.7 V), with each SRAM at the power of the limits: 1 mW at 800 MHz and
+1.125 mW at 900 MHz. The sign-off solves the drop with the supply ideal at the
+block's M7 pins. The chip's own drop up to the pins adds to it, and a total
+of 3% leaves the chip the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 800 MHz
+     - 900 MHz
      - Run
    * - workload power at TT, one instance
-     - 32.9 mW (18.8 mW in the cells, 14.2 mW in the SRAMs)
-     - S7
+     - 32.9 mW (18.7 mW in the cells, 14.2 mW in the SRAMs)
+     - 37.0 mW (21.1 mW in the cells, 15.9 mW in the SRAMs)
+     - S9
    * - current in each rail, one instance
-     - 47.1 mA
-     - from S7
+     - 47.0 mA
+     - 52.9 mA
+     - from S9
    * - workload power at TT, eight instances on the same workload
-     - 263.5 mW
-     - from S7
+     - 263.3 mW
+     - 296.0 mW
+     - from S9
    * - workload power at SS (0.63 V), one instance
-     - 29.9 mW: 15.9 mW in the cells, of which 0.69 mW leakage, and the
+     - 30.0 mW: 16.0 mW in the cells, of which 0.70 mW leakage, and the
        SRAMs at 1 mW each
-     - ``make power-ss`` on S7
+     - 33.7 mW: 17.9 mW in the cells, of which 0.70 mW leakage, and the
+       SRAMs at 1.125 mW each
+     - ``make power-ss`` on S9
    * - static drop with ideal supply at the pins, VDD and VSS
-     - 2.49% (17.4 mV) and 2.24% (15.7 mV)
-     - S7
+     - 2.49% (17.4 mV) and 2.23% (15.6 mV)
+     - 2.80% (19.6 mV) and 2.50% (17.5 mV)
+     - S9
    * - share of the 3% limit that the block uses, VDD and VSS
-     - 83% and 75%
-     - from S7
+     - 83% and 74%
+     - 93% and 83%
+     - from S9
    * - left to the chip's grid down to the pins, VDD and VSS
-     - 0.51 and 0.76 points (3.6 and 5.3 mV)
-     - from S7
+     - 0.51 and 0.77 points (3.6 and 5.4 mV)
+     - 0.20 and 0.50 points (1.4 and 3.5 mV)
+     - from S9
 
 The worst point of the drop lies at the clock gates of the payload SRAMs of
-queue 1, near the centre of the die (S7), away from the pins. The map is
-runs/release_1.0/ir_drop.png.
+queue 1, near the centre of the die (S9), away from the pins, at both
+grades. The map at 900 MHz is runs/release_1.1/isu_900/ir_drop.png.
 
 Clock and reset
 ---------------
 
-``clk_core`` is one clock at 800 MHz, taken in a fixed ratio to the memory
-fabric. The block's own tree drives every register and all fourteen SRAM
+``clk_core`` is one clock at 800 MHz, or 900 MHz in the faster grade, taken
+in a fixed ratio to the memory fabric. The block's own tree drives every register and all fourteen SRAM
 clock pins. The timing views give the insertion delay from the pin, which the
 core's tree must balance against the spine's registers.
 
@@ -295,49 +311,60 @@ Port budgets
 
 The block meets the budgets of the specification's limits at its pins,
 counted from the mean clock arrival at its registers. The spine must use the
-other part of each cycle.
+other part of each cycle. At 900 MHz each budget is the same share of the
+period as at 800 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget left to the spine
+     - Budget left to the spine, 800 MHz
+     - 900 MHz
    * - ``dec*``, ``br*`` inputs
      - 560 ps after the clock
+     - 497.7 ps
    * - ``res*`` inputs
      - 625 ps
+     - 555.5 ps
    * - ``ret*`` inputs
      - 500 ps
+     - 444.4 ps
    * - ``dec_ready``
      - 560 ps before the next clock
+     - 497.7 ps
    * - ``iss*``
      - 625 ps
+     - 555.5 ps
    * - ``err_report``
      - 440 ps
+     - 391.1 ps
    * - ``rel*``
      - 625 ps
+     - 555.5 ps
 
 Hold is timed with a minimum input delay of 0 on every input, against the
 same mean clock arrival at the block's registers (constraints/func.sdc, and
 constraints/shift.sdc in shift mode). The block thus assumes that no input
 changes before the clock edge has reached its registers on average, which is
 its mean insertion delay after the edge at ``clk_core``. The insertion of its
-registers was 207 to 233 ps at SS (mean 216 ps) and 119 to 136 ps at FF
-(mean 125 ps), and that of the SRAM clock pins 184 to 191 ps at SS and 105 to
-111 ps at FF, since the SRAMs are clocked early (S7, ``make reports``).
+registers was 192 to 243 ps at SS (mean 208 ps) and 110 to 145 ps at FF
+(mean 122 ps), and that of the SRAM clock pins 161 to 192 ps at SS and 95 to
+117 ps at FF, since the SRAMs are clocked early (S9, ``make reports``).
 When the core balances its tree against the mean, as the clock section asks,
 a spine output path of zero delay or more meets the assumption. Every hold
 path of the block, those from the inputs included, was timed this way, and
-the worst hold slack was +12.0 ps at FF (S7).
+the worst hold slack was +10.9 ps at FF at both grades (S9).
 
 Timing views against the budgets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing views carry the block's insertion as clock tree path arcs, so the
-chip must time them with a propagated clock. ``make view-check`` times the
-SS view alone for setup and the FF view for hold, with the sign-off's port
-delays moved from the mean clock arrival to the clock pin, and sets each port
-group's worst slack beside the sign-off's (S7, func mode):
+chip must time them with a propagated clock. They already hold the block's
+own on-chip derates (5% on cells and nets, 10% on the SRAMs), so the chip
+must not derate the ISU instance again. ``make view-check`` times the SS view
+alone for setup and the FF view for hold, with the sign-off's port delays,
+drivers and reference clock arrivals, and sets each port group's worst slack
+beside the flat sign-off's (S9, ``isu_900``, func mode):
 
 .. list-table::
    :header-rows: 1
@@ -348,37 +375,42 @@ group's worst slack beside the sign-off's (S7, func mode):
      - View, hold FF
      - Sign-off, hold FF
    * - ``dec*`` inputs
-     - +272.9 ps
-     - +272.2 ps
-     - +31.9 ps
-     - +15.9 ps
+     - +172.6 ps
+     - +171.9 ps
+     - +10.7 ps
+     - +10.9 ps
    * - ``res*`` inputs
-     - +328.2 ps
-     - +337.1 ps
-     - +33.5 ps
-     - +16.0 ps
+     - +265.7 ps
+     - +264.4 ps
+     - +13.2 ps
+     - +13.4 ps
+   * - ``ret*`` inputs
+     - +392.8 ps
+     - +391.6 ps
+     - +17.3 ps
+     - +17.6 ps
    * - ``br*`` inputs
-     - +150.2 ps
-     - +118.2 ps
-     - +40.0 ps
-     - +28.5 ps
+     - +78.0 ps
+     - +82.6 ps
+     - +36.8 ps
+     - +37.1 ps
    * - ``iss*`` outputs
-     - +361.1 ps
-     - +326.5 ps
-     - +45.6 ps
-     - +52.3 ps
+     - +240.9 ps
+     - +242.2 ps
+     - +50.4 ps
+     - +49.6 ps
    * - ``dec_ready``
-     - +428.5 ps
-     - +417.7 ps
-     - +92.6 ps
-     - +92.4 ps
+     - +333.3 ps
+     - +333.6 ps
+     - +96.8 ps
+     - +96.2 ps
 
-Setup agrees within 35 ps, the view being the more optimistic on ``br*`` and
-``iss*``. At FF the view reads the inputs' hold up to 18 ps better than the
-sign-off, which applies its 5% derates to the block's own clock insertion
-while the view holds it as one number. A chip that times the block by its
-views should therefore keep 20 ps of hold margin at the block's inputs, or
-time the block flat with build/handoff/isu.v and the SPEF.
+The views agree with flat timing within 1.4 ps in every port group, or read
+worse. Before release 1.1 they were up to 35 ps optimistic at SS setup and
+18 ps at FF hold, because the writer left the derates off the clock-to-output
+arcs, missed one kind of cell arc and took the router's extraction, and
+because the check itself had no port drivers (run V1). A chip that times the
+block by these views needs no margin beyond its own.
 
 Spine and decoder duties
 ------------------------
@@ -427,7 +459,7 @@ from ``scan_in[i]``.
        ``scan_out[i]`` complemented when it is 1.
 
 The flip-flop at place p of a chain (0 at ``scan_in``) holds the shifted bit
-inverted p times. In S7 the chains held 464 or 465 flip-flops, 7,432 in all,
+inverted p times. In S9 the chains held 464 or 465 flip-flops, 7,432 in all,
 so some chains invert and others do not, and the test program must take
 ``inverted`` from the file. ``make check-scan`` shifts through every chain of
 the netlist in simulation with the order and inversions of the file, and

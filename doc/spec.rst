@@ -561,9 +561,11 @@ block uses about 9% of the M7 tracks and 22% of the M6 tracks for signals, so
 the grid leaves the buses room on both.
 
 The grid was kept at the same widths and pitches when the die was sized again
-after the second review. On the released layout (run S7) the workload drew
-32.9 mW at the typical corner, and the drop was 2.49% on VDD and 2.24% on
-VSS. Its worst point is at the clock gates of the payload SRAMs near the
+after the second review. On the layout of release 1.0 (run S7) the workload
+drew 32.9 mW at the typical corner, and the drop was 2.49% on VDD and 2.24% on
+VSS. On the layout of release 1.1 (run S9) it drew 32.9 mW at 800 MHz and
+37.0 mW at 900 MHz, with drops of 2.49% and 2.80% on VDD and 2.23% and 2.50%
+on VSS, so the grid also serves the faster grade unchanged. Its worst point is at the clock gates of the payload SRAMs near the
 centre of the die, which drive their SRAMs directly.
 
 Verification
