@@ -199,3 +199,13 @@ Area is the placed standard-cell and macro area.
      - 0 (35,072 stock markers not judged)
      - 9,438
      - s8_signoff.rst
+   * - S9
+     - 12be80c
+     - release 1.1: whole sign-off of isu and isu_900 with the release bars from a clean clone, SIGNOFF PASS at both, record passed
+     - +159.3 (isu), +41.5 (isu_900)
+     - 0
+     - +10.9 (func and shift, FF)
+     - 0 over capacity, 17 edges over the adjusted capacity by one track
+     - 0 (35,072 stock markers not judged)
+     - 9,438
+     - s9_release.rst
