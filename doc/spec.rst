@@ -568,6 +568,140 @@ VSS. On the layout of release 1.1 (run S9) it drew 32.9 mW at 800 MHz and
 on VSS, so the grid also serves the faster grade unchanged. Its worst point is at the clock gates of the payload SRAMs near the
 centre of the die, which drive their SRAMs directly.
 
+Spare cells
+-----------
+
+The chip fixes late bugs with metal-only ECOs after the base layers of every
+block are frozen, so the block carries spare cells from release 1.2 on. They
+are 1,120 cells, 2% of the placed cells, in 32 islands of 35 cells with the
+same mix in every island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (LVT)
+     - Each island
+     - Tied inputs
+   * - two-input NAND
+     - ``NAND2x1``
+     - 4
+     - A, B
+   * - two-input NOR
+     - ``NOR2x1``
+     - 4
+     - A, B
+   * - inverter
+     - ``INVx2``
+     - 4
+     - A
+   * - 2x2 AND-OR-invert
+     - ``AOI22x1``
+     - 3
+     - A1, A2, B1, B2
+   * - 2x2 OR-AND-invert
+     - ``OAI22x1``
+     - 3
+     - A1, A2, B1, B2
+   * - two-input XOR
+     - ``XOR2x1``
+     - 2
+     - A, B
+   * - AND-OR (a multiplexer with one inverter)
+     - ``AO22x1``
+     - 3
+     - A1, A2, B1, B2
+   * - buffer
+     - ``BUFx4``
+     - 3
+     - A
+   * - scan flip-flop, no asynchronous reset
+     - ``SDFHx1``
+     - 4
+     - D, SI, SE
+   * - tie low
+     - ``TIELOx1``
+     - 4
+     - none
+   * - tie high
+     - ``TIEHIx1``
+     - 1
+     - none
+
+The flip-flop is the design's own, a scan flip-flop whose reset is
+synchronous through the logic ahead of D, so an ECO that adds reset state
+builds it from a spare flip-flop and a spare NOR or AND-OR gate fed from the
+registered reset. Every spare is LVT, the design's main flavour, so that a
+spare has the speed of the logic that it patches. Leakage at the typical
+corner is small, and the sign-off's power figures give its cost.
+
+Islands
+~~~~~~~
+
+The islands sit on a uniform grid of 8 columns and 4 rows over the core, one
+island at the centre of each grid cell of 24.84 um by 24.30 um, so no point of
+the core is farther than 17.4 um from an island centre. An island is four rows
+tall and about 5.6 um wide, with one site between its cells for pin access.
+An island whose outline would meet an SRAM, its halo or a tap cell slides
+along its rows to the nearest clear position, and one that would meet the
+south pin band (the lowest 5.4 um of the core, which holds the port buffers
+and the pins' routing) moves north of it. The flow reports the worst
+distance from any flip-flop of the design to the nearest spare island.
+
+Each island's four tie-low cells drive its spare inputs, about 19 each, and
+never leave the island. The tie-high cell drives nothing, and an ECO that
+needs a constant 1 takes it from there.
+
+Spare flip-flops hang on the ``clk_core`` tree as ungated sinks, built with
+the tree, so that an ECO reconnects only D and Q (and SI and SE, to put one in
+a chain) and never adds a clock wire or a sink. The 128 sinks are 1.7% of the
+register clock pins. A tied-off clock would have saved their clock power, but
+an ECO would then hang a new sink on a leaf net that the tree had balanced
+without it, changing that leaf's skew and the frozen tree.
+
+Life in the flow
+~~~~~~~~~~~~~~~~
+
+The spares are placed after global placement and after the scan chains are
+stitched, so they stay out of the 16 chains. They are placed fixed, and the
+gates, tie cells and tie nets are marked don't-touch, so no repair, resizing
+or buffering step changes them. The flip-flops are not marked, since the tree
+builder refuses a don't-touch sink, and nothing else touches them because
+their D, SI and SE are on don't-touch tie nets and Q is open. Every stage from
+placement on checks that each spare keeps its cell, place and connections.
+
+Instances are named ``spare_c{column}_r{row}_{kind}_{index}`` (for example
+``spare_c3_r1_nand2_0``) and tie nets ``spare_c{column}_r{row}_low_{index}``.
+The equivalence checks compare functional mode only and find no reader of a
+spare. The project's own scan check counts the spare flip-flops apart from the
+chains, and ``make check-spares`` holds the final layout to this plan.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO starts from the routed database of a release and a change
+list in eco/. Each line either places a gate of one of the island kinds on
+named nets, or moves a load pin to another net:
+
+.. code-block:: none
+
+   gate drill_buffer buf A=net_in Y=net_out
+   move u_unit.u_cell/A net_out
+
+Each gate is mapped onto the nearest free spare of its kind, free meaning
+that its inputs are still tied and its output open, measured from the centre
+of the pins that it will drive and be driven by. Its inputs leave the tie
+nets and join the named nets. Then the wires of every net whose pins changed,
+tie nets included, are removed and those nets alone are routed again, while
+every cell keeps its place and the filler stays. The stage writes the DEF,
+the GDS, the netlist and a report of the spares taken. A change that asks for
+a kind with no free spare within 50 um fails the stage.
+
+An ECO is signed off with its own configuration for each level, which adds a
+frozen table against the release's DEF: placement, base layers, clock tree,
+pins, pin order and outline stay, and only the routing layers and their vias
+may change.
+
 Verification
 ------------
 
