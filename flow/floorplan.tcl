@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
+
+# spares are placed again after global placement
+file delete $build/spares.txt
 read_views
 read_verilog $::env(NETLIST)
 link_design isu

@@ -12,7 +12,7 @@ proc flop_xy {inst} {
 set leaves [dict create]
 set count 0
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[flop_xy $inst]]

@@ -57,6 +57,22 @@ set route_adjustment 0.25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 set scan_chains 16
 
+# spare islands: an 8 by 4 grid, each island four rows tall, kept off the lowest 5.4 um
+set spare_columns 8
+set spare_rows 4
+set spare_island_rows 4
+set spare_gap_sites 1
+set spare_pin_band 5.4
+set spare_slide_limit 2.0
+set spare_search_rows 40
+set spare_search_width 20
+set spare_cells {nand2 NAND2x1 nor2 NOR2x1 inv INVx2 aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1 ao22 AO22x1 buf BUFx4
+    flop SDFHx1 low TIELOx1 high TIEHIx1}
+set spare_mix {nand2 4 nor2 4 inv 4 aoi22 3 oai22 3 xor2 2 ao22 3 buf 3 flop 4 low 4 high 1}
+
+# a metal-only ECO takes spares from islands at most this far, in um
+set eco_spare_reach 50
+
 # clock tree and repair behind it
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,7 +1,7 @@
 source $::env(FLOW_SETTINGS)
-# a speed grade's settings, laid over the common ones
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-    source $::env(GRADE_SETTINGS)
+# an earlier release's settings, laid over the current ones
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+    source $::env(RELEASE_SETTINGS)
 }
 set_thread_count $thread_count
 
@@ -80,7 +80,63 @@ proc report_corners {file} {
     close $out
 }
 
+# cell, place, orientation, status and nets of every spare; the clock pin only as connected or open
+proc write_spare_state {file} {
+    set out [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set pins {}
+        foreach pin [$inst getITerms] {
+            if {![$pin isInputSignal] && ![$pin isOutputSignal]} {
+                continue
+            }
+            set net [$pin getNet]
+            set name [[$pin getMTerm] getName]
+            if {$net eq "NULL"} {
+                lappend pins $name=open
+            } elseif {$name eq "CLK"} {
+                lappend pins $name=clock
+            } else {
+                lappend pins $name=[$net getName]
+            }
+        }
+        puts $out [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus] [$inst isDoNotTouch] $pins]
+    }
+    close $out
+}
+
+proc read_lines {path} {
+    set file [open $path]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    return $lines
+}
+
+# no step after their placement may resize, move, remove or reconnect a spare
+proc check_spares {name} {
+    if {![file exists $::build/spares.txt]} {
+        return
+    }
+    write_spare_state $::build/spares_$name.txt
+    set reference [read_lines $::build/spares.txt]
+    set state [read_lines $::build/spares_$name.txt]
+    set changed 0
+    foreach line $state {
+        if {$line ni $reference} {
+            incr changed
+        }
+    }
+    if {$changed > 0 || [llength $state] != [llength $reference]} {
+        error "spares: $changed of [llength $reference] spares changed since placement, see $::build/spares_$name.txt"
+    }
+    puts "spares: [llength $state] spares unchanged at $name"
+}
+
 proc save_stage {name} {
+    check_spares $name
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }

@@ -2,18 +2,24 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_DIR = build/kit
 
-# The layout closes at the 900 MHz grade (clk_core at 1111 ps), and the same layout serves both
-# levels, isu at 800 MHz and isu_900. GRADE=800 builds the layout of release 1.0, closed at 1250 ps,
-# in a folder of its own.
-GRADE ?= 900
+# Release 1.2, the default, closes at the 900 MHz grade (clk_core at 1111 ps) with spare islands and
+# the rebalanced tree, and the same layout serves both levels, isu at 800 MHz and isu_900.
+# RELEASE=1.1 and RELEASE=1.0 rebuild the earlier layouts in folders of their own: 1.1 at 900 MHz
+# and 1.0 at 800 MHz, both without spares and with the tree as the builder leaves it.
+RELEASE ?= 1.2
+RELEASE_GRADE_1.0 = 800
+RELEASE_GRADE_1.1 = 900
+RELEASE_GRADE_1.2 = 900
+GRADE = $(RELEASE_GRADE_$(RELEASE))
+ifeq ($(GRADE),)
+$(error RELEASE is 1.0, 1.1 or 1.2)
+endif
 GRADE_PERIOD_PS_800 = 1250
 GRADE_PERIOD_PS_900 = 1111
 CLOCK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
-ifeq ($(CLOCK_PERIOD_PS),)
-$(error GRADE is 800 or 900)
-endif
-ifeq ($(GRADE),800)
-FLOW_BUILD ?= build/flow_800
+RELEASE_SETTINGS = $(wildcard flow/release_$(RELEASE).tcl)
+ifneq ($(RELEASE),1.2)
+FLOW_BUILD ?= build/flow_$(RELEASE)
 endif
 
 FLOW_BUILD ?= build/flow
@@ -67,6 +73,7 @@ SYNTH_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_OUT=$(FLOW_BUILD)/synth SYN
     SYNTH_LIBS="$(STD_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)"
 
 PNR_ENV = CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS=$(FLOW_SETTINGS) NETLIST=$(NETLIST) \
+    RELEASE_SETTINGS=$(RELEASE_SETTINGS) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(SRAM_LEFS)" \
     LIBS="$(STD_LIBS)" MACRO_LIBS="$(SRAM_LIBS)" RC_FILE=$(RC_FILE) SDC_FILES="$(FUNC_SDC)"
 
@@ -74,7 +81,7 @@ CORNER_ENV = $(PNR_ENV) FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_p
 CLOCK_STAGE ?= $(FINAL_STAGE)
 
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SRAM_LIBS) $(RC_FILE)
-COMMON = $(FLOW_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
+COMMON = $(FLOW_SETTINGS) $(RELEASE_SETTINGS) flow/setup.tcl $(VIEWS) $(FUNC_SDC) constraints/environment.sdc
 
 # content stamps: a stage is redone when what it reads changes, not when its date does
 stamp = $(FLOW_BUILD)/stamps/$(1).md5
@@ -88,9 +95,9 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) constraints/environment.sdc $(SYNTH_SCRIPT) $(STD_LIBS) $(SRAM_LIBS) $(TECH_LEF),$(SYNTH_VERSION) $(SYNTH_ENV)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,pdn,$(FLOW_BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl,$(PNR_VERSION) $(PNR_ENV)))
-$(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION) $(PNR_ENV)))
+$(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PNR_VERSION) $(PNR_ENV)))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/3_global_place.odb $(COMMON) flow/place.tcl flow/scan_tree.tcl,$(PNR_VERSION) $(PNR_ENV)))
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_place.odb $(COMMON) $(FAST_LIBS) flow/cts.tcl,$(PNR_VERSION) $(CORNER_ENV)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_place.odb $(COMMON) $(FAST_LIBS) $(sort $(wildcard flow/cts*.tcl)) flow/sram_clock.tcl flow/scan_reorder.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,global_route,$(FLOW_BUILD)/5_cts.odb $(COMMON) $(FAST_LIBS) flow/global_route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/6_global_route.odb $(COMMON) $(FAST_LIBS) flow/route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/7_route.odb $(COMMON) $(FAST_LIBS) flow/eco.tcl,$(PNR_VERSION) $(CORNER_ENV)))
@@ -177,6 +184,50 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) $(PNR_ENV) $(VIEWER) -no_init -no_splash -exit flow/picture.tcl \
 	    > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture_final.log; exit 1; }
+
+# metal-only ECO on the released layout: make metal-eco ECO=NAME takes eco/NAME.eco into build/eco_NAME,
+# with the release's synthesis netlist beside it for the sign-off
+ECO ?= drill
+ECO_LIST = eco/$(ECO).eco
+ECO_BUILD ?= build/eco_$(ECO)
+.PHONY: metal-eco
+metal-eco: $(ECO_BUILD)/final/isu.gds
+
+$(eval $(call content_stamp,eco_$(ECO),$(FINAL)/isu.def $(ECO_LIST) $(COMMON) $(FAST_LIBS) $(wildcard flow/metal_eco*.tcl) scripts/eco_hold_nets.py,$(PNR_VERSION) $(CORNER_ENV) $(ECO_BUILD)))
+$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO))
+	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/final $(ECO_BUILD)/reports
+	@date +%s > $(ECO_BUILD)/reports/eco_started
+	@cp $(NETLIST) $(ECO_BUILD)/synth/isu.v
+	@echo "router: metal-only ECO $(ECO_LIST) into $(ECO_BUILD)"
+	@$(CORNER_ENV) ECO_START=$(FINAL)/isu.odb ECO_LIST=$(ECO_LIST) ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) flow/metal_eco.tcl \
+	    > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	@$(PYTHON) scripts/eco_hold_nets.py hold --patched $(ECO_BUILD)/eco_patched.def --changed $(ECO_BUILD)/eco_changed_nets.txt \
+	    --tech-lef $(TECH_LEF) --out $(ECO_BUILD)/eco_held.def >> $(ECO_BUILD)/eco.log
+	@$(CORNER_ENV) ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) flow/metal_eco_route.tcl \
+	    > $(ECO_BUILD)/eco_route.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_route.log; exit 1; }
+	@$(PYTHON) scripts/eco_hold_nets.py splice --patched $(ECO_BUILD)/eco_patched.def --routed $(ECO_BUILD)/eco_routed.def \
+	    --changed $(ECO_BUILD)/eco_changed_nets.txt --out $(ECO_BUILD)/eco_spliced.def >> $(ECO_BUILD)/eco.log
+	@$(CORNER_ENV) ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) flow/metal_eco_final.tcl \
+	    > $(ECO_BUILD)/eco_final.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_final.log; exit 1; }
+	@cp $(ECO_BUILD)/eco_spliced.def $(ECO_BUILD)/final/isu.def
+	@{ grep -h "^eco:\|^hold:\|^splice:" $(ECO_BUILD)/eco.log $(ECO_BUILD)/eco_route.log; \
+	    echo "stage time $$(( $$(date +%s) - $$(cat $(ECO_BUILD)/reports/eco_started) )) s"; } > $(ECO_BUILD)/reports/eco_summary.txt
+	@cat $(ECO_BUILD)/reports/eco_summary.txt $(ECO_BUILD)/reports/eco_slack.txt
+
+$(ECO_BUILD)/final/isu.gds: $(ECO_BUILD)/final/isu.def $(STREAM_TECH) flow/stream_gds.py $(KIT_GDS)
+	@echo "stream: $@"
+	@$(KLAYOUT) -zz -rd design=$(ECO_BUILD)/final/isu.def -rd tech=$(STREAM_TECH) -rd cells="$(KIT_GDS)" -rd out=$@ \
+	    -r flow/stream_gds.py > $(ECO_BUILD)/final/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/final/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_BUILD)/final/stream.log
+
+# an ECO's sign-off at both levels against the release, each in a folder of its own
+ECO_LEVELS = isu_eco isu_900_eco
+.PHONY: eco-signoff
+eco-signoff: metal-eco
+	@status=0; for level in $(ECO_LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml -D flow=$(ECO_BUILD) -D release=$(FLOW_BUILD) \
+	        --out build/signoff/$${level}_$(ECO) || status=1; \
+	done; exit $$status
 
 # the whole sign-off from a clean checkout: about 50 minutes and tens of GB, one run at a time
 # the project's own checks run after it, whatever its verdict
