@@ -1,0 +1,345 @@
+# metal-only ECO: gates of a change list go onto free spares, and only the nets whose pins
+# changed are routed again. No cell is added, moved or removed, and the filler stays.
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_views
+read_db $::env(ECO_START)
+read_constraints
+
+set build $::env(ECO_BUILD)
+file mkdir $build/final $build/reports
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# change list: "gate NAME KIND PIN=NET ..." and "move INST/PIN NET"; 0 and 1 are the island's ties
+set gates {}
+set moves {}
+set file [open $::env(ECO_LIST)]
+set number 0
+while {[gets $file line] >= 0} {
+    incr number
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+        continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        gate {
+            if {[llength $words] < 4} {
+                error "eco: line $number: gate NAME KIND PIN=NET ..."
+            }
+            set pins {}
+            foreach pair [lrange $words 3 end] {
+                if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
+                    error "eco: line $number: $pair is not PIN=NET"
+                }
+                dict set pins $pin $net
+            }
+            lappend gates [list [lindex $words 1] [lindex $words 2] $pins]
+        }
+        move {
+            if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst pin]} {
+                error "eco: line $number: move INST/PIN NET"
+            }
+            lappend moves [list $inst $pin [lindex $words 2]]
+        }
+        default {
+            error "eco: line $number: unknown change [lindex $words 0]"
+        }
+    }
+}
+close $file
+if {[llength $gates] == 0 && [llength $moves] == 0} {
+    error "eco: $::env(ECO_LIST) holds no change"
+}
+
+# free spares by island and kind: inputs on the island's ties and the output open
+proc spare_kind {name} {
+    if {![regexp {^(spare_c\d+_r\d+)_([a-z0-9]+)_\d+$} $name -> island kind]} {
+        return {}
+    }
+    return [list $island $kind]
+}
+proc is_free {inst} {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        set name [[$pin getMTerm] getName]
+        if {[$pin isOutputSignal] && $net ne "NULL"} {
+            return 0
+        }
+        if {[$pin isInputSignal] && $name ne "CLK" && ($net eq "NULL" || ![string match spare_*_zero_* [$net getName]])} {
+            return 0
+        }
+    }
+    return 1
+}
+set free [dict create]
+set centres [dict create]
+foreach inst [$block getInsts] {
+    set found [spare_kind [$inst getName]]
+    if {$found eq ""} {
+        continue
+    }
+    lassign $found island kind
+    set box [$inst getBBox]
+    dict lappend centres $island [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$kind ni {low high} && [is_free $inst]} {
+        dict lappend free $island/$kind $inst
+    }
+}
+dict for {island points} $centres {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    dict set centres $island [list $x $y]
+}
+
+# every input of a gate is named, since an unnamed one would stay tied low
+foreach gate $gates {
+    lassign $gate name kind pins
+    set sample [dict keys $free */$kind]
+    if {$sample eq ""} {
+        error "eco: gate $name: no free spare of kind $kind"
+    }
+    set master [[lindex [dict get $free [lindex $sample 0]] 0] getMaster]
+    foreach mterm [$master getMTerms] {
+        set pin [$mterm getName]
+        if {[$mterm getSigType] in {POWER GROUND} || $pin eq "CLK"} {
+            continue
+        }
+        if {![dict exists $pins $pin]} {
+            error "eco: gate $name: pin $pin of $kind is not named"
+        }
+    }
+    foreach pin [dict keys $pins] {
+        if {[$master findMTerm $pin] eq "NULL" || $pin eq "CLK"} {
+            error "eco: gate $name: $kind has no pin $pin to connect"
+        }
+    }
+}
+
+# gates joined by new nets form a group that takes one island
+set existing [dict create]
+foreach gate $gates {
+    dict for {pin net} [lindex $gate 2] {
+        if {$net ni {0 1} && [$block findNet $net] ne "NULL"} {
+            dict set existing $net 1
+        }
+    }
+}
+set group_of [dict create]
+set groups 0
+foreach gate $gates {
+    set name [lindex $gate 0]
+    dict set group_of $name [incr groups]
+}
+set merged 1
+while {$merged} {
+    set merged 0
+    foreach first $gates {
+        foreach second $gates {
+            set a [dict get $group_of [lindex $first 0]]
+            set b [dict get $group_of [lindex $second 0]]
+            if {$a == $b} {
+                continue
+            }
+            set shared 0
+            foreach net [dict values [lindex $first 2]] {
+                if {$net ni {0 1} && ![dict exists $existing $net] && $net in [dict values [lindex $second 2]]} {
+                    set shared 1
+                }
+            }
+            if {$shared} {
+                dict for {gate group} $group_of {
+                    if {$group == $b} {
+                        dict set group_of $gate $a
+                    }
+                }
+                set merged 1
+            }
+        }
+    }
+}
+
+# the centre of a group: the drivers of the existing nets that it reads, the loads of those that it
+# drives, and the loads moved onto its new nets
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set report [open $build/reports/eco_spares.txt w]
+puts $report "# taken spares, one a line, then: gate kind island distance_um"
+set taken {}
+set mapping [dict create]
+foreach group [lsort -unique [dict values $group_of]] {
+    set members [lmap gate $gates {expr {[dict get $group_of [lindex $gate 0]] == $group ? $gate : [continue]}}]
+    set points {}
+    set need [dict create]
+    foreach gate $members {
+        lassign $gate name kind pins
+        dict incr need $kind
+        set master [[lindex [dict get $free [lindex [dict keys $free */$kind] 0]] 0] getMaster]
+        dict for {pin net} $pins {
+            set output [expr {[[$master findMTerm $pin] getIoType] eq "OUTPUT"}]
+            if {[dict exists $existing $net]} {
+                foreach iterm [[$block findNet $net] getITerms] {
+                    if {[$iterm isOutputSignal] != $output} {
+                        lappend points [pin_centre $iterm]
+                    }
+                }
+            } elseif {$net ni {0 1}} {
+                foreach move $moves {
+                    lassign $move inst load target
+                    if {$target eq $net} {
+                        lappend points [pin_centre [[$block findInst $inst] findITerm $load]]
+                    }
+                }
+            }
+        }
+    }
+    if {$points eq ""} {
+        error "eco: gates [lmap gate $members {lindex $gate 0}] join no existing pin"
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+    # the nearest island with room for the whole group
+    set best {}
+    dict for {island centre} $centres {
+        set room 1
+        dict for {kind count} $need {
+            if {![dict exists $free $island/$kind] || [llength [dict get $free $island/$kind]] < $count} {
+                set room 0
+            }
+        }
+        if {!$room} {
+            continue
+        }
+        set distance [expr {abs([lindex $centre 0] - $cx) + abs([lindex $centre 1] - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $island $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no island holds gates [lmap gate $members {lindex $gate 0}]"
+    }
+    lassign $best island distance
+    if {$distance > [um $eco_spare_reach]} {
+        error "eco: the nearest island with room, $island, is [format %.1f [dbu $distance]] um away"
+    }
+    foreach gate $members {
+        lassign $gate name kind
+        set spares [dict get $free $island/$kind]
+        set inst [lindex $spares 0]
+        dict set free $island/$kind [lrange $spares 1 end]
+        dict set mapping $name [list $inst $island]
+        lappend taken [$inst getName]
+        puts $report "[$inst getName]"
+        puts $report "# $name $kind $island [format %.1f [dbu $distance]]"
+    }
+}
+close $report
+
+# pins of every signal net, to find the nets whose wires must go
+proc net_pins {} {
+    set found [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+set routed_pins [net_pins]
+
+# 0 is the tie of the spare's own row, 1 the island's tie-high
+proc tie_low {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            return [$iterm getNet]
+        }
+    }
+    error "eco: [$inst getName] has no tied input"
+}
+proc tie_high {island} {
+    set block [ord::get_db_block]
+    set tie [$block findInst ${island}_high_0]
+    set pin [$tie findITerm H]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block ${island}_one]
+        $tie setDoNotTouch 0
+        $pin connect $net
+        $tie setDoNotTouch 1
+    }
+    return $net
+}
+
+# the edits: don't-touch comes off the taken spare and its ties first
+foreach gate $gates {
+    lassign $gate name kind pins
+    lassign [dict get $mapping $name] inst island
+    $inst setDoNotTouch 0
+    set low [tie_low $inst]
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
+    }
+    dict for {pin target} $pins {
+        if {$target in {0 1}} {
+            set net [expr {$target ? [tie_high $island] : $low}]
+            $net setDoNotTouch 0
+        } else {
+            set net [$block findNet $target]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $target]
+            }
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+}
+foreach move $moves {
+    lassign $move name load target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $load] eq "NULL"} {
+        error "eco: no pin $name/$load"
+    }
+    set net [$block findNet $target]
+    if {$net eq "NULL"} {
+        error "eco: move $name/$load: no net $target"
+    }
+    set iterm [$inst findITerm $load]
+    $iterm disconnect
+    $iterm connect $net
+}
+foreach net [$block getNets] {
+    if {[string match spare_c*_r*_zero_* [$net getName]] || [string match spare_c*_r*_one [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# wires go from every net whose pins changed, ties included
+set ripped {}
+dict for {name pins} [net_pins] {
+    if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins} {
+        continue
+    }
+    lappend ripped $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set out [open $build/eco_changed_nets.txt w]
+puts $out [join $ripped \n]
+close $out
+write_def $build/eco_patched.def
+puts "eco: [llength $gates] gates on spares, [llength $moves] pins moved, [llength $ripped] nets to route: $ripped"

@@ -1,0 +1,15 @@
+# a metal-only ECO of release 1.2 at 800 MHz: the ECO's layout against the release's database
+include = ["signoff/isu.limits.toml", "signoff/isu_layout.toml", "signoff/eco.toml"]
+
+# -D flow=build/eco_NAME names the ECO's build, -D release=build/NAME the released layout
+[vars]
+flow = "build/eco_drill"
+release = "build/flow"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
