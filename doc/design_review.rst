@@ -291,6 +291,102 @@ requirements and the plan alone.
      - ``test=epochs`` and the random runs, whose spine resolves reused
        numbers
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+The spare-cell plan and the ECO stage of release 1.2 (specification, "Spare
+cells") were reviewed from the specification, the floorplan picture and the
+plan, before the flow placed any spare. Each finding below is a case that
+would stop a real metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No rows run between the checkpoint SRAMs (x 66.1 to 137.0 um, y
+       85.9 to 98.3 um). Sliding along the rows alone put two north islands
+       on one place on each side of the SRAMs and left no island near the
+       rename map, whose cells then lay up to 37.5 um from one.
+     - serious
+     - The island search moves over rows and sites together and treats
+       placed islands as obstacles, and the two islands move just below the
+       SRAMs. The worst distance is measured from flip-flops and from all
+       cells.
+     - the spare check of ``make check-floorplan`` (overlap, SRAM halo, pin
+       band and both distances) on the final layout
+   * - E2
+     - A gate that touches only new nets, such as the inverter between two
+       NAND2 cells that make a NAND3, has no pins to place it by, and a
+       multiplexer's inverter would go near its select's driver, up to 40 um
+       from its AO22.
+     - serious
+     - Gates that share a new net form a group, which takes the nearest island
+       with room for all of it, measured from the group's existing pins. A
+       group that no island can hold fails the stage instead of being split.
+     - the stage's grouping, on the drill's one-gate group. A group of several
+       gates has not been run.
+   * - E3
+     - The router loads the other wires but may move them to make way, so an
+       ECO can change nets that it never touched, clock nets too. A first
+       run of the drill moved one neighbouring net.
+     - moderate
+     - The router runs in a session of its own, with every other net held as
+       special wiring of its exact shapes, and only the changed nets' routes
+       are spliced into the release's DEF.
+     - the drill's frozen check, whose rerouted nets equal the nets that the
+       stage changed (runs/e1_eco_drill.rst)
+   * - E4
+     - Spare gates, ties and tie nets are don't-touch, and the database
+       refuses to connect a pin of a don't-touch cell or net, so the first
+       spare taken stops the stage.
+     - moderate
+     - The stage takes the mark off the spare that it uses and the tie nets
+       that change, and sets it again on the tie nets afterwards.
+     - the drill
+   * - E5
+     - A NAND2 meant as an inverter with only A named, or an OAI22 used as an
+       OAI21, keeps its other inputs tied low and drives a constant.
+     - moderate
+     - Every input must be named, and ``0`` and ``1`` take the island's ties.
+     - the stage refuses a gate line with an unnamed input
+   * - E6
+     - The chains are stitched again after the tree in the order of its
+       leaves, and the spare flip-flops are leaves by then.
+     - moderate
+     - The second stitch skips every ``spare_*`` cell.
+     - the spare check (no spare on a chain), and the flow's check at every
+       stage that no spare's connections changed
+   * - E7
+     - A spare flip-flop taken by an ECO keeps its name, so a scan check that
+       excuses every ``spare_*`` flip-flop would pass an unscanned register.
+       The flip-flop has only QN, so one added to a chain inverts the rest.
+     - moderate
+     - The check excuses only free spares. A taken spare must be listed in the
+       ECO's report of spares taken and is then held to the chain rules.
+     - ``make test-check-floorplan``, whose bad copies include a spare taken
+       without a report and a spare on a chain
+   * - E8
+     - Every connection reaches its M1 pin through a V1 via and its M1
+       landing, so a frozen table that holds M1 fails on the first new
+       connection. A net that is reconnected also loses its old wire on every
+       layer it used, up to M7.
+     - moderate
+     - The ECO's frozen table holds placement, base layers, clock tree, pins,
+       pin order and outline, and no wiring layer. The nets that changed are
+       counted instead.
+     - the drill's frozen check
+   * - E9
+     - After an ECO the spare checks fail on the spares that it took.
+     - minor
+     - The floorplan check takes the ECO's report of spares taken.
+     - the floorplan check on the drill's layout
+
 Terms without a function at the ports
 -------------------------------------
 

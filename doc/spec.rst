@@ -640,21 +640,24 @@ Islands
 
 The islands sit on a uniform grid of 8 columns and 4 rows over the core, one
 island at the centre of each grid cell of 24.84 um by 24.30 um, so no point of
-the core is farther than 17.4 um from an island centre. An island is four rows
-tall and about 5.6 um wide, with one site between its cells for pin access.
-An island whose outline would meet an SRAM, its halo or a tap cell slides
-along its rows to the nearest clear position, and one that would meet the
-south pin band (the lowest 5.4 um of the core, which holds the port buffers
-and the pins' routing) moves north of it. The flow reports the worst
-distance from any flip-flop of the design to the nearest spare island.
+the core is farther than 17.4 um from a grid point. An island is four rows
+tall and about 5 um wide, with one site between its cells for pin access, and
+each of its rows starts with a tie-low cell. Cells skip over tap cells. An
+island that would meet an SRAM or its halo, another island or the south pin
+band (the lowest 5.4 um of the core, which holds the port buffers and the
+pins' routing) takes the nearest clear place, searched over rows and sites
+together. Two islands of the north row sit just below the checkpoint SRAMs
+for that reason, since no rows run between those SRAMs. The worst distance
+from a flip-flop, and from any cell, to the nearest island is measured on the
+final layout.
 
 Each island's four tie-low cells drive its spare inputs, about 19 each, and
 never leave the island. The tie-high cell drives nothing, and an ECO that
 needs a constant 1 takes it from there.
 
 Spare flip-flops hang on the ``clk_core`` tree as ungated sinks, built with
-the tree, so that an ECO reconnects only D and Q (and SI and SE, to put one in
-a chain) and never adds a clock wire or a sink. The 128 sinks are 1.7% of the
+the tree, so that an ECO reconnects only D and QN (and SI and SE, to put one
+in a chain) and never adds a clock wire or a sink. The 128 sinks are 1.7% of the
 register clock pins. A tied-off clock would have saved their clock power, but
 an ECO would then hang a new sink on a leaf net that the tree had balanced
 without it, changing that leaf's skew and the frozen tree.
@@ -671,7 +674,9 @@ their D, SI and SE are on don't-touch tie nets and Q is open. Every stage from
 placement on checks that each spare keeps its cell, place and connections.
 
 Instances are named ``spare_c{column}_r{row}_{kind}_{index}`` (for example
-``spare_c3_r1_nand2_0``) and tie nets ``spare_c{column}_r{row}_low_{index}``.
+``spare_c3_r1_nand2_0``), the tie-low nets ``spare_c{column}_r{row}_zero_{index}`` and an
+ECO's tie-high net ``spare_c{column}_r{row}_one``, since a net may not share a cell's name in the
+netlist.
 The equivalence checks compare functional mode only and find no reader of a
 spare. The project's own scan check counts the spare flip-flops apart from the
 chains, and ``make check-spares`` holds the final layout to this plan.
@@ -688,19 +693,37 @@ named nets, or moves a load pin to another net:
    gate drill_buffer buf A=net_in Y=net_out
    move u_unit.u_cell/A net_out
 
-Each gate is mapped onto the nearest free spare of its kind, free meaning
-that its inputs are still tied and its output open, measured from the centre
-of the pins that it will drive and be driven by. Its inputs leave the tie
-nets and join the named nets. Then the wires of every net whose pins changed,
-tie nets included, are removed and those nets alone are routed again, while
-every cell keeps its place and the filler stays. The stage writes the DEF,
-the GDS, the netlist and a report of the spares taken. A change that asks for
-a kind with no free spare within 50 um fails the stage.
+Every pin of a gate but a flip-flop's clock must be named, and ``0`` and ``1``
+name the island's tie-low and tie-high nets, so that no input stays tied by
+omission. A net that does not exist yet is created. Gates that share a new net
+form a group, which takes one island: the nearest one, from the centre of the
+drivers of the existing nets that the group reads, the loads of those that it
+drives and the loads moved onto its new nets, that has a free spare of every
+kind that the group needs. A spare is free while its inputs are on its
+island's tie nets and its output is open. A group that no island within 50 um
+can take fails the stage, so a wide change (a 4-bit multiplexer needs four
+AO22 cells, one more than an island has) is split into groups by hand.
 
-An ECO is signed off with its own configuration for each level, which adds a
-frozen table against the release's DEF: placement, base layers, clock tree,
-pins, pin order and outline stay, and only the routing layers and their vias
-may change.
+The stage takes the don't-touch mark off each spare that it uses and off the
+tie nets that change, makes the edits, and marks the tie nets again. The wires
+of every net whose pins changed are then removed, tie nets included. The
+router's own incremental mode loads the other wires but may move them to make
+way, so the router runs in a session of its own on a copy of the DEF in which
+every other net is special wiring with exactly its shapes. It routes the
+changed nets alone, and their routes are spliced into the release's DEF, so
+the DEF of the ECO differs from the release's in the changed nets alone. Every
+cell keeps its place and the filler stays. The stage then checks the whole
+layout's routing and writes the GDS, the netlist, the spares taken
+(eco_spares.txt) and a summary with the nets routed and the time taken.
+
+An ECO is signed off with its own configuration for each level
+(signoff/isu_eco.toml and signoff/isu_900_eco.toml), which adds a frozen
+table against the release's DEF: placement, base layers (every cell and the
+filler), clock tree, pins, pin order and outline stay. The table holds no
+wiring layer, because a net that an ECO reconnects loses its old wire
+wherever that ran, up to M7, and the check records how many nets were
+routed again. The ECO's own targets are no cell added, removed, resized or
+moved.
 
 Verification
 ------------
