@@ -3,8 +3,10 @@ CHECK_STAGE ?= 4_place
 SRAM_MODELS = models/fakeram_32x46.v models/fakeregfile_32x46.v
 
 PIN_TABLE = doc/pin_order.csv
-FLOORPLAN_CHECK = --floorplan $(FLOW_BUILD)/1_floorplan.def --settings $(FLOW_SETTINGS) --flow flow \
-    --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --pin-table $(PIN_TABLE)
+# ECO_REPORT names the spares that an ECO has taken, one instance a line
+FLOORPLAN_CHECK = --floorplan $(FLOW_BUILD)/1_floorplan.def --settings $(FLOW_SETTINGS) $(RELEASE_SETTINGS) --flow flow \
+    --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(SRAM_LEFS) --pin-table $(PIN_TABLE) \
+    $(if $(ECO_REPORT),--eco-report $(ECO_REPORT))
 SCAN_NETLIST = $(CHECK_BUILD)/scan/isu_$(CHECK_STAGE).v
 # chains are stitched after global placement and stitched again in the tree's order
 SCAN_CHAINS = $(FLOW_BUILD)/$(if $(filter 3_% 4_%,$(CHECK_STAGE)),scan_chains_place.txt,scan_chains.txt)
@@ -20,7 +22,8 @@ check-floorplan: place setup
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(FLOORPLAN_CHECK)
 
 # a copy with a pin on the north edge, a chain a flop short and SLVT logic fails on those and the pin table,
-# and a copy with two signal pins swapped fails on the pin table alone
+# a copy with two signal pins swapped fails on the pin table alone, and copies with a spare removed, moved
+# into a halo, taken without an ECO report or stitched into a chain fail on the spares
 test-check-floorplan: place setup
 	$(PYTHON) tests/check_floorplan_bad.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def \
 	    --out $(CHECK_BUILD)/floorplan_bad $(FLOORPLAN_CHECK)

@@ -227,7 +227,14 @@ eco-signoff: metal-eco
 	@status=0; for level in $(ECO_LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml -D flow=$(ECO_BUILD) -D release=$(FLOW_BUILD) \
 	        --out build/signoff/$${level}_$(ECO) || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory eco-check || status=1; exit $$status
+
+# the floorplan, scan and spare checks on the ECO's layout, with the spares that it took
+.PHONY: eco-check
+eco-check: ECO_REPORT = $(ECO_BUILD)/reports/eco_spares.txt
+eco-check: $(ECO_BUILD)/final/isu.def
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final/isu.def $(FLOORPLAN_CHECK)
 
 # the whole sign-off from a clean checkout: about 50 minutes and tens of GB, one run at a time
 # the project's own checks run after it, whatever its verdict

@@ -19,16 +19,28 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 PHYSICAL_CELLS = r"^(TAPCELL|FILLER|DECAP)"
 FILL_CELLS = r"^(FILLER|DECAP)"
 SLVT_SHARE = 0.25
+SPARE = re.compile(r"^spare_c(\d+)_r(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_SUFFIX = "_ASAP7_75t_L"
+SPARE_FLOP_REACH = 25.0
 TABLE_FIELDS = ["pin", "use", "edge", "layer", "x", "y", "width", "length", "index"]
 EDGES = ["south", "east", "north", "west", "inside"]
 
 
-def read_settings(path):
+def read_settings(paths):
+    # later files override earlier ones, as the flow sources a release's overlay after the common settings
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2).strip("{}")
+    for path in [paths] if isinstance(paths, str) else paths:
+        lines = iter(Path(path).read_text().splitlines())
+        for line in lines:
+            found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if not found:
+                continue
+            value = found.group(2)
+            while value.startswith("{") and value.count("{") > value.count("}"):
+                value += " " + next(lines, "}").strip()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            settings[found.group(1)] = " ".join(value.split())
     return settings
 
 
@@ -48,7 +60,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "block": False, "pins": []}
+                macros[name] = {"size": None, "block": False, "pins": [], "inputs": [], "outputs": [], "clocks": []}
             elif name is None:
                 continue
             elif words[0] == "SIZE":
@@ -57,6 +69,13 @@ def read_lef(paths):
                 macros[name]["block"] = True
             elif words[0] == "PIN":
                 pin = words[1]
+                direction = None
+            elif words[0] == "DIRECTION":
+                direction = words[1]
+            elif words[0] == "USE" and pin not in ("VDD", "VSS"):
+                kind = {"CLOCK": "clocks", "SIGNAL": {"INPUT": "inputs", "OUTPUT": "outputs"}.get(direction)}.get(words[1])
+                if kind:
+                    macros[name][kind].append(pin)
             elif words[0] == "RECT" and pin not in ("VDD", "VSS"):
                 macros[name]["pins"].append([float(value) for value in words[1:5]])
             elif words[0] == "END" and words[1:] == [name]:
@@ -112,17 +131,29 @@ def read_def(path):
     design = {"die": die, "components": {}, "pins": def_pins(text, units), "nets": {}}
 
     for words in statements(text, "COMPONENTS"):
-        component = {"master": words[1], "x": None}
+        component = {"master": words[1], "x": None, "status": None}
         for keyword in ("PLACED", "FIXED", "COVER"):
             if keyword in words:
                 at = words.index(keyword)
-                component.update(x=int(words[at + 2]) / units, y=int(words[at + 3]) / units, orient=words[at + 5])
+                component.update(x=int(words[at + 2]) / units, y=int(words[at + 3]) / units, orient=words[at + 5],
+                                 status=keyword)
         design["components"][words[0]] = component
 
     for words in statements(text, "NETS"):
         head = " ".join(words[1:]).split("+")[0]
         design["nets"][words[0]] = re.findall(r"\( (\S+) (\S+) \)", head)
     return design
+
+
+def read_eco_report(path):
+    return {line.strip() for line in Path(path).read_text().splitlines()
+            if line.strip() and not line.strip().startswith("#")}
+
+
+def box_distance(x, y, box):
+    dx = max(box[0] - x, 0.0, x - box[2])
+    dy = max(box[1] - y, 0.0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
 
 
 def outline_edge(rect, die):
@@ -277,6 +308,12 @@ class Floorplan:
     @property
     def committed_pins(self):
         return self.load(read_pin_table, self.args.pin_table)
+
+    @property
+    def taken(self):
+        if not getattr(self.args, "eco_report", None):
+            return set()
+        return self.load(read_eco_report, self.args.eco_report)
 
     def master(self, name):
         if name not in self.lef:
@@ -478,15 +515,94 @@ class Floorplan:
                     pending.append((terminals[(inst, "Y")], inversions + master.startswith("INV")))
         return found
 
+    def terminals(self):
+        if "terminals" not in self.cache:
+            terminals = {}
+            for net, connections in self.placed["nets"].items():
+                for inst, pin in connections:
+                    if inst != "PIN":
+                        terminals[(inst, pin)] = net
+            self.cache["terminals"] = terminals
+        return self.cache["terminals"]
+
+    def spares(self):
+        # every spare_* instance as free, taken (in the ECO report) or loose (neither)
+        if "spares" in self.cache:
+            return self.cache["spares"]
+        components = self.placed["components"]
+        nets = self.placed["nets"]
+        terminals = self.terminals()
+        tie_nets = {}
+        for name in components:
+            found = SPARE.match(name)
+            if found and found.group(3) == "low" and (name, "L") in terminals:
+                tie_nets[terminals[(name, "L")]] = name
+
+        def island(name):
+            found = SPARE.match(name)
+            return found and (found.group(1), found.group(2))
+
+        spares = {}
+        for name, component in components.items():
+            if not name.startswith("spare_"):
+                continue
+            master = self.master(component["master"])
+            reasons = []
+            if island(name) is None:
+                reasons.append("name has no island")
+            elif SPARE.match(name).group(3) == "low":
+                for output in master["outputs"]:
+                    net = terminals.get((name, output))
+                    outside = [f"{inst}/{pin}" for inst, pin in nets.get(net, [])
+                               if (inst, pin) != (name, output) and island(inst) != island(name)]
+                    if outside:
+                        reasons.append(f"tie net {net} reaches {outside[0]} outside the island")
+            else:
+                for pin in master["inputs"]:
+                    net = terminals.get((name, pin))
+                    if net not in tie_nets or island(tie_nets[net]) != island(name):
+                        reasons.append(f"{pin} on {net or 'nothing'}, not a tie net of its island")
+                for pin in master["outputs"]:
+                    net = terminals.get((name, pin))
+                    if net and len(nets.get(net, [])) > 1:
+                        reasons.append(f"{pin} drives {net}")
+            state = "free" if not reasons else "taken" if name in self.taken else "loose"
+            spares[name] = {"state": state, "reasons": reasons, "island": island(name)}
+        self.cache["spares"] = spares
+        self.cache["tie_nets"] = tie_nets
+        return spares
+
+    def scan_enable_nets(self, terminals):
+        port = [net for net, connections in self.placed["nets"].items() if ("PIN", "scan_en") in connections]
+        found = set()
+        pending = list(port)
+        while pending:
+            net = pending.pop()
+            if net in found:
+                continue
+            found.add(net)
+            for inst, pin in self.placed["nets"].get(net, []):
+                if inst != "PIN" and pin == "A" and PASS_THROUGH.match(self.placed["components"][inst]["master"]) \
+                        and (inst, "Y") in terminals:
+                    pending.append(terminals[(inst, "Y")])
+        return found
+
     def check_scan(self):
         chains = int(number(self.settings, "scan_chains"))
-        terminals = {}
-        for net, connections in self.placed["nets"].items():
-            for inst, pin in connections:
-                if inst != "PIN":
-                    terminals[(inst, pin)] = net
-        flops = [name for name, component in self.placed["components"].items() if FLOP.match(component["master"])]
-        visits = {name: 0 for name in flops}
+        terminals = self.terminals()
+        spares = self.spares()
+        components = self.placed["components"]
+        enable = self.scan_enable_nets(terminals)
+        all_flops = [name for name, component in components.items() if FLOP.match(component["master"])]
+        spare_flops = [name for name in all_flops if name in spares]
+        free = [name for name in spare_flops if spares[name]["state"] == "free"]
+        taken = [name for name in spare_flops if spares[name]["state"] == "taken"]
+        loose = [name for name in spare_flops if spares[name]["state"] == "loose"]
+
+        # a flop that left the spares is scanned once its SE is on the scan enable tree
+        unscanned = [name for name in taken + loose if terminals.get((name, "SE")) not in enable]
+        flops = [name for name in all_flops if name not in free and name not in unscanned]
+        visits = {name: 0 for name in all_flops}
         lengths = []
         broken = []
         for chain in range(SPEC_CHAINS):
@@ -507,20 +623,153 @@ class Floorplan:
                 if visits[name] > 1:
                     broken.append(f"chain {chain} loops at {name}")
                     break
+                if name in free:
+                    broken.append(f"free spare {name} on chain {chain}")
                 net = terminals.get((name, "QN"))
             lengths.append(length)
-        missing = sum(1 for count in visits.values() if count == 0)
+        off = [name for name in flops if visits[name] == 0]
+        missing = len(off)
         shared = sum(1 for count in visits.values() if count > 1)
 
         scan_x = [pin["ports"][0][1][0] for name, pin in self.signal_pins().items() if name.startswith("scan_")]
         other_x = [pin["ports"][0][1][0] for name, pin in self.signal_pins().items() if not name.startswith("scan_")]
         east = bool(scan_x) and min(scan_x) > max(other_x)
         spread = max(lengths) - min(lengths)
-        ok = chains == SPEC_CHAINS and not broken and not missing and not shared and spread <= 1 and east
+        # a spare flop that an ECO took is a register like any other, and must be scanned
+        taken_unscanned = [name for name in unscanned if name in taken]
+        ok = (chains == SPEC_CHAINS and not broken and not missing and not shared and spread <= 1 and east
+              and not taken_unscanned)
         text = (f"{SPEC_CHAINS} chains (settings {chains}), lengths {min(lengths)} to {max(lengths)}, "
                 f"{len(flops) - missing} of {len(flops)} flops on a chain, {shared} on two, "
-                f"scan ports {'at' if east else 'not at'} the east end")
+                f"scan ports {'at' if east else 'not at'} the east end; {len(spare_flops)} spare flops, "
+                f"{len(free)} free and off the chains, {len(taken)} taken")
+        if unscanned:
+            text += f", {len(unscanned)} taken, not scanned ({', '.join(unscanned[:3])})"
+        if loose:
+            text += f", {len(loose)} not free and not in the ECO report"
+        if off:
+            text += f"; off the chains {', '.join(off[:3])}"
         return ok, text + (f": {'; '.join(broken[:3])}" if broken else "")
+
+    def check_spares(self):
+        settings = self.settings
+        components = self.placed["components"]
+        placed = sorted(name for name in components if name.startswith("spare_"))
+        columns = int(number(settings, "spare_columns"))
+        if columns == 0:
+            if placed:
+                return False, f"no spare cells planned, but {len(placed)} spare_* cells placed"
+            return True, "no spare cells planned"
+        rows = int(number(settings, "spare_rows"))
+        words = settings["spare_mix"].split()
+        mix = {kind: int(count) for kind, count in zip(words[::2], words[1::2])}
+        words = settings["spare_cells"].split()
+        cells = {kind: cell + SPARE_SUFFIX for kind, cell in zip(words[::2], words[1::2])}
+        if set(mix) - set(cells):
+            raise ValueError(f"spare_mix names {' '.join(sorted(set(mix) - set(cells)))}, not in spare_cells")
+        spares = self.spares()
+        terminals = self.terminals()
+        tie_nets = self.cache["tie_nets"]
+        nets = self.placed["nets"]
+        wrong = []
+
+        # islands and their mix
+        expected = {(str(column), str(row)) for column in range(columns) for row in range(rows)}
+        islands = {}
+        for name in placed:
+            islands.setdefault(spares[name]["island"], []).append(name)
+        for key in sorted(expected - set(islands)):
+            wrong.append(f"island spare_c{key[0]}_r{key[1]} missing")
+        for key in sorted(set(islands) - expected, key=str):
+            wrong.append(f"{islands[key][0]} outside the {columns} x {rows} grid" if key else
+                         f"{len(islands[key])} spares named off the plan, first {islands[key][0]}")
+        for key in sorted(expected & set(islands)):
+            counts = {}
+            for name in islands[key]:
+                kind = SPARE.match(name).group(3)
+                counts[kind] = counts.get(kind, 0) + 1
+                if cells.get(kind) != components[name]["master"]:
+                    wrong.append(f"{name} is {components[name]['master']}, not {cells.get(kind)}")
+            if counts != mix:
+                diff = [f"{kind} {counts.get(kind, 0)} of {count}" for kind, count in mix.items()
+                        if counts.get(kind, 0) != count]
+                diff += [f"{kind} {count} extra" for kind, count in counts.items() if kind not in mix]
+                wrong.append(f"island spare_c{key[0]}_r{key[1]} has {', '.join(diff)}")
+
+        # placement: fixed, clear of the halos, the pin band and each other
+        halo_x = number(settings, "macro_pin_halo")
+        halo_y = number(settings, "macro_halo")
+        halos = {}
+        for name, component in components.items():
+            master = self.master(component["master"])
+            if master["block"]:
+                x0, y0, x1, y1 = macro_box(component, master["size"])
+                halos[name] = [x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y]
+        band_top = self.core(self.placed)[1] + number(settings, "spare_pin_band")
+        boxes = {}
+        for name in placed:
+            component = components[name]
+            if component["status"] != "FIXED":
+                wrong.append(f"{name} is {component['status'] or 'unplaced'}, not FIXED")
+            if component["x"] is None:
+                continue
+            box = macro_box(component, self.master(component["master"])["size"])
+            boxes[name] = box
+            for macro, halo in halos.items():
+                if box[0] < halo[2] - 1e-6 and halo[0] < box[2] - 1e-6 and box[1] < halo[3] - 1e-6 \
+                        and halo[1] < box[3] - 1e-6:
+                    wrong.append(f"{name} inside the halo of {macro}")
+            if box[1] < band_top - 1e-6:
+                wrong.append(f"{name} at y {box[1]:.2f}, in the pin band below {band_top:.2f}")
+        ordered = sorted(boxes, key=lambda name: (round(boxes[name][1], 3), boxes[name][0]))
+        for first, second in zip(ordered, ordered[1:]):
+            a, b = boxes[first], boxes[second]
+            if abs(a[1] - b[1]) < 1e-6 and b[0] < a[2] - 1e-6:
+                wrong.append(f"{first} and {second} overlap")
+
+        # connections
+        for name in placed:
+            spare = spares[name]
+            if spare["state"] == "loose":
+                wrong.append(f"{name} not free and not in the ECO report: {spare['reasons'][0]}")
+        for name in sorted(self.taken - set(placed)):
+            wrong.append(f"ECO report names {name}, which is no spare")
+        for name in placed:
+            for pin in self.master(components[name]["master"])["clocks"]:
+                clock = terminals.get((name, pin))
+                if clock is None or len(nets.get(clock, [])) < 2:
+                    wrong.append(f"{name} {pin} open")
+                elif clock in tie_nets:
+                    wrong.append(f"{name} {pin} on tie net {clock}")
+        taken = sum(1 for name in placed if spares[name]["state"] == "taken")
+
+        # reach of the islands
+        island_boxes = {}
+        for name, box in boxes.items():
+            key = spares[name]["island"]
+            old = island_boxes.get(key, box)
+            island_boxes[key] = [min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3])]
+        worst = {"flop": (0.0, None), "cell": (0.0, None)}
+        for name, component in components.items():
+            if name.startswith("spare_") or component["x"] is None:
+                continue
+            master = self.master(component["master"])
+            if master["block"] or re.match(PHYSICAL_CELLS, component["master"]):
+                continue
+            x0, y0, x1, y1 = macro_box(component, master["size"])
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            distance = min((box_distance(x, y, box) for box in island_boxes.values()), default=float("inf"))
+            for kind in ("flop", "cell") if FLOP.match(component["master"]) else ("cell",):
+                if distance > worst[kind][0] or worst[kind][1] is None:
+                    worst[kind] = (distance, name)
+        if worst["flop"][0] > SPARE_FLOP_REACH:
+            wrong.append(f"flop {worst['flop'][1]} {worst['flop'][0]:.2f} um from an island, "
+                         f"more than {SPARE_FLOP_REACH:.0f} um")
+
+        text = (f"{len(islands)} islands ({columns} x {rows} planned), {len(placed)} spares, {taken} taken; "
+                f"farthest flop {worst['flop'][0]:.2f} um ({worst['flop'][1]}), "
+                f"farthest cell {worst['cell'][0]:.2f} um ({worst['cell'][1]})")
+        return not wrong, text + (f"; {len(wrong)} faults: {'; '.join(wrong[:3])}" if wrong else "")
 
     def check_flavours(self):
         counts = {}
@@ -561,11 +810,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="defin", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pin-table", required=True)
+    parser.add_argument("--eco-report")
     args = parser.parse_args()
 
     floorplan = Floorplan(args)
@@ -579,6 +829,7 @@ def main():
         ("pin table", floorplan.check_pin_table),
         ("macros", floorplan.check_macros),
         ("scan chains", floorplan.check_scan),
+        ("spare cells", floorplan.check_spares),
         ("routing layers", floorplan.check_layers),
         ("slvt share", floorplan.check_flavours),
     ]
