@@ -149,7 +149,8 @@ dict for {chain length} $listed {
     }
     incr visited $count
 }
-set flops [llength [insts_of SDF*]]
+# spare flops stay off the chains until an ECO takes one
+set flops [llength [lsearch -all -inline -not [lmap inst [insts_of SDF*] {$inst getName}] spare_*]]
 if {$visited != $flops || [dict size $listed] != $scan_chains} {
     fail "scan: [dict size $listed] chains hold $visited of $flops flops"
 }
