@@ -1,3 +1,4 @@
-# release 1.0: no spare cells, and the tree as the builder leaves it
+# release 1.0: no spare cells, the tree as the builder leaves it, and hold aimed at 10 ps
 set spare_columns 0
 set tree_balance 0
+set eco_hold_margin 14

@@ -80,6 +80,7 @@ set cts_max_skew 25
 set cts_max_sink_slew 70
 set sram_gate_lift 1
 set sram_gate_cell ICGx6p67DC_ASAP7_75t_L
+set tree_balance 1
 set hold_margin 10
 
 # the kit's delay cells are barred with the other xp cells, and serve hold repair alone.
@@ -87,8 +88,8 @@ set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # the router's extraction reads up to 4 ps more hold than sign-off's near the margin,
-# so the routed ECO aims at 14 ps for sign-off's 10
-set eco_hold_margin 14
+# so the routed ECO aims at 16 ps for 12 at sign-off
+set eco_hold_margin 16
 set eco_setup_margin 50
 
 # routing and fill

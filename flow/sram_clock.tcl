@@ -13,8 +13,42 @@ proc clock_driver {net} {
     error "clock net [$net getName] has no driver"
 }
 
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    regexp {\(clk_core \^\) r ([\d.]+):([\d.]+)} $text -> early late
+    return [expr {($early + $late) / 2}]
+}
+
+# mean arrival at the loads of a buffer of the tree
+proc load_arrival {inst} {
+    set times {}
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend times [clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# the tree's arrivals as built, for the buffers that the lift leaves lighter
+if {$tree_balance} {
+    estimate_parasitics -placement
+    set built [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set built [$inst getName] [load_arrival $inst]
+        }
+    }
+}
+
 set removed 0
 set lifted 0
+set lifted_gates [dict create]
+set passed {}
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? $inst : ""}
 }] {}]
@@ -53,8 +87,67 @@ foreach inst $macros {
             set upper [[$above findITerm A] getNet]
             $gate_clock disconnect
             $gate_clock connect $upper
+            lappend passed [$above getName]
             incr lifted
+        }
+        if {$tree_balance} {
+            dict lappend lifted_gates [[$gate_clock getNet] getName] $gate_clock
         }
     }
 }
 puts "sram clocks: $removed buffers removed, gates lifted $lifted levels"
+
+# lifted gates land on trunk nets that the builder balanced without them, and slowed the
+# registers below by up to 37 ps. Each such trunk buffer gets a twin beside it that drives
+# the gates alone, at the same depth.
+if {$tree_balance} {
+    set twins 0
+    dict for {name pins} $lifted_gates {
+        set net [$block findNet $name]
+        set trunk [[clock_driver $net] getInst]
+        if {![string match BUF* [[$trunk getMaster] getName]]} {
+            continue
+        }
+        set twin [odb::dbInst_create $block [$trunk getMaster] [$trunk getName]_sram]
+        $twin setLocation {*}[$trunk getLocation]
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block ${name}_sram]
+        $twin_net setSigType CLOCK
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            $twin_net setNonDefaultRule $rule
+        }
+        [$twin findITerm A] connect [[$trunk findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $twin_net
+        }
+        incr twins
+    }
+    puts "sram clocks: $twins trunk buffers twinned for the lifted gates"
+
+    # the buffers that the gates climbed past lost loads and run early: each takes the size
+    # from the tree's list that comes nearest its arrival as built
+    estimate_parasitics -placement
+    set resized 0
+    foreach name [lsort -unique $passed] {
+        set inst [$block findInst $name]
+        set first [$inst getMaster]
+        set best $first
+        set best_gap [expr {abs([load_arrival $inst] - [dict get $built $name])}]
+        foreach size $cts_buffers {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            set gap [expr {abs([load_arrival $inst] - [dict get $built $name])}]
+            if {$gap < $best_gap} {
+                set best [$inst getMaster]
+                set best_gap $gap
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $first} {
+            incr resized
+        }
+    }
+    puts "sram clocks: [llength [lsort -unique $passed]] buffers below the lifted gates, $resized resized"
+}
