@@ -1,8 +1,6 @@
-# drill: a spare buffer drives the six far loads of _022120_, about 75 um east of its driver
-gate drill_buffer buf A=_022120_ Y=drill_far
-move _087328_/B1 drill_far
-move _087293_/B2 drill_far
-move remap9167/A2 drill_far
-move _087322_/B1 drill_far
-move _087319_/B1 drill_far
-move _087316_/B1 drill_far
+# drill, no change of function: a spare buffer drives the three east loads of _030924_,
+# 31 um from its driver, which has 280 ps of setup slack at 900 MHz
+gate drill_buffer buf A=_030924_ Y=drill_east
+move remap11016/B drill_east
+move remap11716/B drill_east
+move remap11729/A drill_east
