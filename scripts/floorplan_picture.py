@@ -48,12 +48,18 @@ def main():
     cell_layer = picture.layer("#5a5a5a")
     registers = defaultdict(list)
     srams = []
+    islands = {}
     for name, master, x, y, orient in cells:
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         if master.startswith("fake"):
             srams.append((name, x, y, width, height))
+            continue
+        island = re.match(r"(spare_c\d+_r\d+)_", name)
+        if island:
+            low_x, low_y, high_x, high_y = islands.get(island.group(1), (x, y, x + width, y + height))
+            islands[island.group(1)] = (min(low_x, x), min(low_y, y), max(high_x, x + width), max(high_y, y + height))
             continue
         unit = unit_of(name)
         if unit is not None and not master.startswith(("BUF", "INV", "TAP", "TIE")):
@@ -78,6 +84,11 @@ def main():
         picture.box(sram_fill[unit], x, y, x + width, y + height)
         picture.box(sram_layers[unit], x, y, x + width, y + height)
 
+    # spare islands, drawn a little larger than they are so that they show at this scale
+    spare_layer = picture.layer("#00e5ff", "#ffffff", 0, 1)
+    for low_x, low_y, high_x, high_y in islands.values():
+        picture.box(spare_layer, low_x - 0.5, low_y - 0.8, high_x + 0.5, high_y + 0.8)
+
     outline = picture.layer("#ffffff", pattern=1, width=2)
     picture.box(outline, die_x0, die_y0, die_x1, die_y1)
 
@@ -100,6 +111,8 @@ def main():
     entries = [(label, layer) for (label, _, _), layer in zip(UNITS, unit_layers)]
     entries += [(f"M7 {net}", layer) for net, layer in strap_layers.items()]
     entries += [("SRAM", sram_layers[0]), ("other cells", cell_layer), ("signal pins", pin_layer)]
+    if islands:
+        entries.append(("spare islands", spare_layer))
     columns = 7
     step = (die_x1 - die_x0) / columns
     for index, (label, layer) in enumerate(entries):
