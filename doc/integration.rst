@@ -431,8 +431,8 @@ are easy to miss:
 Scan
 ----
 
-Every flip-flop is on one of 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. The shift clock is ``clk_core`` at 100 MHz with ``scan_en``
+Every flip-flop of the design is on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. The 128 spare flip-flops are not, until an ECO takes one. The shift clock is ``clk_core`` at 100 MHz with ``scan_en``
 high, which also opens every clock gate. The kit's scan flip-flop has only an
 inverted output, and each flip-flop passes the bit on from it, so the data of
 a chain are inverted at each flip-flop.
@@ -465,6 +465,86 @@ so some chains invert and others do not, and the test program must take
 the netlist in simulation with the order and inversions of the file, and
 ``make test-check-scan`` shows that a swapped scan input, a reordered file
 and a wrong inversion each fail.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 the block carries 1,120 spare cells in 32 islands, so that a
+late fix can be made in the metal layers alone, with the base layers of the
+block unchanged. Every island holds the same 35 LVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind in the change list
+     - Cell
+     - Each island
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+   * - ``inv``
+     - ``INVx2``
+     - 4
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 3 each
+   * - ``xor2``
+     - ``XOR2x1``
+     - 2
+   * - ``buf``
+     - ``BUFx4``
+     - 3
+   * - ``flop``
+     - ``SDFHx1``, clocked from the ``clk_core`` tree
+     - 4
+   * - ties
+     - ``TIELOx1`` (one for each row of the island), ``TIEHIx1``
+     - 4 and 1
+
+The islands lie on a grid of 8 columns and 4 rows. Each is 4.8 um wide and
+four rows (1.08 um) tall, and the table gives their lower edges, from the
+final layout of release 1.2 (flow/spares.tcl writes them to
+reports/spares_islands.txt). Columns 2, 5, 6 and 7 of the north row are up
+to 1.1 um off their column's x or wider by up to 0.7 um, where they skip a
+tap cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Islands
+     - x of the west edge (um)
+     - y of the south edge (um)
+   * - ``spare_c{0..7}_r0``
+     - 12.20, 37.04, 61.88, 86.72, 111.56, 136.40, 161.24, 186.08
+     - 13.77
+   * - ``spare_c{0..7}_r1``
+     - the same
+     - 38.07
+   * - ``spare_c{0..7}_r2``
+     - the same
+     - 62.37
+   * - ``spare_c{0..7}_r3``
+     - the same, but 60.80 for column 2 and 137.48 for column 5
+     - 86.67, but 84.78 for columns 3 and 4, below the checkpoint SRAMs
+
+No flip-flop of the design is farther than 15.2 um from an island, and no
+cell farther than 16.4 um (``make check-floorplan`` on the final layout).
+The spare inputs are tied low, their outputs are open, and the spare
+flip-flops are off the scan chains. ``make check-floorplan`` holds a layout
+to all of this.
+
+An ECO is a change list in eco/, taken by ``make metal-eco ECO=NAME`` onto
+the released layout in build/flow and written to build/eco_NAME. Each gate of
+the list goes to the nearest free spare of its kind, gates joined by new nets
+go to one island together, and the stage routes only the nets whose pins
+changed while every other wire stays exactly as released.
+``make eco-signoff ECO=NAME`` signs the result off at both levels against
+the release with a frozen table, and ``make eco-check ECO=NAME`` runs the
+floorplan, scan and spare checks with the spares that the ECO took. A spare
+flip-flop that an ECO takes must also be put on a scan chain, through its SI
+and SE, which the scan check requires. The flip-flop has only an inverted
+output, so a chain that takes one inverts from there on, and the chain file
+must be written again for the test program.
 
 Errors
 ------

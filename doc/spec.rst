@@ -321,7 +321,9 @@ state behind a closed gate cannot keep its power-up value. The SRAM clock pins
 are driven from the register tree, not from a separate macro tree. Each SRAM
 gate drives its SRAM with no buffer between them and hangs one level higher in
 the tree than the registers, so that the SRAMs take their clock about 20 ps
-early. Every SRAM input needs 50 ps of hold and has over 140 ps of setup
+early. A trunk buffer that the lifted gates would load gets a twin beside it
+that drives the gates alone, so that the registers below the trunk keep the
+arrival that the tree was balanced for. Every SRAM input needs 50 ps of hold and has over 140 ps of setup
 slack, and the early clock saves most of the hold buffers on those inputs.
 
 ``rst_n`` is synchronous and active low. It is registered at the edge, and the
@@ -632,8 +634,13 @@ The flip-flop is the design's own, a scan flip-flop whose reset is
 synchronous through the logic ahead of D, so an ECO that adds reset state
 builds it from a spare flip-flop and a spare NOR or AND-OR gate fed from the
 registered reset. Every spare is LVT, the design's main flavour, so that a
-spare has the speed of the logic that it patches. Leakage at the typical
-corner is small, and the sign-off's power figures give its cost.
+spare has the speed of the logic that it patches.
+
+On the layout of release 1.2 the spares take 145 um2, 1.7% of the cell area,
+and raise the placed utilization from 49.2% to 50.0%. Their leakage is 1.6%
+of the block's at the typical corner, and the clock pins of the spare
+flip-flops draw 0.14 mW at 900 MHz, 0.4% of the workload power (run P2 in
+runs/).
 
 Islands
 ~~~~~~~

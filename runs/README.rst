@@ -209,3 +209,33 @@ Area is the placed standard-cell and macro area.
      - 0 (35,072 stock markers not judged)
      - 9,438
      - s9_release.rst
+   * - T1
+     - e206790 flow with the tree rebalanced, 1.1 netlist without spares
+     - whole flow, sign-off timing of isu and isu_900
+     - +72.5 (sign-off, func, 900 MHz), +167.4 (800 MHz)
+     - 0
+     - +11.99 (func and shift, FF)
+     - not read
+     - router 0, deck not run
+     - 9,530 (flow)
+     - t1_clock_tree.rst
+   * - B1
+     - e206790, RELEASE=1.0 and RELEASE=1.1
+     - whole flow from synthesis, DEF and GDS compared with S7 and S9
+     - as S7 and S9
+     - as S7 and S9
+     - as S7 and S9
+     - as S7 and S9
+     - as S7 and S9
+     - DEF equal to S7's and S9's
+     - b1_release_builds.rst
+   * - C1
+     - e96d593
+     - release 1.2 layout with spares: sign-off placement, routing, timing, power and drop of isu and isu_900, figures recorded
+     - +67.0 (isu_900)
+     - 0
+     - +14.7 (func and shift, FF)
+     - not read
+     - router 0, deck not run
+     - 9,667 (flow)
+     - p2_spares.rst, t1_clock_tree.rst
