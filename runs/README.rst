@@ -239,3 +239,13 @@ Area is the placed standard-cell and macro area.
      - router 0, deck not run
      - 9,667 (flow)
      - p2_spares.rst, t1_clock_tree.rst
+   * - E1
+     - 90e1332, eco/drill.eco on the C1 layout
+     - metal-only ECO drill, not released: whole sign-off of isu_eco and isu_900_eco with the frozen table, SIGNOFF PASS at both
+     - +160.25 (800 MHz), +66.97 (900 MHz)
+     - 0
+     - +14.7 (func and shift, FF)
+     - not read
+     - 0 (deck and router)
+     - 0 cells added or moved, 3 nets rerouted
+     - e1_eco_drill.rst

@@ -37,3 +37,43 @@ isu_900,setup_slack_ns,0.066968
 isu_900,synth_cells,48527
 isu_900,timed_endpoints,40674
 isu_900,wire_length_um,528968
+isu_900_eco,bench_decode_to_issue_cycles,4
+isu_900_eco,bench_dependent_issue_gap_cycles,1
+isu_900_eco,bench_issued_per_100_cycles,400
+isu_900_eco,bench_mispredict_to_rename_cycles,3
+isu_900_eco,bench_renamed_per_100_cycles,400
+isu_900_eco,bench_two_branch_renamed_per_100_cycles,200
+isu_900_eco,cell_area_um2,8374.34
+isu_900_eco,core_area_um2,19315.6
+isu_900_eco,die_area_um2,20612.6
+isu_900_eco,die_aspect_ratio,2
+isu_900_eco,excepted_endpoints,0
+isu_900_eco,exceptions,1
+isu_900_eco,hold_slack_ns,0.014668
+isu_900_eco,period_ns,1.111
+isu_900_eco,power_mw,37.423
+isu_900_eco,rerouted_nets,3
+isu_900_eco,setup_slack_ns,0.066969
+isu_900_eco,synth_cells,48527
+isu_900_eco,timed_endpoints,40674
+isu_900_eco,wire_length_um,528983
+isu_eco,bench_decode_to_issue_cycles,4
+isu_eco,bench_dependent_issue_gap_cycles,1
+isu_eco,bench_issued_per_100_cycles,400
+isu_eco,bench_mispredict_to_rename_cycles,3
+isu_eco,bench_renamed_per_100_cycles,400
+isu_eco,bench_two_branch_renamed_per_100_cycles,200
+isu_eco,cell_area_um2,8374.34
+isu_eco,core_area_um2,19315.6
+isu_eco,die_area_um2,20612.6
+isu_eco,die_aspect_ratio,2
+isu_eco,excepted_endpoints,0
+isu_eco,exceptions,1
+isu_eco,hold_slack_ns,0.014668
+isu_eco,period_ns,1.25
+isu_eco,power_mw,33.2887
+isu_eco,rerouted_nets,3
+isu_eco,setup_slack_ns,0.160253
+isu_eco,synth_cells,48527
+isu_eco,timed_endpoints,40674
+isu_eco,wire_length_um,528983
