@@ -9,8 +9,8 @@ need to place, connect and time it.
 The block comes in two speed grades on one layout: ``isu`` with
 ``clk_core`` at 800 MHz and ``isu_900`` at 900 MHz. Both are signed off on the
 same GDS, and every view below serves both. Run figures are named by their
-run in runs/. S9 is the sign-off of release 1.1 at both levels, on the layout
-that S8 signed off before it. Geometry comes from flow/settings.tcl and from
+run in runs/. S10 is the release run of release 1.2 at both levels, and S9
+that of release 1.1. Geometry comes from flow/settings.tcl and from
 the final layout through the pin order table.
 
 Hand-off views
@@ -259,39 +259,40 @@ of 3% leaves the chip the rest.
      - 900 MHz
      - Run
    * - workload power at TT, one instance
-     - 32.9 mW (18.7 mW in the cells, 14.2 mW in the SRAMs)
-     - 37.0 mW (21.1 mW in the cells, 15.9 mW in the SRAMs)
-     - S9
+     - 33.3 mW (19.1 mW in the cells, 14.2 mW in the SRAMs)
+     - 37.4 mW (21.5 mW in the cells, 15.9 mW in the SRAMs)
+     - S10
    * - current in each rail, one instance
-     - 47.0 mA
-     - 52.9 mA
-     - from S9
+     - 47.6 mA
+     - 53.5 mA
+     - from S10
    * - workload power at TT, eight instances on the same workload
-     - 263.3 mW
-     - 296.0 mW
-     - from S9
+     - 266.3 mW
+     - 299.4 mW
+     - from S10
    * - workload power at SS (0.63 V), one instance
-     - 30.0 mW: 16.0 mW in the cells, of which 0.70 mW leakage, and the
+     - 30.3 mW: 16.3 mW in the cells, of which 0.70 mW leakage, and the
        SRAMs at 1 mW each
-     - 33.7 mW: 17.9 mW in the cells, of which 0.70 mW leakage, and the
+     - 34.0 mW: 18.2 mW in the cells, of which 0.70 mW leakage, and the
        SRAMs at 1.125 mW each
-     - ``make power-ss`` on S9
+     - ``make power-ss`` on S10
    * - static drop with ideal supply at the pins, VDD and VSS
-     - 2.49% (17.4 mV) and 2.23% (15.6 mV)
-     - 2.80% (19.6 mV) and 2.50% (17.5 mV)
-     - S9
+     - 2.52% (17.7 mV) and 2.26% (15.8 mV)
+     - 2.84% (19.9 mV) and 2.54% (17.8 mV)
+     - S10
    * - share of the 3% limit that the block uses, VDD and VSS
-     - 83% and 74%
-     - 93% and 83%
-     - from S9
+     - 84% and 75%
+     - 95% and 85%
+     - from S10
    * - left to the chip's grid down to the pins, VDD and VSS
-     - 0.51 and 0.77 points (3.6 and 5.4 mV)
-     - 0.20 and 0.50 points (1.4 and 3.5 mV)
-     - from S9
+     - 0.48 and 0.74 points (3.4 and 5.2 mV)
+     - 0.16 and 0.46 points (1.1 and 3.2 mV)
+     - from S10
 
-The worst point of the drop lies at the clock gates of the payload SRAMs of
-queue 1, near the centre of the die (S9), away from the pins, at both
-grades. The map at 900 MHz is runs/release_1.1/isu_900/ir_drop.png.
+The worst point of the drop on VDD lies at the write clock gate of a payload
+SRAM of queue 1, and on VSS at a clock buffer of the second level, both near
+the centre of the die (S10), away from the pins, at both grades. The map at
+900 MHz is runs/release_1.2/isu_900/ir_drop.png.
 
 Clock and reset
 ---------------
@@ -347,13 +348,13 @@ same mean clock arrival at the block's registers (constraints/func.sdc, and
 constraints/shift.sdc in shift mode). The block thus assumes that no input
 changes before the clock edge has reached its registers on average, which is
 its mean insertion delay after the edge at ``clk_core``. The insertion of its
-registers was 192 to 243 ps at SS (mean 208 ps) and 110 to 145 ps at FF
-(mean 122 ps), and that of the SRAM clock pins 161 to 192 ps at SS and 95 to
-117 ps at FF, since the SRAMs are clocked early (S9, ``make reports``).
+registers was 195 to 217 ps at SS (mean 206 ps) and 113 to 128 ps at FF
+(mean 120 ps), and that of the SRAM clock pins 161 to 191 ps at SS and 93 to
+115 ps at FF, since the SRAMs are clocked early (S10, ``make reports``).
 When the core balances its tree against the mean, as the clock section asks,
 a spine output path of zero delay or more meets the assumption. Every hold
 path of the block, those from the inputs included, was timed this way, and
-the worst hold slack was +10.9 ps at FF at both grades (S9).
+the worst hold slack was +14.7 ps at FF at both grades (S10).
 
 Timing views against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +365,7 @@ own on-chip derates (5% on cells and nets, 10% on the SRAMs), so the chip
 must not derate the ISU instance again. ``make view-check`` times the SS view
 alone for setup and the FF view for hold, with the sign-off's port delays,
 drivers and reference clock arrivals, and sets each port group's worst slack
-beside the flat sign-off's (S9, ``isu_900``, func mode):
+beside the flat sign-off's (S10, ``isu_900``, func mode):
 
 .. list-table::
    :header-rows: 1
@@ -375,38 +376,38 @@ beside the flat sign-off's (S9, ``isu_900``, func mode):
      - View, hold FF
      - Sign-off, hold FF
    * - ``dec*`` inputs
-     - +172.6 ps
-     - +171.9 ps
-     - +10.7 ps
-     - +10.9 ps
+     - +176.9 ps
+     - +175.3 ps
+     - +17.0 ps
+     - +17.7 ps
    * - ``res*`` inputs
-     - +265.7 ps
-     - +264.4 ps
-     - +13.2 ps
-     - +13.4 ps
+     - +305.6 ps
+     - +304.0 ps
+     - +18.1 ps
+     - +18.8 ps
    * - ``ret*`` inputs
-     - +392.8 ps
-     - +391.6 ps
-     - +17.3 ps
-     - +17.6 ps
+     - +416.1 ps
+     - +414.4 ps
+     - +19.6 ps
+     - +20.2 ps
    * - ``br*`` inputs
-     - +78.0 ps
-     - +82.6 ps
-     - +36.8 ps
-     - +37.1 ps
+     - +76.7 ps
+     - +83.5 ps
+     - +28.6 ps
+     - +29.2 ps
    * - ``iss*`` outputs
-     - +240.9 ps
-     - +242.2 ps
-     - +50.4 ps
-     - +49.6 ps
+     - +250.3 ps
+     - +252.0 ps
+     - +52.5 ps
+     - +51.4 ps
    * - ``dec_ready``
-     - +333.3 ps
-     - +333.6 ps
-     - +96.8 ps
-     - +96.2 ps
+     - +373.7 ps
+     - +374.3 ps
+     - +81.1 ps
+     - +80.1 ps
 
-The views agree with flat timing within 1.4 ps in every port group, or read
-worse. Before release 1.1 they were up to 35 ps optimistic at SS setup and
+The views agree with flat timing within 1.7 ps at SS setup and 1.1 ps at FF
+hold in every port group, or read worse. Before release 1.1 they were up to 35 ps optimistic at SS setup and
 18 ps at FF hold, because the writer left the derates off the clock-to-output
 arcs, missed one kind of cell arc and took the router's extraction, and
 because the check itself had no port drivers (run V1). A chip that times the
@@ -459,7 +460,7 @@ from ``scan_in[i]``.
        ``scan_out[i]`` complemented when it is 1.
 
 The flip-flop at place p of a chain (0 at ``scan_in``) holds the shifted bit
-inverted p times. In S9 the chains held 464 or 465 flip-flops, 7,432 in all,
+inverted p times. In S10 the chains held 464 or 465 flip-flops, 7,432 in all,
 so some chains invert and others do not, and the test program must take
 ``inverted`` from the file. ``make check-scan`` shifts through every chain of
 the netlist in simulation with the order and inversions of the file, and

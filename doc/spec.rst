@@ -567,8 +567,11 @@ after the second review. On the layout of release 1.0 (run S7) the workload
 drew 32.9 mW at the typical corner, and the drop was 2.49% on VDD and 2.24% on
 VSS. On the layout of release 1.1 (run S9) it drew 32.9 mW at 800 MHz and
 37.0 mW at 900 MHz, with drops of 2.49% and 2.80% on VDD and 2.23% and 2.50%
-on VSS, so the grid also serves the faster grade unchanged. Its worst point is at the clock gates of the payload SRAMs near the
-centre of the die, which drive their SRAMs directly.
+on VSS, so the grid also serves the faster grade unchanged. On the layout of
+release 1.2 (run S10), with the spare cells and the rebalanced tree, it drew
+33.3 mW and 37.4 mW, with drops of 2.52% and 2.84% on VDD and 2.26% and
+2.54% on VSS. Its worst point is at the clock gates of the payload SRAMs near
+the centre of the die, which drive their SRAMs directly.
 
 Spare cells
 -----------

@@ -249,3 +249,13 @@ Area is the placed standard-cell and macro area.
      - 0 (deck and router)
      - 0 cells added or moved, 3 nets rerouted
      - e1_eco_drill.rst
+   * - S10
+     - d012c8e
+     - release 1.2: whole sign-off of isu and isu_900 with the release bars from a clean clone, SIGNOFF PASS at both, record passed
+     - +160.3 (isu), +67.0 (isu_900)
+     - 0
+     - +14.7 (func and shift, FF)
+     - not read
+     - 0 (35,830 stock markers not judged)
+     - 9,667 (flow)
+     - s10_release.rst

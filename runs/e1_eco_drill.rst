@@ -100,7 +100,10 @@ failed on every one of them. One that held V5 to M7, with the ECO routed on
 M2 to M5, still failed, since the reconnected net ``_030924_`` had run on M6
 and M7 and lost those wires. So the table holds no wiring layer, the
 placement, base layers and tree carry the metal-only rule, and the number of
-rerouted nets shows that the ECO touched its own nets alone.
+rerouted nets shows that the ECO touched its own nets alone. In the drill,
+``_030924_`` ran on M1 to M7 before and after the change, ``drill_east`` on
+M1 to M6 and the tie net on M1 to M4, so the drill changes the masks of every
+metal and via layer from M1 to M7 and none of the base layers.
 
 Not checked: a group of several gates, a spare flip-flop and its scan
 stitching, and an ECO that changes the function; the timing views and the

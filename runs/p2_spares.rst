@@ -23,6 +23,26 @@ structure check takes the tied inputs and open outputs without an entry, the
 equivalence and RTL checks find no reader of a spare, and DRC found nothing
 new around the islands.
 
+The layout was judged at placement and global route before routing, by the
+router's own timing at 900 MHz. From the tree on, the 1.2 column also holds
+the rebalanced tree and the new hold aim of run T1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1.1 (S9's build)
+     - 1.2
+   * - placement, worst setup slack
+     - +55.6 ps
+     - +62.7 ps
+   * - global route, worst setup at SS, hold at FF
+     - +17.7 ps, +10.5 ps
+     - +29.8 ps, +10.5 ps
+   * - routed hold ECO, worst setup at SS, hold at FF
+     - +30.8 ps, +14.1 ps
+     - +55.0 ps, +16.0 ps
+
 Figures
 -------
 

@@ -96,12 +96,12 @@ timing, power and drop, with ``--record``).
      - 50.8 ps
      - 25.7 ps
      - 20.7 ps
-     - see s10_release.rst
+     - 22.0 ps
    * - worst port register from the mean, sign-off
      - 34.5 ps
      - 14.8 ps
      - 10.9 ps
-     - see s10_release.rst
+     - 11.3 ps
    * - setup at SS, 900 MHz
      - +41.5 ps
      - +58.6 ps
