@@ -105,6 +105,10 @@ rerouted nets shows that the ECO touched its own nets alone. In the drill,
 M1 to M6 and the tie net on M1 to M4, so the drill changes the masks of every
 metal and via layer from M1 to M7 and none of the base layers.
 
+A change list that gave a NAND2 only its input A and output, tried on the
+first spare layout, stopped the stage before any edit with ``eco: gate probe:
+pin B of nand2 is not named``.
+
 Not checked: a group of several gates, a spare flip-flop and its scan
 stitching, and an ECO that changes the function; the timing views and the
 other hand-off files of the ECO's layout were not written.
