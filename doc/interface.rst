@@ -460,12 +460,17 @@ checkpoint is in use, a packet is never applied on a wrong path.
    * - 6
      - invert bit 0 of the free-list signature S
      - ignored
-   * - 7 to 15
+   * - 7
+     - set the error mask (from release 1.3; illegal before), in effect from
+       R + 1
+     - any, bit i masks class i
+   * - 8 to 15
      - illegal
      -
 
 A packet with an illegal command or an out-of-range value is ignored and
-reported as error class 5. Commands 3 and 6 invert, so two of them on the same
+reported as error class 5. Every value of command 7 is legal, so from release
+1.3 a command 7 is never reported. Commands 3 and 6 invert, so two of them on the same
 bit in one group cancel. Commands 4 and 5 arm an injection, and a second one
 before it is used changes nothing. A checkpoint write dropped by a restore
 does not use up a pending command 4. When the group of a command 3 also writes that map
@@ -535,6 +540,66 @@ one fault is reported once.
 A packet with command 6 applied at the end of cycle R makes S differ in cycle
 R + 1, so bit 2 is high from R + 2.
 
+Error mask
+^^^^^^^^^^
+
+From release 1.3 the block holds an 8-bit error mask, written by command 7 and
+0 after reset. Bit i of the mask stops class i from setting ``err_report`` bit
+i. An event is judged against the mask held in the cycle at whose end it
+would set its bit, which is one cycle before its "bit high from" cycle. A
+command 7 of rename cycle Rm writes the mask at the end of Rm, so the new mask
+is held from Rm + 1 and judges the events that would make a bit high from Rm +
+2 on. An event that would make its bit high in Rm + 1 or earlier is judged by
+the old mask.
+
+.. list-table:: Events judged by the mask written in Rm
+   :header-rows: 1
+
+   * - Bit
+     - Class
+     - Old mask
+     - New mask
+   * - 0
+     - map parity
+     - rename cycle R up to Rm, including the group of the command 7
+     - R from Rm + 1
+   * - 1
+     - checkpoint parity
+     - restore read in M + 2 up to Rm
+     - M + 2 from Rm + 1
+   * - 2
+     - free-list signature
+     - mismatch at the start of cycle t up to Rm
+     - t from Rm + 1
+   * - 3
+     - free-list overflow
+     - ``ret*`` given in t up to Rm - 1 (push dropped in t + 1 up to Rm)
+     - ``ret*`` given from Rm
+   * - 4
+     - payload parity
+     - issue cycle I up to Rm
+     - I from Rm + 1
+   * - 5
+     - illegal packet
+     - rename cycle R up to Rm, including the other packets of the group of
+       the command 7
+     - R from Rm + 1
+   * - 6
+     - mispredict not in use
+     - ``br*`` of cycle t up to Rm - 1
+     - ``br*`` from Rm
+   * - 7
+     - resolution not in use
+     - ``br*`` of cycle t up to Rm - 1
+     - ``br*`` from Rm
+
+The mask changes only what is reported. A masked event has every other effect
+that it has without the mask (a signature mismatch still reloads S, an
+operation with a payload parity error still issues), and it is not kept: a bit
+that is unmasked later is set only by a later event. A bit that is already set
+stays set when its class is masked, until a clear or a reset. The mask cannot
+be read at the ports.
+
 Where requests meet
 -------------------
 
@@ -583,7 +648,27 @@ Where requests meet
    * - Two packets of one group that set the same register
      - The higher slot wins.
    * - An error event and a clear of the error report in one cycle
-     - The bit is set.
+     - The bit is set, unless the event's class is masked in that cycle, in
+       which case the bit is cleared.
+   * - A command 7 and an error event that would set its bit at the same end
+       of cycle
+     - The event is judged by the mask held in that cycle, the old one. The
+       new mask judges events from the next cycle on.
+   * - A command 7, a clear and an error event at the same end of cycle
+     - The clear and the mask write both take effect. With the event's class
+       low in the old mask the bit is set, and with it high the bit is
+       cleared.
+   * - A command 7 and an illegal packet in one rename group
+     - The command 7 is not reported. The illegal packet is reported as class
+       5 when bit 5 of the old mask is low and not reported when it is high,
+       whichever slot holds the command 7 and whatever value it writes.
+   * - Two command 7 packets in one group
+     - The higher slot's value is written.
+   * - A reset while the mask is set
+     - The mask is 0 at the end of the first cycle in reset, like
+       ``err_report``, so every class is reported from the first event after
+       the reset. A command 7 in the first group accepted after the reset
+       writes the mask like any other.
    * - Several ``ret*`` tags that overflow the list
      - Pushes are taken in slot order and each one that would pass 96 is
        dropped.
@@ -632,6 +717,8 @@ t to t + n - 1) holds the logic in reset in cycles t + 1 to t + n.
    * - input buffer and dispatch register
      - empty
    * - ``err_report``
+     - 0
+   * - error mask (release 1.3)
      - 0
    * - injections
      - none pending
