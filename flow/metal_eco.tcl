@@ -12,9 +12,15 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# change list: "gate NAME KIND PIN=NET ..." and "move INST/PIN NET"; 0 and 1 are the island's ties
+# change list: "gate NAME KIND PIN=NET ...", "move INST/PIN NET", "group NAME [island=cC_rR]" and
+# "avoid SPARE";
+# 0 and 1 are the island's ties, and SI=scan SE=scan put a flip-flop into the nearest chain link
 set gates {}
 set moves {}
+set named_groups {}
+set avoided {}
+set pinned [dict create]
+set group ""
 set file [open $::env(ECO_LIST)]
 set number 0
 while {[gets $file line] >= 0} {
@@ -36,7 +42,29 @@ while {[gets $file line] >= 0} {
                 }
                 dict set pins $pin $net
             }
-            lappend gates [list [lindex $words 1] [lindex $words 2] $pins]
+            lappend gates [list [lindex $words 1] [lindex $words 2] $pins $group]
+        }
+        avoid {
+            if {[llength $words] != 2} {
+                error "eco: line $number: avoid SPARE"
+            }
+            lappend avoided [lindex $words 1]
+        }
+        group {
+            if {[llength $words] < 2 || [llength $words] > 3} {
+                error "eco: line $number: group NAME \[island=cC_rR\]"
+            }
+            set group [lindex $words 1]
+            if {$group in $named_groups} {
+                error "eco: line $number: group $group given twice"
+            }
+            lappend named_groups $group
+            if {[llength $words] == 3} {
+                if {![regexp {^island=(c\d+_r\d+)$} [lindex $words 2] -> island]} {
+                    error "eco: line $number: [lindex $words 2] is not island=cC_rR"
+                }
+                dict set pinned $group spare_$island
+            }
         }
         move {
             if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst pin]} {
@@ -84,7 +112,7 @@ foreach inst [$block getInsts] {
     lassign $found island kind
     set box [$inst getBBox]
     dict lappend centres $island [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$kind ni {low high} && [is_free $inst]} {
+    if {$kind ni {low high} && [is_free $inst] && [$inst getName] ni $avoided} {
         dict lappend free $island/$kind $inst
     }
 }
@@ -118,11 +146,11 @@ foreach gate $gates {
     }
 }
 
-# gates joined by new nets form a group that takes one island
+# a group takes one island: the change list's groups, or else the gates joined by new nets
 set existing [dict create]
 foreach gate $gates {
     dict for {pin net} [lindex $gate 2] {
-        if {$net ni {0 1} && [$block findNet $net] ne "NULL"} {
+        if {$net ni {0 1 scan} && [$block findNet $net] ne "NULL"} {
             dict set existing $net 1
         }
     }
@@ -130,10 +158,13 @@ foreach gate $gates {
 set group_of [dict create]
 set groups 0
 foreach gate $gates {
-    set name [lindex $gate 0]
-    dict set group_of $name [incr groups]
+    lassign $gate name kind pins group
+    if {$named_groups ne "" && $group eq ""} {
+        error "eco: gate $name stands before the first group line"
+    }
+    dict set group_of $name [expr {$group ne "" ? $group : [incr groups]}]
 }
-set merged 1
+set merged [expr {$named_groups eq ""}]
 while {$merged} {
     set merged 0
     foreach first $gates {
@@ -145,7 +176,7 @@ while {$merged} {
             }
             set shared 0
             foreach net [dict values [lindex $first 2]] {
-                if {$net ni {0 1} && ![dict exists $existing $net] && $net in [dict values [lindex $second 2]]} {
+                if {$net ni {0 1 scan} && ![dict exists $existing $net] && $net in [dict values [lindex $second 2]]} {
                     set shared 1
                 }
             }
@@ -171,8 +202,16 @@ set report [open $build/reports/eco_spares.txt w]
 puts $report "# taken spares, one a line, then: gate kind island distance_um"
 set taken {}
 set mapping [dict create]
-foreach group [lsort -unique [dict values $group_of]] {
-    set members [lmap gate $gates {expr {[dict get $group_of [lindex $gate 0]] == $group ? $gate : [continue]}}]
+set order {}
+foreach gate $gates {
+    set group [dict get $group_of [lindex $gate 0]]
+    if {$group ni $order} {
+        lappend order $group
+    }
+}
+set placed_at [dict create]
+foreach group $order {
+    set members [lmap gate $gates {expr {[dict get $group_of [lindex $gate 0]] eq $group ? $gate : [continue]}}]
     set points {}
     set need [dict create]
     foreach gate $members {
@@ -187,25 +226,33 @@ foreach group [lsort -unique [dict values $group_of]] {
                         lappend points [pin_centre $iterm]
                     }
                 }
-            } elseif {$net ni {0 1}} {
+            } elseif {$net ni {0 1 scan}} {
                 foreach move $moves {
                     lassign $move inst load target
                     if {$target eq $net} {
                         lappend points [pin_centre [[$block findInst $inst] findITerm $load]]
                     }
                 }
+                dict for {other point} $placed_at {
+                    if {$net in [dict get $point nets]} {
+                        lappend points [dict get $point centre]
+                    }
+                }
             }
         }
     }
     if {$points eq ""} {
-        error "eco: gates [lmap gate $members {lindex $gate 0}] join no existing pin"
+        error "eco: gates [lmap gate $members {lindex $gate 0}] join no existing pin and no placed group"
     }
     set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
-    # the nearest island with room for the whole group
+    # the nearest island with room for the whole group, or the island that the change list names
     set best {}
     dict for {island centre} $centres {
+        if {[dict exists $pinned $group] && [dict get $pinned $group] ne $island} {
+            continue
+        }
         set room 1
         dict for {kind count} $need {
             if {![dict exists $free $island/$kind] || [llength [dict get $free $island/$kind]] < $count} {
@@ -224,9 +271,14 @@ foreach group [lsort -unique [dict values $group_of]] {
         error "eco: no island holds gates [lmap gate $members {lindex $gate 0}]"
     }
     lassign $best island distance
-    if {$distance > [um $eco_spare_reach]} {
+    if {$distance > [um $eco_spare_reach] && ![dict exists $pinned $group]} {
         error "eco: the nearest island with room, $island, is [format %.1f [dbu $distance]] um away"
     }
+    set nets {}
+    foreach gate $members {
+        lappend nets {*}[dict values [lindex $gate 2]]
+    }
+    dict set placed_at $group [dict create centre [dict get $centres $island] nets $nets]
     foreach gate $members {
         lassign $gate name kind
         set spares [dict get $free $island/$kind]
@@ -235,7 +287,7 @@ foreach group [lsort -unique [dict values $group_of]] {
         dict set mapping $name [list $inst $island]
         lappend taken [$inst getName]
         puts $report "[$inst getName]"
-        puts $report "# $name $kind $island [format %.1f [dbu $distance]]"
+        puts $report "# $name $kind $island [format %.1f [dbu $distance]] group $group"
     }
 }
 close $report
@@ -290,6 +342,9 @@ foreach gate $gates {
         }
     }
     dict for {pin target} $pins {
+        if {$target eq "scan"} {
+            continue
+        }
         if {$target in {0 1}} {
             set net [expr {$target ? [tie_high $island] : $low}]
             $net setDoNotTouch 0
@@ -306,6 +361,83 @@ foreach gate $gates {
         $iterm connect $net
     }
 }
+# a flip-flop with SI=scan goes into the chain link of the nearest chain flip-flop B: it takes
+# B's scan input and enable, and B's scan input moves to its output
+set stitched {}
+foreach gate $gates {
+    lassign $gate name kind pins
+    if {![dict exists $pins SI] || [dict get $pins SI] ne "scan"} {
+        continue
+    }
+    if {![dict exists $pins SE] || [dict get $pins SE] ne "scan" || ![dict exists $pins QN]} {
+        error "eco: gate $name: SI=scan needs SE=scan and a named QN"
+    }
+    set flop [lindex [dict get $mapping $name] 0]
+    set origin [pin_centre [$flop findITerm CLK]]
+    set best {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+            || [$inst getName] in [lmap pair $stitched {lindex $pair 1}]} {
+            continue
+        }
+        set si [[$inst findITerm SI] getNet]
+        if {$si eq "NULL" || [string match spare_* [$si getName]]} {
+            continue
+        }
+        set point [pin_centre [$inst findITerm CLK]]
+        set distance [expr {abs([lindex $point 0] - [lindex $origin 0]) + abs([lindex $point 1] - [lindex $origin 1])}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $inst $distance]
+        }
+    }
+    lassign $best next distance
+    foreach pin {SI SE} {
+        set iterm [$flop findITerm $pin]
+        set net [[$next findITerm $pin] getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set iterm [$next findITerm SI]
+    $iterm disconnect
+    $iterm connect [$block findNet [dict get $pins QN]]
+    lappend stitched [list [$flop getName] [$next getName]]
+    puts "eco: $name ([$flop getName]) stitched ahead of [$next getName], [format %.1f [dbu $distance]] um"
+}
+
+# the chains with the stitched flip-flops, for the scan shift check
+set chains {}
+set file [open $::env(ECO_CHAINS)]
+foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "chain"} {
+        lappend chains [list [lrange $words 4 5] {}]
+    } elseif {[llength $words] == 1 && ![string match #* $line]} {
+        set last [lindex $chains end]
+        set flops [lindex $last 1]
+        foreach pair $stitched {
+            if {[lindex $pair 1] eq [lindex $words 0]} {
+                lappend flops [lindex $pair 0]
+            }
+        }
+        lappend flops [lindex $words 0]
+        lset chains end 1 $flops
+    }
+}
+close $file
+set file [open $build/scan_chains.txt w]
+puts $file "# chain length inverted scan_in scan_out, then the flops from scan_in on"
+set index 0
+foreach chain $chains {
+    lassign $chain ports flops
+    set length [llength $flops]
+    puts $file "chain $index $length [expr {$length % 2}] [join $ports]"
+    foreach flop $flops {
+        puts $file "  $flop"
+    }
+    incr index
+}
+close $file
+
 foreach move $moves {
     lassign $move name load target
     set inst [$block findInst $name]

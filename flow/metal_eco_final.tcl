@@ -27,6 +27,7 @@ foreach corner $corners {
     read_spef -corner $corner $build/final/isu.spef
 }
 report_corners $build/reports/eco_slack.txt
+file delete $build/reports/eco_paths.txt
 foreach inst [read_lines $build/reports/eco_spares.txt] {
     if {[string match #* $inst]} {
         continue
