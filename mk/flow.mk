@@ -188,18 +188,18 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 # metal-only ECO on the released layout: make metal-eco ECO=NAME takes eco/NAME.eco into build/eco_NAME,
 # with the release's synthesis netlist beside it for the sign-off
 ECO ?= drill
-ECO_LIST = eco/$(ECO).eco
+ECO_LIST = $(firstword $(wildcard eco/$(ECO)/changes.eco) eco/$(ECO).eco)
 ECO_BUILD ?= build/eco_$(ECO)
 .PHONY: metal-eco
 metal-eco: $(ECO_BUILD)/final/isu.gds
 
 $(eval $(call content_stamp,eco_$(ECO),$(FINAL)/isu.def $(ECO_LIST) $(COMMON) $(FAST_LIBS) $(wildcard flow/metal_eco*.tcl) scripts/eco_hold_nets.py,$(PNR_VERSION) $(CORNER_ENV) $(ECO_BUILD)))
-$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO))
-	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/final $(ECO_BUILD)/reports
+$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO)) $(ECO_BUILD)/synth/isu.v
+	@mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/reports
 	@date +%s > $(ECO_BUILD)/reports/eco_started
-	@cp $(NETLIST) $(ECO_BUILD)/synth/isu.v
 	@echo "router: metal-only ECO $(ECO_LIST) into $(ECO_BUILD)"
-	@$(CORNER_ENV) ECO_START=$(FINAL)/isu.odb ECO_LIST=$(ECO_LIST) ECO_BUILD=$(ECO_BUILD) $(PNR) $(PNR_FLAGS) flow/metal_eco.tcl \
+	@$(CORNER_ENV) ECO_START=$(FINAL)/isu.odb ECO_LIST=$(ECO_LIST) ECO_BUILD=$(ECO_BUILD) ECO_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	    $(PNR) $(PNR_FLAGS) flow/metal_eco.tcl \
 	    > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	@$(PYTHON) scripts/eco_hold_nets.py hold --patched $(ECO_BUILD)/eco_patched.def --changed $(ECO_BUILD)/eco_changed_nets.txt \
 	    --tech-lef $(TECH_LEF) --out $(ECO_BUILD)/eco_held.def >> $(ECO_BUILD)/eco.log
@@ -219,6 +219,40 @@ $(ECO_BUILD)/final/isu.gds: $(ECO_BUILD)/final/isu.def $(STREAM_TECH) flow/strea
 	@$(KLAYOUT) -zz -rd design=$(ECO_BUILD)/final/isu.def -rd tech=$(STREAM_TECH) -rd cells="$(KIT_GDS)" -rd out=$@ \
 	    -r flow/stream_gds.py > $(ECO_BUILD)/final/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/final/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(ECO_BUILD)/final/stream.log
+
+# the ECO's design: a copy of the RTL, models and bench with eco/NAME/rtl.patch and bench.patch applied,
+# and a netlist synthesised from it (the release's own netlist where the ECO changes no RTL)
+ECO_DIR = eco/$(ECO)
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_PATCHES = $(wildcard $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch)
+ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCE)/%)
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SOURCE)/design.json
+$(ECO_SOURCE)/design.json: design.json $(RTL_FILES) $(wildcard tb/* models/*) $(ECO_PATCHES) $(wildcard $(ECO_DIR)/runs.txt) scripts/eco_design.py
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb models $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch to $(ECO_SOURCE)"; \
+	    patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SOURCE) \
+	    $(if $(wildcard $(ECO_DIR)/runs.txt),--runs $(ECO_DIR)/runs.txt) --out $@
+
+eco-synth: $(ECO_BUILD)/synth/isu.v
+ifneq ($(wildcard $(ECO_DIR)/rtl.patch),)
+$(ECO_BUILD)/synth/isu.v: $(ECO_SOURCE)/design.json $(FUNC_SDC) constraints/environment.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "synthesis: $(ECO_BUILD)/synth from the patched RTL"
+	@$(SYNTH_ENV) SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_RTL="$(ECO_RTL_FILES)" $(SYNTH) $(SYNTH_SCRIPT) \
+	    > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	@cat $(ECO_BUILD)/synth/summary.txt
+else
+$(ECO_BUILD)/synth/isu.v: $(NETLIST) $(ECO_SOURCE)/design.json
+	@mkdir -p $(@D)
+	@cp $(NETLIST) $@
+endif
 
 # an ECO's sign-off at both levels against the release, each in a folder of its own
 ECO_LEVELS = isu_eco isu_900_eco

@@ -1,5 +1,12 @@
 include = ["signoff/isu_900.limits.toml", "signoff/isu_layout.toml"]
 
+design = "design.json"
+
+[files]
+synth = "$flow/synth/isu.v"
+def = "$flow/final/isu.def"
+gds = "$flow/final/isu.gds"
+
 # the layout build, which a trial layout may replace: -D flow=build/NAME
 [vars]
 flow = "build/flow"

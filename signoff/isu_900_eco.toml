@@ -1,9 +1,17 @@
 # a metal-only ECO of release 1.2 at 900 MHz: the ECO's layout against the release's database
 include = ["signoff/isu_900.limits.toml", "signoff/isu_layout.toml", "signoff/eco.toml"]
 
+# the ECO's patched copy of the design, with its netlist synthesised from the patched RTL
+design = "$flow/src/design.json"
+
+[files]
+synth = "$flow/synth/isu.v"
+def = "$flow/final/isu.def"
+gds = "$flow/final/isu.gds"
+
 # -D flow=build/eco_NAME names the ECO's build, -D release=build/NAME the released layout
 [vars]
-flow = "build/eco_drill"
+flow = "build/eco_error_mask"
 release = "build/flow"
 
 [[mode]]

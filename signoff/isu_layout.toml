@@ -1,12 +1,6 @@
-# the implementation that both speed grades, isu (800 MHz) and isu_900 (900 MHz), share:
-# the design, the layout files of the build that [vars] flow names, the M7 stack and the SRAMs
-
-design = "design.json"
-
-[files]
-synth = "$flow/synth/isu.v"
-def = "$flow/final/isu.def"
-gds = "$flow/final/isu.gds"
+# the implementation that both speed grades, isu (800 MHz) and isu_900 (900 MHz), and their ECOs
+# share: the M7 stack, the SRAMs and the scan ports. Each level names its design and files, since
+# an ECO signs off a patched copy of the design with its own netlist.
 
 # the M7 stack: the kit's technology LEF less M8, M9, V7 and V8, built by make setup
 [platform]
