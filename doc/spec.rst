@@ -735,6 +735,102 @@ wherever that ran, up to M7, and the check records how many nets were
 routed again. The ECO's own targets are no cell added, removed, resized or
 moved.
 
+Error mask (release 1.3)
+------------------------
+
+Release 1.3 adds an 8-bit error mask to the error report, written by
+configuration command 7, which was illegal before. The interface document
+gives its behaviour at the ports. In the RTL (the patch eco/error_mask/rtl.patch
+of ``isu_error_report``) the mask is a register with the synchronous reset of
+the other configuration registers, command 7 writes its value field in the
+packet loop so that the higher slot wins, and the report's next state is
+
+.. code-block:: none
+
+   err_report <= (clear ? 0 : err_report) | (event_now & ~mask)
+
+so an event is judged by the mask held in the cycle at whose end it would set
+its bit. Command 7 is no longer in the default branch, so it is never
+reported as class 5.
+
+Release 1.3 changes no base layer. It is made as a metal-only ECO on the
+routed database of release 1.2 with spare cells alone, and signed off against
+that database.
+
+ECO plan
+~~~~~~~~
+
+The change list eco/error_mask/changes.eco is written by
+eco/error_mask/changes.py from the patch's logic. It reads nets of the release
+1.2 netlist whose functions were found by simulating the netlist from random
+register states against the RTL's decode, and the equivalence check of the
+ECO's netlist with the patched RTL proves each of them in place.
+
+.. list-table:: Nets that the new logic reads
+   :header-rows: 1
+
+   * - Function
+     - Nets
+   * - rename group fires (``fire``)
+     - net5906, a buffered copy
+   * - registered reset, and its inverse
+     - net3393 (reset), net3424 (not reset)
+   * - clear of the error report (command 2 applied)
+     - net1836, a buffered copy
+   * - slot s in the rename group, kind 1, command bits 27:24 of slot s
+     - inverted and true copies of the head-entry multiplexer outputs, one
+       of each where it has more slack
+   * - value bits 35:28 of slot s
+     - the same multiplexer outputs, 32 nets
+   * - ``packet_valid`` and the raw illegal decode of slot s
+     - four nets each
+   * - the old class-5 event, ``err_report`` next states and outputs
+     - the eight D nets and flip-flop outputs
+
+The logic divides into groups, and each group takes one island:
+
+* ``select_s`` (four groups): slot s holds command 7 in the rename group,
+  from the group-slot bit, the kind and the command bits, with a BUFx4 on
+  each polarity because every multiplexer reads it.
+* ``mask_j_low`` and ``mask_j`` (eight each): a chain of four 2:1
+  multiplexers from slot 0 to slot 3, so that the highest slot with command 7
+  wins, ending in an OAI22 that takes the chain's result when the group fires
+  and the old mask otherwise, and 0 in reset. The stages of slots 0 and 1 sit
+  in a group of their own next to the decode, whose nets have the least
+  slack.
+* ``fire``: the inverted fire and the OR of fire and reset, each buffered
+  for the eight OAI22s.
+* ``illegal_0`` and ``illegal_1``: the class-5 event without the command 7
+  packets, packet_valid & illegal & ~select over the four slots, which takes
+  the place of the old class-5 net at its one pin (``_086128_/B2``).
+* ``report_i`` (eight) and ``hold_west``, ``hold_east``: the mask in front of
+  each ``err_report`` flip-flop. The D pin moves to
+  (next & ~mask) | (bit & ~clear & ~reset), an AO22 whose second term is the
+  old next state of a bit that no event sets, so that the bit already held
+  stays. Bit 2 ends the slowest path of the block through the clear, so its
+  mask goes on the signature event where it enters the next state instead.
+
+The groups take islands in a fixed order: the report gates first, next to
+their flip-flops, then the multiplexers, the fire group and the decode. One
+spare (``spare_c3_r0_ao22_1``) is left out, because with B1 and B2 both
+taken the router left an end-of-line fault at those pins in every call.
+
+Each mask flip-flop is a spare ``SDFHx1`` on the ``clk_core`` tree. Its D is
+the OAI22 above, whose inputs include the inverted fire-or-reset term, so the
+registered reset clears it through a spare gate like every other register of
+the design. The stage puts each one into the chain link of the nearest chain
+flip-flop B: it takes B's scan input and scan enable, and B's scan input moves
+to its QN. Eight chains each grow by one flip-flop, and the chain file that the
+scan shift check reads is written with them.
+
+Timing at 900 MHz is judged on the routed ECO. The new paths start at the
+decode multiplexers (select and value bits) and at ``fire`` and end at the mask
+flip-flops, and the masked report paths end at ``err_report``. The class-0
+set path starts behind the map read and gains one AO22 in front of
+``err_report[0]``. Each tapped net gains one load and is routed again, which
+costs the rename paths through the slot-0 and slot-1 multiplexers some of their
+slack. The figures are in the run record of the ECO (runs/).
+
 Verification
 ------------
 
