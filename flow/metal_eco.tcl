@@ -12,13 +12,14 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# change list: "gate NAME KIND PIN=NET ...", "move INST/PIN NET", "group NAME [island=cC_rR]" and
-# "avoid SPARE";
+# change list: "gate NAME KIND PIN=NET ...", "move INST/PIN NET", "group NAME [island=cC_rR] [pins]"
+# and "avoid SPARE"; a group marked pins is placed by the existing pins that it joins alone;
 # 0 and 1 are the island's ties, and SI=scan SE=scan put a flip-flop into the nearest chain link
 set gates {}
 set moves {}
 set named_groups {}
 set avoided {}
+set by_pins {}
 set pinned [dict create]
 set group ""
 set file [open $::env(ECO_LIST)]
@@ -51,19 +52,22 @@ while {[gets $file line] >= 0} {
             lappend avoided [lindex $words 1]
         }
         group {
-            if {[llength $words] < 2 || [llength $words] > 3} {
-                error "eco: line $number: group NAME \[island=cC_rR\]"
+            if {[llength $words] < 2} {
+                error "eco: line $number: group NAME \[island=cC_rR\] \[pins\]"
             }
             set group [lindex $words 1]
             if {$group in $named_groups} {
                 error "eco: line $number: group $group given twice"
             }
             lappend named_groups $group
-            if {[llength $words] == 3} {
-                if {![regexp {^island=(c\d+_r\d+)$} [lindex $words 2] -> island]} {
-                    error "eco: line $number: [lindex $words 2] is not island=cC_rR"
+            foreach word [lrange $words 2 end] {
+                if {[regexp {^island=(c\d+_r\d+)$} $word -> island]} {
+                    dict set pinned $group spare_$island
+                } elseif {$word eq "pins"} {
+                    lappend by_pins $group
+                } else {
+                    error "eco: line $number: $word is neither island=cC_rR nor pins"
                 }
-                dict set pinned $group spare_$island
             }
         }
         move {
@@ -233,7 +237,7 @@ foreach group $order {
                         lappend points [pin_centre [[$block findInst $inst] findITerm $load]]
                     }
                 }
-                dict for {other point} $placed_at {
+                dict for {other point} [expr {$group in $by_pins ? {} : $placed_at}] {
                     if {$net in [dict get $point nets]} {
                         lappend points [dict get $point centre]
                     }
@@ -361,8 +365,25 @@ foreach gate $gates {
         $iterm connect $net
     }
 }
-# a flip-flop with SI=scan goes into the chain link of the nearest chain flip-flop B: it takes
-# B's scan input and enable, and B's scan input moves to its output
+# a flip-flop with SI=scan goes into the chain link of the nearest flip-flop B on one of the shortest
+# chains, so that the chains stay within one flip-flop of each other: it takes B's scan input and
+# enable, and B's scan input moves to its output
+set chain_of [dict create]
+set file [open $::env(ECO_CHAINS)]
+set index -1
+foreach line [split [read $file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "chain"} {
+        incr index
+    } elseif {[llength $words] == 1 && ![string match #* $line]} {
+        dict set chain_of [lindex $words 0] $index
+    }
+}
+close $file
+set chain_length [dict create]
+dict for {flop chain} $chain_of {
+    dict incr chain_length $chain
+}
 set stitched {}
 foreach gate $gates {
     lassign $gate name kind pins
@@ -374,6 +395,7 @@ foreach gate $gates {
     }
     set flop [lindex [dict get $mapping $name] 0]
     set origin [pin_centre [$flop findITerm CLK]]
+    set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
     set best {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
@@ -384,11 +406,18 @@ foreach gate $gates {
         if {$si eq "NULL" || [string match spare_* [$si getName]]} {
             continue
         }
+        set plain [string map {\\ {}} [$inst getName]]
+        if {![dict exists $chain_of $plain] || [dict get $chain_length [dict get $chain_of $plain]] > $shortest} {
+            continue
+        }
         set point [pin_centre [$inst findITerm CLK]]
         set distance [expr {abs([lindex $point 0] - [lindex $origin 0]) + abs([lindex $point 1] - [lindex $origin 1])}]
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $inst $distance]
         }
+    }
+    if {$best eq ""} {
+        error "eco: no chain link for $name"
     }
     lassign $best next distance
     foreach pin {SI SE} {
@@ -400,8 +429,11 @@ foreach gate $gates {
     set iterm [$next findITerm SI]
     $iterm disconnect
     $iterm connect [$block findNet [dict get $pins QN]]
-    lappend stitched [list [$flop getName] [$next getName]]
-    puts "eco: $name ([$flop getName]) stitched ahead of [$next getName], [format %.1f [dbu $distance]] um"
+    set plain [string map {\\ {}} [$next getName]]
+    dict incr chain_length [dict get $chain_of $plain]
+    lappend stitched [list [$flop getName] $plain]
+    puts "eco: $name ([$flop getName]) stitched ahead of $plain in chain [dict get $chain_of $plain],\
+        [format %.1f [dbu $distance]] um"
 }
 
 # the chains with the stitched flip-flops, for the scan shift check
@@ -424,6 +456,12 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+set listed [concat {*}[lmap chain $chains {lindex $chain 1}]]
+foreach pair $stitched {
+    if {[lindex $pair 0] ni $listed} {
+        error "eco: [lindex $pair 0] is stitched but not in the chain file"
+    }
+}
 set file [open $build/scan_chains.txt w]
 puts $file "# chain length inverted scan_in scan_out, then the flops from scan_in on"
 set index 0
