@@ -41,3 +41,27 @@ test-equivalence: equivalence-inputs
 	@$(call eq_job,$(EQ_BAD))
 	@echo "equivalence, bad netlist: $(EQ_BAD)"
 	@$(call eq_run_expect_difference,$(EQ_BAD))
+
+# an ECO's final netlist against its patched RTL, a proof with the release's synthesis as hints
+EQ_ECO = $(EQ_BUILD)/eco_$(ECO)
+# the routed layout also holds filler, which has no function
+EQ_FILL_CELLS = FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+.PHONY: eco-equivalence
+eco-equivalence:
+	@$(MAKE) --no-print-directory metal-eco eco-source
+	@rm -rf $(EQ_ECO)/in && mkdir -p $(EQ_ECO)/in
+	@STAGE_DB=$(ECO_BUILD)/final/isu.odb NETLIST_OUT=$(EQ_ECO)/isu_eco.v $(PNR) $(PNR_FLAGS) \
+	    scripts/write_netlist.tcl > $(EQ_ECO)/write_netlist.log 2>&1 || { cat $(EQ_ECO)/write_netlist.log; exit 1; }
+	@$(PYTHON) scripts/eq_netlist.py --top $(EQ_TOP) $(addprefix --port ,$(EQ_DROPPED_PORTS)) \
+	    $(addprefix --cell ,$(EQ_PHYSICAL_CELLS) $(EQ_FILL_CELLS)) \
+	    $$(awk '/^spare_/ {spare = $$1} /^# / && $$3 == "flop" {print "--rename", spare "=" $$2 "$$_SDFFE_PP0P_"}' \
+	        $(ECO_BUILD)/reports/eco_spares.txt) $(EQ_ECO)/isu_eco.v $(EQ_ECO)/in/net.v
+	@$(MAKE) --no-print-directory eq-eco-reference EQ_RTL="$(ECO_RTL_FILES)"
+	@cp -r $(EQ_HINTS) $(EQ_ECO)/in/stages
+	@$(call eq_job,$(EQ_ECO))
+	@echo "equivalence: $(EQ_ECO)"
+	@$(call eq_run,$(EQ_ECO))
+
+.PHONY: eq-eco-reference
+eq-eco-reference:
+	@$(call eq_reference,$(EQ_ECO))

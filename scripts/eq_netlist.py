@@ -35,6 +35,19 @@ def drop_cells(text, masters):
     return text
 
 
+def rename_cells(text, pairs):
+    # a register that an ECO built from a spare flip-flop takes the name of the RTL register it holds
+    for pair in pairs:
+        old, _, new = pair.partition("=")
+        instance = re.compile(r"^([ \t]*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        escaped = "\\" + new + " " if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", new) else new
+        text, count = instance.subn(lambda match: match.group(1) + escaped + match.group(2), text)
+        if count != 1:
+            sys.exit(f"eq_netlist: {old} names {count} instances, not one")
+        print(f"eq_netlist: {old} renamed {new}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Copy a netlist for the equivalence check, with output ports left out and unconnected cells removed.")
@@ -43,6 +56,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", default=[], help="output port to leave out")
     parser.add_argument("--cell", action="append", default=[], help="master of physical-only cells to remove")
+    parser.add_argument("--rename", action="append", default=[], help="OLD=NEW, an instance to rename")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -50,6 +64,7 @@ def main():
     if args.port:
         text = drop_ports(text, args.top, args.port)
     text = drop_cells(text, args.cell)
+    text = rename_cells(text, args.rename)
     with open(args.output, "w") as target:
         target.write(text)
 
