@@ -461,8 +461,8 @@ checkpoint is in use, a packet is never applied on a wrong path.
      - invert bit 0 of the free-list signature S
      - ignored
    * - 7
-     - set the error mask (from release 1.3; illegal before), in effect from
-       R + 1
+     - set the error mask (from release 1.3; illegal before), held from R + 1
+       (see Error mask)
      - any, bit i masks class i
    * - 8 to 15
      - illegal
@@ -470,7 +470,8 @@ checkpoint is in use, a packet is never applied on a wrong path.
 
 A packet with an illegal command or an out-of-range value is ignored and
 reported as error class 5. Every value of command 7 is legal, so from release
-1.3 a command 7 is never reported. Commands 3 and 6 invert, so two of them on the same
+1.3 a packet (kind 1) with command 7 is never reported. A reserved kind whose
+command field holds 7 is still class 5 and writes no mask. Commands 3 and 6 invert, so two of them on the same
 bit in one group cancel. Commands 4 and 5 arm an injection, and a second one
 before it is used changes nothing. A checkpoint write dropped by a restore
 does not use up a pending command 4. When the group of a command 3 also writes that map
@@ -485,7 +486,8 @@ Errors
 
 ``err_report`` is a register with one sticky bit for each class. A bit is set
 by its event and cleared by reset or by a packet with command 2. When an event
-and the clear fall on the same end of cycle, the bit is set.
+and the clear fall on the same end of cycle, the bit is set, unless the class
+is masked (from release 1.3, see Error mask).
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +567,8 @@ the old mask.
      - R from Rm + 1
    * - 1
      - checkpoint parity
-     - restore read in M + 2 up to Rm
+     - restore in M + 2 up to Rm (a packet waits while a checkpoint is in
+       use, so Rm is never M + 1 or M + 2)
      - M + 2 from Rm + 1
    * - 2
      - free-list signature

@@ -61,7 +61,7 @@ group mask_0
 gate mask_0_2 oai22 A1=select_2_n A2=_024888_ B1=select_2_p B2=mask_0_1 Y=mask_0_2
 gate mask_0_3 aoi22 A1=select_3_p A2=net597 B1=select_3_n B2=mask_0_2 Y=mask_0_3
 gate mask_next_0 oai22 A1=fire_n A2=mask_0_3 B1=fire_or_reset B2=mask_n_0 Y=mask_next_0
-gate mask_0 flop D=mask_next_0 SI=scan SE=scan QN=mask_n_0
+gate u_error.mask[0] flop D=mask_next_0 SI=scan SE=scan QN=mask_n_0
 
 group mask_1_low
 gate mask_1_0 oai22 A1=select_0_n A2=_024821_ B1=select_0_p B2=mask_n_1 Y=mask_1_0
@@ -71,7 +71,7 @@ group mask_1
 gate mask_1_2 oai22 A1=select_2_n A2=net8574 B1=select_2_p B2=mask_1_1 Y=mask_1_2
 gate mask_1_3 aoi22 A1=select_3_p A2=net598 B1=select_3_n B2=mask_1_2 Y=mask_1_3
 gate mask_next_1 oai22 A1=fire_n A2=mask_1_3 B1=fire_or_reset B2=mask_n_1 Y=mask_next_1
-gate mask_1 flop D=mask_next_1 SI=scan SE=scan QN=mask_n_1
+gate u_error.mask[1] flop D=mask_next_1 SI=scan SE=scan QN=mask_n_1
 
 group mask_2_low
 gate mask_2_0 oai22 A1=select_0_n A2=net5366 B1=select_0_p B2=mask_n_2 Y=mask_2_0
@@ -81,7 +81,7 @@ group mask_2
 gate mask_2_2 oai22 A1=select_2_n A2=net561 B1=select_2_p B2=mask_2_1 Y=mask_2_2
 gate mask_2_3 aoi22 A1=select_3_p A2=net564 B1=select_3_n B2=mask_2_2 Y=mask_2_3
 gate mask_next_2 oai22 A1=fire_n A2=mask_2_3 B1=fire_or_reset B2=mask_n_2 Y=mask_next_2
-gate mask_2 flop D=mask_next_2 SI=scan SE=scan QN=mask_n_2
+gate u_error.mask[2] flop D=mask_next_2 SI=scan SE=scan QN=mask_n_2
 
 group mask_3_low
 gate mask_3_0 oai22 A1=select_0_n A2=_024824_ B1=select_0_p B2=mask_n_3 Y=mask_3_0
@@ -91,7 +91,7 @@ group mask_3
 gate mask_3_2 oai22 A1=select_2_n A2=_024895_ B1=select_2_p B2=mask_3_1 Y=mask_3_2
 gate mask_3_3 aoi22 A1=select_3_p A2=_024932_ B1=select_3_n B2=mask_3_2 Y=mask_3_3
 gate mask_next_3 oai22 A1=fire_n A2=mask_3_3 B1=fire_or_reset B2=mask_n_3 Y=mask_next_3
-gate mask_3 flop D=mask_next_3 SI=scan SE=scan QN=mask_n_3
+gate u_error.mask[3] flop D=mask_next_3 SI=scan SE=scan QN=mask_n_3
 
 group mask_4_low
 gate mask_4_0_value inv A=net5363 Y=mask_4_0_value
@@ -102,7 +102,7 @@ group mask_4
 gate mask_4_2 oai22 A1=select_2_n A2=_024898_ B1=select_2_p B2=mask_4_1 Y=mask_4_2
 gate mask_4_3 aoi22 A1=select_3_p A2=_024934_ B1=select_3_n B2=mask_4_2 Y=mask_4_3
 gate mask_next_4 oai22 A1=fire_n A2=mask_4_3 B1=fire_or_reset B2=mask_n_4 Y=mask_next_4
-gate mask_4 flop D=mask_next_4 SI=scan SE=scan QN=mask_n_4
+gate u_error.mask[4] flop D=mask_next_4 SI=scan SE=scan QN=mask_n_4
 
 group mask_5_low
 gate mask_5_0 oai22 A1=select_0_n A2=_024827_ B1=select_0_p B2=mask_n_5 Y=mask_5_0
@@ -112,7 +112,7 @@ group mask_5
 gate mask_5_2 ao22 A1=select_2_p A2=net563 B1=select_2_n B2=mask_5_1 Y=mask_5_2
 gate mask_5_3 aoi22 A1=select_3_p A2=_024935_ B1=select_3_n B2=mask_5_2 Y=mask_5_3
 gate mask_next_5 oai22 A1=fire_n A2=mask_5_3 B1=fire_or_reset B2=mask_n_5 Y=mask_next_5
-gate mask_5 flop D=mask_next_5 SI=scan SE=scan QN=mask_n_5
+gate u_error.mask[5] flop D=mask_next_5 SI=scan SE=scan QN=mask_n_5
 
 group mask_6_low
 gate mask_6_0_value inv A=_024828_ Y=mask_6_0_value
@@ -123,7 +123,7 @@ group mask_6
 gate mask_6_2 ao22 A1=select_2_p A2=_024900_ B1=select_2_n B2=mask_6_1 Y=mask_6_2
 gate mask_6_3 aoi22 A1=select_3_p A2=_024936_ B1=select_3_n B2=mask_6_2 Y=mask_6_3
 gate mask_next_6 oai22 A1=fire_n A2=mask_6_3 B1=fire_or_reset B2=mask_n_6 Y=mask_next_6
-gate mask_6 flop D=mask_next_6 SI=scan SE=scan QN=mask_n_6
+gate u_error.mask[6] flop D=mask_next_6 SI=scan SE=scan QN=mask_n_6
 
 group mask_7_low
 gate mask_7_0_value inv A=_024829_ Y=mask_7_0_value
@@ -134,7 +134,7 @@ group mask_7
 gate mask_7_2 ao22 A1=select_2_p A2=_024901_ B1=select_2_n B2=mask_7_1 Y=mask_7_2
 gate mask_7_3 aoi22 A1=select_3_p A2=_024937_ B1=select_3_n B2=mask_7_2 Y=mask_7_3
 gate mask_next_7 oai22 A1=fire_n A2=mask_7_3 B1=fire_or_reset B2=mask_n_7 Y=mask_next_7
-gate mask_7 flop D=mask_next_7 SI=scan SE=scan QN=mask_n_7
+gate u_error.mask[7] flop D=mask_next_7 SI=scan SE=scan QN=mask_n_7
 
 group select_0
 gate select_0_1_0 nor2 A=_024814_ B=_024816_ Y=select_0_1_0

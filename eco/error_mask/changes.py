@@ -71,9 +71,9 @@ class Netlist:
         self.lines = []
         self.count = {}
 
-    def group(self, name, island=None):
+    def group(self, name, island=None, pins=False):
         island = island or PINNED.get(name)
-        self.lines.append(f"group {name}" + (f" island={island}" if island else ""))
+        self.lines.append(f"group {name}" + (f" island={island}" if island else "") + (" pins" if pins else ""))
         if getattr(self, "pending", None):
             self.lines.append(self.pending)
             self.pending = None
@@ -254,6 +254,7 @@ def build():
         for slot, (kind, value) in enumerate(zip(plan, data)):
             if slot == 2:
                 net.group(f"mask_{bit}")
+
             before, wanted, after = STAGES[kind]
             out = f"mask_{bit}_{slot}"
             value.need(net, wanted, f"mask_{bit}_{slot}_value")
@@ -265,7 +266,7 @@ def build():
             previous = Signal(positive=out) if after == "p" else Signal(negative=out)
         net.gate(f"mask_next_{bit}", "oai22", A1="fire_n", A2=previous.n, B1="fire_or_reset", B2=f"mask_n_{bit}",
                  Y=f"mask_next_{bit}")
-        net.gate(f"mask_{bit}", "flop", D=f"mask_next_{bit}", SI="scan", SE="scan", QN=f"mask_n_{bit}")
+        net.gate(f"u_error.mask[{bit}]", "flop", D=f"mask_next_{bit}", SI="scan", SE="scan", QN=f"mask_n_{bit}")
     return net
 
 
