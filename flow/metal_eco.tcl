@@ -380,6 +380,37 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+set scan_link_reach 20
+proc scan_buffer {point input output} {
+    set best {}
+    dict for {island centre} $::centres {
+        if {![dict exists $::free $island/buf] || [llength [dict get $::free $island/buf]] == 0} {
+            continue
+        }
+        set distance [expr {abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1])}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $island $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no free buffer for the scan link $output"
+    }
+    lassign $best island distance
+    set spares [dict get $::free $island/buf]
+    set inst [lindex $spares 0]
+    dict set ::free $island/buf [lrange $spares 1 end]
+    $inst setDoNotTouch 0
+    set pin [$inst findITerm A]
+    [$pin getNet] setDoNotTouch 0
+    $pin disconnect
+    $pin connect $input
+    set net [odb::dbNet_create [ord::get_db_block] $output]
+    [$inst findITerm Y] connect $net
+    set report [open $::build/reports/eco_spares.txt a]
+    puts $report "[$inst getName]\n# $output buf $island [format %.1f [dbu $distance]] group scan"
+    close $report
+    return $net
+}
 set chain_length [dict create]
 dict for {flop chain} $chain_of {
     dict incr chain_length $chain
@@ -420,15 +451,24 @@ foreach gate $gates {
         error "eco: no chain link for $name"
     }
     lassign $best next distance
-    foreach pin {SI SE} {
-        set iterm [$flop findITerm $pin]
-        set net [[$next findITerm $pin] getNet]
-        $iterm disconnect
-        $iterm connect $net
+    set scan_in [[$next findITerm SI] getNet]
+    set scan_out [$block findNet [dict get $pins QN]]
+
+    # a long link gets a spare buffer beside each flip-flop, which drives the long wire in its place
+    if {$distance > [um $scan_link_reach]} {
+        set driver [lindex [lmap iterm [$scan_in getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set scan_in [scan_buffer [pin_centre $driver] $scan_in [dict get $pins QN]_scan_in]
+        set scan_out [scan_buffer [pin_centre [$flop findITerm QN]] $scan_out [dict get $pins QN]_scan_out]
     }
+    set iterm [$flop findITerm SI]
+    $iterm disconnect
+    $iterm connect $scan_in
+    set iterm [$flop findITerm SE]
+    $iterm disconnect
+    $iterm connect [[$next findITerm SE] getNet]
     set iterm [$next findITerm SI]
     $iterm disconnect
-    $iterm connect [$block findNet [dict get $pins QN]]
+    $iterm connect $scan_out
     set plain [string map {\\ {}} [$next getName]]
     dict incr chain_length [dict get $chain_of $plain]
     lappend stitched [list [$flop getName] $plain]

@@ -2,23 +2,27 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_DIR = build/kit
 
-# Release 1.2, the default, closes at the 900 MHz grade (clk_core at 1111 ps) with spare islands and
-# the rebalanced tree, and the same layout serves both levels, isu at 800 MHz and isu_900.
+# Release 1.3, the default, is release 1.2's layout with the metal-only ECO eco/error_mask. Release
+# 1.2 closes at the 900 MHz grade (clk_core at 1111 ps) with spare islands and the rebalanced tree,
+# and the same layout serves both levels, isu at 800 MHz and isu_900.
 # RELEASE=1.1 and RELEASE=1.0 rebuild the earlier layouts in folders of their own: 1.1 at 900 MHz
 # and 1.0 at 800 MHz, both without spares and with the tree as the builder leaves it.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 RELEASE_GRADE_1.0 = 800
 RELEASE_GRADE_1.1 = 900
 RELEASE_GRADE_1.2 = 900
+RELEASE_GRADE_1.3 = 900
+RELEASE_ECO_1.3 = error_mask
+RELEASE_ECO = $(RELEASE_ECO_$(RELEASE))
 GRADE = $(RELEASE_GRADE_$(RELEASE))
 ifeq ($(GRADE),)
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 GRADE_PERIOD_PS_800 = 1250
 GRADE_PERIOD_PS_900 = 1111
 CLOCK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
 RELEASE_SETTINGS = $(wildcard flow/release_$(RELEASE).tcl)
-ifneq ($(RELEASE),1.2)
+ifneq ($(filter 1.0 1.1,$(RELEASE)),)
 FLOW_BUILD ?= build/flow_$(RELEASE)
 endif
 
@@ -187,14 +191,14 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 
 # metal-only ECO on the released layout: make metal-eco ECO=NAME takes eco/NAME.eco into build/eco_NAME,
 # with the release's synthesis netlist beside it for the sign-off
-ECO ?= drill
+ECO ?= $(if $(RELEASE_ECO),$(RELEASE_ECO),drill)
 ECO_LIST = $(firstword $(wildcard eco/$(ECO)/changes.eco) eco/$(ECO).eco)
 ECO_BUILD ?= build/eco_$(ECO)
 .PHONY: metal-eco
 metal-eco: $(ECO_BUILD)/final/isu.gds
 
 $(eval $(call content_stamp,eco_$(ECO),$(FINAL)/isu.def $(ECO_LIST) $(COMMON) $(FAST_LIBS) $(wildcard flow/metal_eco*.tcl) scripts/eco_hold_nets.py,$(PNR_VERSION) $(CORNER_ENV) $(ECO_BUILD)))
-$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO)) $(ECO_BUILD)/synth/isu.v
+$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO)) | $(ECO_BUILD)/synth/isu.v
 	@mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/reports
 	@date +%s > $(ECO_BUILD)/reports/eco_started
 	@echo "router: metal-only ECO $(ECO_LIST) into $(ECO_BUILD)"
@@ -264,6 +268,44 @@ eco-signoff: metal-eco
 	done; \
 	$(MAKE) --no-print-directory eco-check || status=1; exit $$status
 
+# the own checks on an ECO's layout: floorplan and spares with the spares taken, scan shift through
+# the ECO's chains, the four-state reset simulation of the patched RTL and the clock report
+.PHONY: eco-own-checks eco-scan eco-xprop eco-clock-report
+ECO_CONES = $(wildcard $(ECO_DIR)/cones.txt)
+eco-own-checks:
+	@status=0; for check in eco-check eco-scan eco-xprop eco-clock-report $(if $(ECO_CONES),eco-cones test-eco-cones); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+ECO_SCAN_NETLIST = $(CHECK_BUILD)/scan_$(ECO)/isu_eco.v
+eco-scan: $(ECO_BUILD)/final/isu.def
+	@mkdir -p $(dir $(ECO_SCAN_NETLIST))
+	@STAGE_DB=$(ECO_BUILD)/final/isu.odb NETLIST_OUT=$(ECO_SCAN_NETLIST) $(PNR) $(PNR_FLAGS) \
+	    scripts/write_netlist.tcl > $(CHECK_BUILD)/scan_$(ECO)/write_netlist.log 2>&1 \
+	    || { cat $(CHECK_BUILD)/scan_$(ECO)/write_netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_shift.py --chains $(ECO_BUILD)/scan_chains.txt --netlist $(ECO_SCAN_NETLIST) \
+	    --out $(CHECK_BUILD)/scan_$(ECO) $(SCAN_CHECK)
+
+# the registers that the sign-off's equivalence check leaves undecided keep the release's cones,
+# which the release's own sign-off proved; a copy with a gate's inputs swapped must fail
+.PHONY: eco-cones test-eco-cones
+eco-cones: $(ECO_BUILD)/final/isu.def
+	$(PYTHON) scripts/eco_cones.py --release $(FINAL)/isu.v --eco $(ECO_BUILD)/final/isu.v --changes $(ECO_LIST) \
+	    $$(grep -v '^#' $(ECO_CONES) | sed 's/^/--register /')
+
+test-eco-cones: $(ECO_BUILD)/final/isu.def
+	$(PYTHON) tests/eco_cones_bad.py --release $(FINAL)/isu.v --eco $(ECO_BUILD)/final/isu.v --changes $(ECO_LIST) \
+	    --registers $(ECO_CONES) --out $(CHECK_BUILD)/eco_cones_bad
+
+eco-xprop: $(ECO_SOURCE)/design.json
+	$(PYTHON) scripts/xprop.py --files $(ECO_RTL_FILES) $(wildcard models/*.v) --out $(CHECK_BUILD)/xprop_$(ECO) --sim "$(SIM_RUN)"
+
+eco-clock-report: $(ECO_BUILD)/final/isu.def
+	@mkdir -p $(ECO_BUILD)/reports/clock_final
+	@$(CORNER_ENV) FLOW_BUILD=$(ECO_BUILD) TYPICAL_LIBS="$(TT_LIBS)" CLOCK_STAGE=final/isu $(PNR) $(PNR_FLAGS) \
+	    flow/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1 || { tail -20 $(ECO_BUILD)/clock_report.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/clock_final/isu.txt
+
 # the floorplan, scan and spare checks on the ECO's layout, with the spares that it took
 .PHONY: eco-check
 eco-check: ECO_REPORT = $(ECO_BUILD)/reports/eco_spares.txt
@@ -277,11 +319,22 @@ OWN_CHECKS = check-floorplan check-scan check-xprop clock-report
 # both speed grades, on the same layout
 LEVELS = isu isu_900
 
+ifeq ($(RELEASE_ECO),)
 signoff: final handoff
 	@status=0; for level in $(LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
 	done; \
 	$(MAKE) --no-print-directory CHECK_STAGE=final/isu $(OWN_CHECKS) || status=1; exit $$status
+else
+# a release made by an ECO: the base release is rebuilt, the ECO applied, and both ECO levels and
+# the own checks run on the ECO's layout
+signoff: final eco-handoff
+	@status=0; for level in $(ECO_LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml -D flow=$(ECO_BUILD) \
+	        -D release=$(FLOW_BUILD) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+endif
 
 # a release: the same run with the release bars, in which nothing may be open
 .PHONY: release
@@ -312,6 +365,7 @@ ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
 
 # hand-off views of the final layout, one corner a session, on the sign-off's extraction
 HANDOFF ?= build/handoff
+HANDOFF_BUILD ?= $(FLOW_BUILD)
 HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 # the abstract and the timing views are committed, and the sign-off compares them with these
 COMMITTED_VIEWS = views/isu.lef views/isu_SS.lib views/isu_FF.lib
@@ -319,23 +373,35 @@ COMMITTED_VIEWS = views/isu.lef views/isu_SS.lib views/isu_FF.lib
 # one timing view: the writer's model, then its clock-to-output derates and missed input paths
 # from the flat timing of the same session
 define handoff_view
-	@$(CORNER_ENV) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_SPEF=$(HANDOFF)/isu_$(1).spef \
+	@$(CORNER_ENV) FLOW_BUILD=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(2)" HANDOFF_SPEF=$(HANDOFF)/isu_$(1).spef \
 	    $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(HANDOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
 	@$(PYTHON) scripts/view_arcs.py --model $(HANDOFF)/isu_$(1)_model.lib --flat $(HANDOFF)/isu_$(1)_flat.tsv \
 	    --title "/* timing view of isu at $(1), written by make handoff from the final layout */" \
 	    --out $(HANDOFF)/isu_$(1).lib >> $(HANDOFF)/$(1).log 2>&1 || { tail -5 $(HANDOFF)/$(1).log; exit 1; }
 endef
 
-.PHONY: handoff update-views
+.PHONY: handoff handoff-views update-views eco-handoff update-eco-views
 handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	@mkdir -p $(HANDOFF)
-	@$(CORNER_ENV) HANDOFF_DEF=$(FINAL)/isu.def HANDOFF_SPEF=$(HANDOFF)/isu_SS.spef $(OPENROAD) -no_init -no_splash -exit \
+	@$(CORNER_ENV) HANDOFF_DEF=$(HANDOFF_BUILD)/final/isu.def HANDOFF_SPEF=$(HANDOFF)/isu_SS.spef $(OPENROAD) -no_init -no_splash -exit \
 	    flow/handoff_parasitics.tcl > $(HANDOFF)/parasitics.log 2>&1 || { tail -20 $(HANDOFF)/parasitics.log; exit 1; }
 	@cp $(HANDOFF)/isu_SS.spef $(HANDOFF)/isu_FF.spef
 	$(call handoff_view,SS,$(STD_LIBS))
 	$(call handoff_view,FF,$(FAST_LIBS))
-	@cp $(FINAL)/isu.gds $(HANDOFF_SDC) $(HANDOFF)/
+	@cp $(HANDOFF_BUILD)/final/isu.gds $(HANDOFF_SDC) $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# an ECO's views, from its own layout, committed under views/NAME
+eco-handoff: $(ECO_BUILD)/final/isu.gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(ECO_BUILD) HANDOFF=$(ECO_BUILD)/handoff
+
+update-eco-views: eco-handoff
+	@mkdir -p views/$(ECO)
+	@cp $(COMMITTED_VIEWS:views/%=$(ECO_BUILD)/handoff/%) views/$(ECO)/
+	@git status --short views/$(ECO)
 
 # after a change of the layout: copy the new views into the tree and commit them
 update-views: handoff

@@ -1,42 +1,42 @@
 # written by eco/error_mask/changes.py: the error mask of release 1.3 on spare cells
-# 14 ao22, 13 aoi22, 10 buf, 8 flop, 14 inv, 13 nand2, 22 nor2, 21 oai22
+# 14 ao22, 13 aoi22, 18 buf, 8 flop, 14 inv, 13 nand2, 22 nor2, 21 oai22
 avoid spare_c3_r0_ao22_1
 
 group report_0
 # a masked class keeps its bit unless cleared or reset: D = (next & ~mask) | (bit & ~clear & ~reset),
 # or the event itself is masked where it enters the next state
-gate report_mask_0 ao22 A1=_046574_ A2=mask_n_0 B1=net482 B2=hold_west Y=report_next_0
+gate report_mask_0 ao22 A1=_046574_ A2=mask_far_0 B1=net482 B2=hold_west Y=report_next_0
 move u_error.err_report[0]$_SDFF_PP0_/D report_next_0
 
 group report_1
-gate report_mask_1 ao22 A1=_046951_ A2=mask_n_1 B1=net483 B2=hold_west Y=report_next_1
+gate report_mask_1 ao22 A1=_046951_ A2=mask_far_1 B1=net483 B2=hold_west Y=report_next_1
 move u_error.err_report[1]$_SDFF_PP0_/D report_next_1
 
 group report_2
-gate report_event_2 ao22 A1=_037764_ A2=mask_n_2 B1=0 B2=0 Y=report_event_2
+gate report_event_2 ao22 A1=_037764_ A2=mask_far_2 B1=0 B2=0 Y=report_event_2
 move _087312_/B2 report_event_2
 
 group report_3
 gate report_bit_3 inv A=_005518_ Y=report_bit_3
-gate report_mask_3 ao22 A1=_046523_ A2=mask_n_3 B1=report_bit_3 B2=hold_east Y=report_next_3
+gate report_mask_3 ao22 A1=_046523_ A2=mask_far_3 B1=report_bit_3 B2=hold_east Y=report_next_3
 move u_error.err_report[3]$_SDFF_PP0_/D report_next_3
 
 group report_4
 gate report_bit_4 inv A=_005519_ Y=report_bit_4
-gate report_mask_4 ao22 A1=_047098_ A2=mask_n_4 B1=report_bit_4 B2=hold_east Y=report_next_4
+gate report_mask_4 ao22 A1=_047098_ A2=mask_far_4 B1=report_bit_4 B2=hold_east Y=report_next_4
 move u_error.err_report[4]$_SDFF_PP0_/D report_next_4
 
 group report_5
-gate report_mask_5 ao22 A1=_045360_ A2=mask_n_5 B1=net487 B2=hold_west Y=report_next_5
+gate report_mask_5 ao22 A1=_045360_ A2=mask_far_5 B1=net487 B2=hold_west Y=report_next_5
 move u_error.err_report[5]$_SDFF_PP0_/D report_next_5
 
 group report_6
 gate report_bit_6 inv A=_005521_ Y=report_bit_6
-gate report_mask_6 ao22 A1=_046345_ A2=mask_n_6 B1=report_bit_6 B2=hold_east Y=report_next_6
+gate report_mask_6 ao22 A1=_046345_ A2=mask_far_6 B1=report_bit_6 B2=hold_east Y=report_next_6
 move u_error.err_report[6]$_SDFF_PP0_/D report_next_6
 
 group report_7
-gate report_mask_7 ao22 A1=_045361_ A2=mask_n_7 B1=net491 B2=hold_west Y=report_next_7
+gate report_mask_7 ao22 A1=_045361_ A2=mask_far_7 B1=net491 B2=hold_west Y=report_next_7
 move u_error.err_report[7]$_SDFF_PP0_/D report_next_7
 
 group hold_west
@@ -54,7 +54,7 @@ gate fire_or_reset buf A=fire_or_reset_raw Y=fire_or_reset
 group mask_0_low
 # mask_next = fire & any select ? value of the highest selected slot : mask, 0 in reset
 gate mask_0_0_value inv A=net515 Y=mask_0_0_value
-gate mask_0_0 oai22 A1=select_0_n A2=mask_0_0_value B1=select_0_p B2=mask_n_0 Y=mask_0_0
+gate mask_0_0 oai22 A1=select_0_n A2=mask_0_0_value B1=select_0_p B2=mask_far_0 Y=mask_0_0
 gate mask_0_1 aoi22 A1=select_1_p A2=net8532 B1=select_1_n B2=mask_0_0 Y=mask_0_1
 
 group mask_0
@@ -62,9 +62,10 @@ gate mask_0_2 oai22 A1=select_2_n A2=_024888_ B1=select_2_p B2=mask_0_1 Y=mask_0
 gate mask_0_3 aoi22 A1=select_3_p A2=net597 B1=select_3_n B2=mask_0_2 Y=mask_0_3
 gate mask_next_0 oai22 A1=fire_n A2=mask_0_3 B1=fire_or_reset B2=mask_n_0 Y=mask_next_0
 gate u_error.mask[0] flop D=mask_next_0 SI=scan SE=scan QN=mask_n_0
+gate mask_far_0 buf A=mask_n_0 Y=mask_far_0
 
 group mask_1_low
-gate mask_1_0 oai22 A1=select_0_n A2=_024821_ B1=select_0_p B2=mask_n_1 Y=mask_1_0
+gate mask_1_0 oai22 A1=select_0_n A2=_024821_ B1=select_0_p B2=mask_far_1 Y=mask_1_0
 gate mask_1_1 aoi22 A1=select_1_p A2=net518 B1=select_1_n B2=mask_1_0 Y=mask_1_1
 
 group mask_1
@@ -72,9 +73,10 @@ gate mask_1_2 oai22 A1=select_2_n A2=net8574 B1=select_2_p B2=mask_1_1 Y=mask_1_
 gate mask_1_3 aoi22 A1=select_3_p A2=net598 B1=select_3_n B2=mask_1_2 Y=mask_1_3
 gate mask_next_1 oai22 A1=fire_n A2=mask_1_3 B1=fire_or_reset B2=mask_n_1 Y=mask_next_1
 gate u_error.mask[1] flop D=mask_next_1 SI=scan SE=scan QN=mask_n_1
+gate mask_far_1 buf A=mask_n_1 Y=mask_far_1
 
 group mask_2_low
-gate mask_2_0 oai22 A1=select_0_n A2=net5366 B1=select_0_p B2=mask_n_2 Y=mask_2_0
+gate mask_2_0 oai22 A1=select_0_n A2=net5366 B1=select_0_p B2=mask_far_2 Y=mask_2_0
 gate mask_2_1 aoi22 A1=select_1_p A2=_024855_ B1=select_1_n B2=mask_2_0 Y=mask_2_1
 
 group mask_2
@@ -82,9 +84,10 @@ gate mask_2_2 oai22 A1=select_2_n A2=net561 B1=select_2_p B2=mask_2_1 Y=mask_2_2
 gate mask_2_3 aoi22 A1=select_3_p A2=net564 B1=select_3_n B2=mask_2_2 Y=mask_2_3
 gate mask_next_2 oai22 A1=fire_n A2=mask_2_3 B1=fire_or_reset B2=mask_n_2 Y=mask_next_2
 gate u_error.mask[2] flop D=mask_next_2 SI=scan SE=scan QN=mask_n_2
+gate mask_far_2 buf A=mask_n_2 Y=mask_far_2
 
 group mask_3_low
-gate mask_3_0 oai22 A1=select_0_n A2=_024824_ B1=select_0_p B2=mask_n_3 Y=mask_3_0
+gate mask_3_0 oai22 A1=select_0_n A2=_024824_ B1=select_0_p B2=mask_far_3 Y=mask_3_0
 gate mask_3_1 aoi22 A1=select_1_p A2=_024859_ B1=select_1_n B2=mask_3_0 Y=mask_3_1
 
 group mask_3
@@ -92,10 +95,11 @@ gate mask_3_2 oai22 A1=select_2_n A2=_024895_ B1=select_2_p B2=mask_3_1 Y=mask_3
 gate mask_3_3 aoi22 A1=select_3_p A2=_024932_ B1=select_3_n B2=mask_3_2 Y=mask_3_3
 gate mask_next_3 oai22 A1=fire_n A2=mask_3_3 B1=fire_or_reset B2=mask_n_3 Y=mask_next_3
 gate u_error.mask[3] flop D=mask_next_3 SI=scan SE=scan QN=mask_n_3
+gate mask_far_3 buf A=mask_n_3 Y=mask_far_3
 
 group mask_4_low
 gate mask_4_0_value inv A=net5363 Y=mask_4_0_value
-gate mask_4_0 oai22 A1=select_0_n A2=mask_4_0_value B1=select_0_p B2=mask_n_4 Y=mask_4_0
+gate mask_4_0 oai22 A1=select_0_n A2=mask_4_0_value B1=select_0_p B2=mask_far_4 Y=mask_4_0
 gate mask_4_1 aoi22 A1=select_1_p A2=net505 B1=select_1_n B2=mask_4_0 Y=mask_4_1
 
 group mask_4
@@ -103,9 +107,10 @@ gate mask_4_2 oai22 A1=select_2_n A2=_024898_ B1=select_2_p B2=mask_4_1 Y=mask_4
 gate mask_4_3 aoi22 A1=select_3_p A2=_024934_ B1=select_3_n B2=mask_4_2 Y=mask_4_3
 gate mask_next_4 oai22 A1=fire_n A2=mask_4_3 B1=fire_or_reset B2=mask_n_4 Y=mask_next_4
 gate u_error.mask[4] flop D=mask_next_4 SI=scan SE=scan QN=mask_n_4
+gate mask_far_4 buf A=mask_n_4 Y=mask_far_4
 
 group mask_5_low
-gate mask_5_0 oai22 A1=select_0_n A2=_024827_ B1=select_0_p B2=mask_n_5 Y=mask_5_0
+gate mask_5_0 oai22 A1=select_0_n A2=_024827_ B1=select_0_p B2=mask_far_5 Y=mask_5_0
 gate mask_5_1 ao22 A1=select_1_p A2=_024861_ B1=select_1_n B2=mask_5_0 Y=mask_5_1
 
 group mask_5
@@ -113,10 +118,11 @@ gate mask_5_2 ao22 A1=select_2_p A2=net563 B1=select_2_n B2=mask_5_1 Y=mask_5_2
 gate mask_5_3 aoi22 A1=select_3_p A2=_024935_ B1=select_3_n B2=mask_5_2 Y=mask_5_3
 gate mask_next_5 oai22 A1=fire_n A2=mask_5_3 B1=fire_or_reset B2=mask_n_5 Y=mask_next_5
 gate u_error.mask[5] flop D=mask_next_5 SI=scan SE=scan QN=mask_n_5
+gate mask_far_5 buf A=mask_n_5 Y=mask_far_5
 
 group mask_6_low
 gate mask_6_0_value inv A=_024828_ Y=mask_6_0_value
-gate mask_6_0 oai22 A1=select_0_n A2=mask_6_0_value B1=select_0_p B2=mask_n_6 Y=mask_6_0
+gate mask_6_0 oai22 A1=select_0_n A2=mask_6_0_value B1=select_0_p B2=mask_far_6 Y=mask_6_0
 gate mask_6_1 ao22 A1=select_1_p A2=_024863_ B1=select_1_n B2=mask_6_0 Y=mask_6_1
 
 group mask_6
@@ -124,10 +130,11 @@ gate mask_6_2 ao22 A1=select_2_p A2=_024900_ B1=select_2_n B2=mask_6_1 Y=mask_6_
 gate mask_6_3 aoi22 A1=select_3_p A2=_024936_ B1=select_3_n B2=mask_6_2 Y=mask_6_3
 gate mask_next_6 oai22 A1=fire_n A2=mask_6_3 B1=fire_or_reset B2=mask_n_6 Y=mask_next_6
 gate u_error.mask[6] flop D=mask_next_6 SI=scan SE=scan QN=mask_n_6
+gate mask_far_6 buf A=mask_n_6 Y=mask_far_6
 
 group mask_7_low
 gate mask_7_0_value inv A=_024829_ Y=mask_7_0_value
-gate mask_7_0 oai22 A1=select_0_n A2=mask_7_0_value B1=select_0_p B2=mask_n_7 Y=mask_7_0
+gate mask_7_0 oai22 A1=select_0_n A2=mask_7_0_value B1=select_0_p B2=mask_far_7 Y=mask_7_0
 gate mask_7_1 ao22 A1=select_1_p A2=_024864_ B1=select_1_n B2=mask_7_0 Y=mask_7_1
 
 group mask_7
@@ -135,6 +142,7 @@ gate mask_7_2 ao22 A1=select_2_p A2=_024901_ B1=select_2_n B2=mask_7_1 Y=mask_7_
 gate mask_7_3 aoi22 A1=select_3_p A2=_024937_ B1=select_3_n B2=mask_7_2 Y=mask_7_3
 gate mask_next_7 oai22 A1=fire_n A2=mask_7_3 B1=fire_or_reset B2=mask_n_7 Y=mask_next_7
 gate u_error.mask[7] flop D=mask_next_7 SI=scan SE=scan QN=mask_n_7
+gate mask_far_7 buf A=mask_n_7 Y=mask_far_7
 
 group select_0
 gate select_0_1_0 nor2 A=_024814_ B=_024816_ Y=select_0_1_0

@@ -186,7 +186,7 @@ def build():
         net.group(f"report_{bit}")
         if bit in EVENT:
             event, pin = EVENT[bit]
-            net.gate(f"report_event_{bit}", "ao22", A1=event, A2=f"mask_n_{bit}", B1=0, B2=0, Y=f"report_event_{bit}")
+            net.gate(f"report_event_{bit}", "ao22", A1=event, A2=f"mask_far_{bit}", B1=0, B2=0, Y=f"report_event_{bit}")
             net.move(pin, f"report_event_{bit}")
             continue
         out = REPORT_OUT[bit]
@@ -194,7 +194,7 @@ def build():
             out = f"report_bit_{bit}"
             net.gate(f"report_bit_{bit}", "inv", A=REPORT_OUT_N[bit], Y=out)
         hold = "hold_east" if bit in EAST else "hold_west"
-        net.gate(f"report_mask_{bit}", "ao22", A1=REPORT_NEXT[bit], A2=f"mask_n_{bit}", B1=out, B2=hold,
+        net.gate(f"report_mask_{bit}", "ao22", A1=REPORT_NEXT[bit], A2=f"mask_far_{bit}", B1=out, B2=hold,
                  Y=f"report_next_{bit}")
         net.move(f"{REPORT.format(bit)}/D", f"report_next_{bit}")
     for side in ("west", "east"):
@@ -250,7 +250,7 @@ def build():
         net.group(f"mask_{bit}_low")
         data = [literal(VALUE_TAPS[slot][bit]) for slot in range(4)]
         plan = mux_plan(data)
-        previous = Signal(negative=f"mask_n_{bit}")
+        previous = Signal(negative=f"mask_far_{bit}")
         for slot, (kind, value) in enumerate(zip(plan, data)):
             if slot == 2:
                 net.group(f"mask_{bit}")
@@ -267,6 +267,8 @@ def build():
         net.gate(f"mask_next_{bit}", "oai22", A1="fire_n", A2=previous.n, B1="fire_or_reset", B2=f"mask_n_{bit}",
                  Y=f"mask_next_{bit}")
         net.gate(f"u_error.mask[{bit}]", "flop", D=f"mask_next_{bit}", SI="scan", SE="scan", QN=f"mask_n_{bit}")
+        # the x1 flip-flop drives its own multiplexer input, and a buffer the report gate and slot 0's stage
+        net.gate(f"mask_far_{bit}", "buf", A=f"mask_n_{bit}", Y=f"mask_far_{bit}")
     return net
 
 
