@@ -21,3 +21,16 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# the ECO's hand-off views, committed under views/error_mask, are those of the ECO's layout
+[[rebuilt]]
+committed = "views/error_mask/isu.lef"
+built = "$flow/handoff/isu.lef"
+
+[[rebuilt]]
+committed = "views/error_mask/isu_SS.lib"
+built = "$flow/handoff/isu_SS.lib"
+
+[[rebuilt]]
+committed = "views/error_mask/isu_FF.lib"
+built = "$flow/handoff/isu_FF.lib"
