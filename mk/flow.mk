@@ -273,7 +273,7 @@ eco-signoff: metal-eco
 .PHONY: eco-own-checks eco-scan eco-xprop eco-clock-report
 ECO_CONES = $(wildcard $(ECO_DIR)/cones.txt)
 eco-own-checks:
-	@status=0; for check in eco-check eco-scan eco-xprop eco-clock-report $(if $(ECO_CONES),eco-cones test-eco-cones); do \
+	@status=0; for check in eco-check eco-scan eco-xprop eco-clock-report eco-masks $(if $(ECO_CONES),eco-cones test-eco-cones); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -285,6 +285,12 @@ eco-scan: $(ECO_BUILD)/final/isu.def
 	    || { cat $(CHECK_BUILD)/scan_$(ECO)/write_netlist.log; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --chains $(ECO_BUILD)/scan_chains.txt --netlist $(ECO_SCAN_NETLIST) \
 	    --out $(CHECK_BUILD)/scan_$(ECO) $(SCAN_CHECK)
+
+# the ECO's mask set: the metal and via layers whose shapes differ from the release's
+.PHONY: eco-masks
+eco-masks: $(ECO_BUILD)/final/isu.def
+	@$(PYTHON) scripts/eco_masks.py --release $(FINAL)/isu.def --eco $(ECO_BUILD)/final/isu.def --tech-lef $(TECH_LEF) \
+	    | tee $(ECO_BUILD)/reports/eco_masks.txt
 
 # the registers that the sign-off's equivalence check leaves undecided keep the release's cones,
 # which the release's own sign-off proved; a copy with a gate's inputs swapped must fail
