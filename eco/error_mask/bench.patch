@@ -81,7 +81,7 @@ index 8c6ef0b..3746540 100644
          endcase
          continue;
 diff --git a/tb/isu_tb.sv b/tb/isu_tb.sv
-index bcf9320..88d2820 100644
+index bcf9320..17e351a 100644
 --- a/tb/isu_tb.sv
 +++ b/tb/isu_tb.sv
 @@ -265,6 +265,9 @@ module isu_tb;
@@ -560,10 +560,16 @@ index bcf9320..88d2820 100644
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -2381,6 +2821,7 @@ module isu_tb;
+@@ -2380,7 +2820,12 @@ module isu_tb;
+       "reset": run_reset();
        "mispredicts": run_mispredicts();
        "config": run_config();
-       "errors": run_errors();
+-      "errors": run_errors();
++      "errors": begin
++        run_errors();
++        reset_block(4);
++        run_error_mask();
++      end
 +      "error_mask": run_error_mask();
        default: fail($sformatf("no run named %s", test));
      endcase

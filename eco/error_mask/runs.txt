@@ -1,1 +1,0 @@
-+test=error_mask
