@@ -387,6 +387,118 @@ would stop a real metal-only fix.
      - The floorplan check takes the ECO's report of spares taken.
      - the floorplan check on the drill's layout
 
+Error mask (release 1.3)
+------------------------
+
+The error mask of release 1.3 (interface, "Error mask"; specification,
+"Error mask (release 1.3)") was reviewed from the interface text, the RTL
+patch, the ECO plan and change list and the trial ECO's layout, by working
+each class's event cycles, the tapped nets' cones and the stage's scan
+stitching through. The testbench patch was written from the interface text
+alone, and the points that it found unclear are listed too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The stage compared the escaped instance names of the database
+       (``u_dispatch.op\[494\]...``) with the plain names of the chain file,
+       so the chain file that it wrote held none of the eight stitched mask
+       flip-flops, with the old lengths and inversions. A shift of such a
+       chain sees one more cycle and inverted data.
+     - serious
+     - Names are compared in plain form, and the stage fails if a stitched
+       flip-flop is missing from the chain file that it writes.
+     - ``make eco-scan`` (scan shift through every chain of the ECO's
+       netlist), which fails with the release's chain file on the ECO's
+       netlist (runs/r1_error_mask.rst)
+   * - M2
+     - The nearest chain link took three mask flip-flops into chain 9 (465 to
+       468) and two into chain 11, so the chains were no longer within one
+       flip-flop of each other. Taking the shortest chains instead gave links
+       of up to 117 um, whose x1 drivers broke the slew limit (0.44 ns
+       against 0.32 ns).
+     - moderate
+     - Each flip-flop goes ahead of the nearest flip-flop on one of the
+       shortest chains, so the eight chains of 464 take one each and all 16
+       hold 465, and a link longer than 20 um gets a spare BUFx4 beside each
+       of its flip-flops.
+     - the scan check of ``make eco-check`` (chain spread at most 1) and the
+       sign-off's electrical check
+   * - M3
+     - Each tapped net gains a load and a wire to an island, and most of the
+       decode nets lie on the rename paths. A value bit tapped 40 um away on
+       an x1 driver (``_024935_``) broke the slew limit on the router's
+       extraction, and the worst setup slack fell from +67 ps to +5.6 ps on
+       the router's extraction.
+     - serious
+     - The taps take the polarity or buffered copy with the most slack, the
+       select lines and the fire terms are buffered once for all eight
+       multiplexers, the report gates go first to the islands nearest their
+       flip-flops, bit 2 is masked on its event, off the clear path, and each
+       mask flip-flop drives its far loads through a BUFx4.
+     - the sign-off's slack and electrical checks of ``isu_900_eco``
+       (runs/r1_error_mask.rst): +31.6 ps setup, +7.6 ps hold, no slew
+       over the limit
+   * - M4
+     - The nearest island for the multiplexer of one mask bit (c3_r0) put
+       two wires on adjacent pins of one AO22, and the router left an
+       end-of-line fault on M2 there in every call.
+     - moderate
+     - The change list leaves that spare out (``avoid``), and the stage
+       allows up to three router calls before it fails.
+     - the stage's own check of the routed nets and the sign-off's DRC
+   * - M5
+     - A command 7 must not be taken from a slot outside the rename group or
+       from a packet that has not fired (a group waiting for free
+       checkpoints), and a second command 7 in the group must win.
+     - none found
+     - The select of each slot reads the rename group's slot bit, and the
+       mask loads only when ``fire`` is high, through an OAI22 whose other
+       term holds the mask, and 0 in reset. The chain of multiplexers runs
+       from slot 0 to slot 3, so the highest slot wins.
+     - the ``error_mask`` run (two command 7 packets, first group after a
+       reset) on the ECO's netlist in gate simulation, and the equivalence
+       runs
+   * - M6
+     - The old class-5 event gate (``_086127_``) is left driving a net with no
+       load once its one load moves to the new event.
+     - minor
+     - Kept: removing it would change the base layers. The net is left
+       unrouted and the structure check passes.
+     - the sign-off's structure and routing checks
+   * - M7
+     - The interface said that an event and a clear at the same end of cycle
+       set the bit, which a masked event does not. It also left open whether a
+       reserved kind with command field 7 writes the mask, and the class-1
+       boundary that the table gives cannot be reached, since a packet waits
+       while a checkpoint is in use.
+     - minor
+     - The interface text now says so in each place.
+     - the ``error_mask`` run, which makes each class's event before, at and
+       after the mask write
+   * - M8
+     - The equivalence check of the sign-off compares the ECO's netlist with a
+       netlist synthesised again from the patched RTL. Synthesis builds the
+       free-list signature's XOR trees differently, and the checker leaves
+       the next states of the signature and of ``err_report[2]`` undecided.
+     - serious
+     - None within the ECO, whose netlist keeps release 1.2's structure, and
+       the checker's effort is fixed. The cones of the eight registers in the
+       ECO's netlist are held gate by gate to release 1.2's, which release
+       1.2's own equivalence check proved, apart from the one moved pin of
+       ``err_report[2]``. The row stands in signoff/pending. The project's
+       equivalence run on the final netlist found no register relation in
+       its time budget and decides nothing.
+     - ``make eco-cones`` (with a bad copy that fails), the sign-off's rtl
+       check, and the bench on the ECO's netlist (gatesim)
+
 Terms without a function at the ports
 -------------------------------------
 

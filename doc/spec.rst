@@ -714,6 +714,17 @@ island's tie nets and its output is open. A group that no island within 50 um
 can take fails the stage, so a wide change (a 4-bit multiplexer needs four
 AO22 cells, one more than an island has) is split into groups by hand.
 
+A change of function names its groups: a line ``group NAME`` puts the gates
+that follow into one group, which may name its island (``island=c3_r1``), and
+``avoid SPARE`` keeps a spare out of use. Groups take islands in the order of
+the list, and a group's centre also counts the islands of groups already
+placed that share a new net with it. A flip-flop whose SI and SE are given as
+``scan`` goes into a chain link: ahead of the nearest flip-flop on one of the
+shortest chains, whose scan input and enable it takes, and whose scan input
+moves to its QN. A link longer than 20 um gets a spare BUFx4 beside each of
+its flip-flops. The stage writes the new chain file and fails if a stitched
+flip-flop is missing from it.
+
 The stage takes the don't-touch mark off each spare that it uses and off the
 tie nets that change, makes the edits, and marks the tie nets again. The wires
 of every net whose pins changed are then removed, tie nets included. The
@@ -789,47 +800,56 @@ ECO's netlist with the patched RTL proves each of them in place.
 
 The logic divides into groups, and each group takes one island:
 
-* ``select_s`` (four groups): slot s holds command 7 in the rename group,
-  from the group-slot bit, the kind and the command bits, with a BUFx4 on
-  each polarity because every multiplexer reads it.
+* ``report_i`` (eight), ``hold_west`` and ``hold_east``: the mask in front of
+  each ``err_report`` flip-flop. The D pin moves to
+  (next & ~mask) | (bit & ~clear & ~reset), an AO22 whose second term holds a
+  bit that is already set, since the old next state cannot tell a held bit
+  from a new event. The hold term is a NOR2 of the clear and the reset, one for
+  the west flip-flops and one for the east ones. Bit 2 ends the slowest path
+  of the block through the clear, so its mask goes instead on the signature
+  event where that enters the next state (``_087312_/B2``).
 * ``mask_j_low`` and ``mask_j`` (eight each): a chain of four 2:1
   multiplexers from slot 0 to slot 3, so that the highest slot with command 7
-  wins, ending in an OAI22 that takes the chain's result when the group fires
-  and the old mask otherwise, and 0 in reset. The stages of slots 0 and 1 sit
-  in a group of their own next to the decode, whose nets have the least
-  slack.
-* ``fire``: the inverted fire and the OR of fire and reset, each buffered
+  wins, ending in an OAI22 that takes the chain's result when the group fires,
+  the mask otherwise, and 0 in reset. The stages of slots 0 and 1 form a group
+  of their own, so that they sit near the decode nets that they read. The
+  mask flip-flop drives its own OAI22 and a BUFx4, which drives the report
+  gate and the first stage.
+* ``fire``: the inverted fire and the OR of fire and reset, each with a BUFx4
   for the eight OAI22s.
+* ``select_s`` (four): slot s holds command 7 in the rename group, from the
+  group-slot bit, the kind and the command bits, with a BUFx4 on each
+  polarity, since all eight multiplexers read both.
 * ``illegal_0`` and ``illegal_1``: the class-5 event without the command 7
   packets, packet_valid & illegal & ~select over the four slots, which takes
-  the place of the old class-5 net at its one pin (``_086128_/B2``).
-* ``report_i`` (eight) and ``hold_west``, ``hold_east``: the mask in front of
-  each ``err_report`` flip-flop. The D pin moves to
-  (next & ~mask) | (bit & ~clear & ~reset), an AO22 whose second term is the
-  old next state of a bit that no event sets, so that the bit already held
-  stays. Bit 2 ends the slowest path of the block through the clear, so its
-  mask goes on the signature event where it enters the next state instead.
+  the place of the old class-5 net at its one pin (``_086128_/B2``). The old
+  class-5 gate is left without a load.
 
-The groups take islands in a fixed order: the report gates first, next to
-their flip-flops, then the multiplexers, the fire group and the decode. One
-spare (``spare_c3_r0_ao22_1``) is left out, because with B1 and B2 both
-taken the router left an end-of-line fault at those pins in every call.
+The groups take islands in this order: report gates next to their
+flip-flops, the multiplexers, the fire group, the decode of command 7 and the
+class-5 event. One spare (``spare_c3_r0_ao22_1``) is left out, because with
+B1 and B2 both taken the router left an end-of-line fault at those pins in
+every call. The change list uses 123 spare gates and 8 spare flip-flops.
 
 Each mask flip-flop is a spare ``SDFHx1`` on the ``clk_core`` tree. Its D is
 the OAI22 above, whose inputs include the inverted fire-or-reset term, so the
 registered reset clears it through a spare gate like every other register of
-the design. The stage puts each one into the chain link of the nearest chain
-flip-flop B: it takes B's scan input and scan enable, and B's scan input moves
-to its QN. Eight chains each grow by one flip-flop, and the chain file that the
-scan shift check reads is written with them.
+the design. The stage puts each one ahead of the nearest flip-flop B on one
+of the shortest chains: it takes B's scan input and scan enable, and B's scan
+input moves to its QN. The eight chains of 464 flip-flops take one each, so
+all 16 hold 465 afterwards, and the stage writes the chain file that the scan
+shift check reads. A link longer than 20 um gets a spare BUFx4 beside each of
+its two flip-flops, which drives the long wire, so that no x1 output drives
+it.
 
-Timing at 900 MHz is judged on the routed ECO. The new paths start at the
-decode multiplexers (select and value bits) and at ``fire`` and end at the mask
-flip-flops, and the masked report paths end at ``err_report``. The class-0
-set path starts behind the map read and gains one AO22 in front of
-``err_report[0]``. Each tapped net gains one load and is routed again, which
-costs the rename paths through the slot-0 and slot-1 multiplexers some of their
-slack. The figures are in the run record of the ECO (runs/).
+Timing at 900 MHz is judged on the routed ECO with the sign-off's extraction.
+The new paths start at the decode multiplexers (select and value bits) and at
+``fire`` and end at the mask flip-flops, and the masked report paths end at
+``err_report``. The class-0 set path starts behind the map read and gains one
+AO22 in front of ``err_report[0]``. Each tapped net gains one load and is
+routed again, which costs the rename paths through the decode multiplexers
+part of their slack: the worst setup slack at 900 MHz falls from +67.0 ps to
++31.6 ps and the worst hold slack from +14.7 ps to +7.6 ps (run R1 in runs/).
 
 Verification
 ------------
