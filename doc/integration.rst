@@ -544,8 +544,100 @@ the release with a frozen table, and ``make eco-check ECO=NAME`` runs the
 floorplan, scan and spare checks with the spares that the ECO took. A spare
 flip-flop that an ECO takes must also be put on a scan chain, through its SI
 and SE, which the scan check requires. The flip-flop has only an inverted
-output, so a chain that takes one inverts from there on, and the chain file
-must be written again for the test program.
+output, so a chain that takes one inverts from there on, and the stage writes
+the chain file again for the test program.
+
+Release 1.3: the error mask
+---------------------------
+
+Release 1.3 is release 1.2 with one metal-only ECO, eco/error_mask. Its base
+layers are those of release 1.2: every cell, its place and the filler are
+unchanged, and the chip takes new masks for the changed metal and via layers
+alone. ``make final`` still builds release 1.2 in build/flow, and
+``make metal-eco ECO=error_mask`` applies the ECO in build/eco_error_mask.
+``make signoff`` and ``make release`` do both and sign off the ECO's layout.
+
+Configuration command 7 now writes an 8-bit error mask (value bits
+``dec{s}_op[35:28]``), and bit i of the mask stops class i from setting
+``err_report`` bit i. The mask is 0 after reset, an event is judged by the
+mask held in the cycle at whose end it would set its bit, and a bit already
+set stays set until a clear. Firmware that wants to silence a noisy class
+writes the mask once after reset and clears the report. The interface
+document gives the cycles for each class and the cases where requests meet.
+Command 7 is no longer reported as class 5, and commands 8 to 15 still are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - mask set (layers whose shapes changed, ``make eco-masks``)
+     - M2 to M7 and V1 to V6, in 274 nets; M1 and every base layer
+       unchanged
+   * - spares taken
+     - 133 of 1,120: 8 flip-flops, 22 NOR2, 21 OAI22, 14 AO22, 14 inverters,
+       13 NAND2, 13 AOI22 and 28 buffers, 10 of them on scan links
+   * - scan chains
+     - 16 of 465 flip-flops each (release 1.2: 464 or 465), the eight mask
+       flip-flops one in each chain that had 464; the chain file is
+       build/eco_error_mask/scan_chains.txt
+   * - hand-off views
+     - views/error_mask/ (LEF and Liberty at SS and FF), written by
+       ``make update-eco-views`` from the ECO's layout
+
+Spares left in each island after the ECO (of 35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - c0
+     - c1
+     - c2
+     - c3
+     - c4
+     - c5
+     - c6
+     - c7
+   * - r3 (north)
+     - 35
+     - 35
+     - 35
+     - 35
+     - 30
+     - 35
+     - 35
+     - 35
+   * - r2
+     - 35
+     - 35
+     - 35
+     - 17
+     - 18
+     - 34
+     - 32
+     - 35
+   * - r1
+     - 35
+     - 35
+     - 34
+     - 18
+     - 18
+     - 23
+     - 33
+     - 35
+   * - r0 (south)
+     - 34
+     - 34
+     - 33
+     - 18
+     - 19
+     - 35
+     - 32
+     - 35
+
+The islands of columns 3 and 4 in the middle of the block, next to the
+decode, are half used, so a later ECO near the decode will reach farther.
 
 Errors
 ------

@@ -248,6 +248,55 @@ out.
 Every run also checks at its end that each correct-path operation left
 exactly once.
 
+Release 1.3 (error mask)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.3 is release 1.2's with the patch
+eco/error_mask/bench.patch, written from the interface text alone, which
+``make eco-source`` applies to a copy in build/eco_error_mask/src. The model
+holds the mask and judges each event by the mask held in the cycle at whose
+end it would set its bit. ``+test=config`` also applies a command 7 that must
+not be reported and finds commands 8 to 15 illegal, and the random runs issue
+command 7 in two of every ten packets, so their traffic differs from release
+1.2's. The design allows 12 runs, so the directed cases below run inside
+``+test=errors`` after its own cases and a reset; ``+test=error_mask`` runs
+them alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``+case=``)
+     - What it does
+   * - ``bits``
+     - each mask bit alone and all but one, with an event of every class
+   * - ``sticky``
+     - set bits stay when masked; masked events change nothing, also after a
+       clear; unmasking reports nothing until a new event
+   * - ``edges``
+     - for classes 0 and 2 to 7, the event's bit set at the end of Rm - 1 to
+       Rm + 2, the mask bit going 0 to 1 and 1 to 0, with and without a clear
+       in the command 7's group (112 cases)
+   * - ``restore_edges``
+     - class 1 with the command 7 renamed at M + 3, M + 4 and in the branch's
+       own group
+   * - ``illegal``
+     - a command 7 and an illegal packet in one group: old mask bit 5, slot
+       order and the written bit 5 in all eight combinations
+   * - ``two_masks``
+     - two command 7 packets in one group, three slot layouts
+   * - ``reset``
+     - a reset in mid-traffic with the mask at 0xFF, then an event of every
+       class
+   * - ``first_after_reset``
+     - a command 7 offered during a reset, taken in the first group after it
+
+The run fails on release 1.2's RTL (the first command 7 is reported), with the
+mask taken out of the RTL, with the mask taken out of both RTL and model
+(the expected values alone catch it), and with the mask applied one cycle
+early (``edges`` and ``illegal`` fail). The class-1 boundary that the
+interface table gives cannot be reached, since a packet waits while a
+checkpoint is in use, so early masking passes ``restore_edges``.
+
 Runs on the design before the fix
 ---------------------------------
 
