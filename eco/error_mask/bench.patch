@@ -81,7 +81,7 @@ index 8c6ef0b..3746540 100644
          endcase
          continue;
 diff --git a/tb/isu_tb.sv b/tb/isu_tb.sv
-index bcf9320..17e351a 100644
+index bcf9320..879c443 100644
 --- a/tb/isu_tb.sv
 +++ b/tb/isu_tb.sv
 @@ -265,6 +265,9 @@ module isu_tb;
@@ -124,7 +124,7 @@ index bcf9320..17e351a 100644
        int value = spine.range(0, 255);
        apply_in_idle(packet(command, value, spine.range(0, 3)), 5);
        clear_errors();
-@@ -2353,6 +2364,435 @@ module isu_tb;
+@@ -2353,6 +2364,436 @@ module isu_tb;
      case_resolution_errors();
    endtask
  
@@ -134,10 +134,11 @@ index bcf9320..17e351a 100644
 +      if (!kept[b] && err_set[b] >= 0 && err_clear[b] <= err_set[b]) err_clear[b] = from;
 +  endfunction
 +
++  // Pad the slots with explicit nulls. Verilator inlines this function and keeps a local array of
++  // handles from one call to the next, so an empty slot would offer an operation of an earlier group.
 +  function automatic void push_list(isu_op slots [$]);
-+    isu_op group [4];
-+    foreach (slots[i]) group[i] = slots[i];
-+    push(group[0], group[1], group[2], group[3]);
++    while (slots.size() < 4) slots.push_back(null);
++    push(slots[0], slots[1], slots[2], slots[3]);
 +  endfunction
 +
 +  function automatic void check_report(string what, bit [7:0] expected);
@@ -560,7 +561,7 @@ index bcf9320..17e351a 100644
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
-@@ -2380,7 +2820,12 @@ module isu_tb;
+@@ -2380,7 +2821,12 @@ module isu_tb;
        "reset": run_reset();
        "mispredicts": run_mispredicts();
        "config": run_config();
