@@ -49,14 +49,14 @@ isu_900_eco,die_area_um2,20612.6
 isu_900_eco,die_aspect_ratio,2
 isu_900_eco,excepted_endpoints,0
 isu_900_eco,exceptions,1
-isu_900_eco,hold_slack_ns,0.014668
+isu_900_eco,hold_slack_ns,0.007591
 isu_900_eco,period_ns,1.111
-isu_900_eco,power_mw,37.423
-isu_900_eco,rerouted_nets,3
-isu_900_eco,setup_slack_ns,0.066969
-isu_900_eco,synth_cells,48527
-isu_900_eco,timed_endpoints,40674
-isu_900_eco,wire_length_um,528983
+isu_900_eco,power_mw,37.4678
+isu_900_eco,rerouted_nets,274
+isu_900_eco,setup_slack_ns,0.031584
+isu_900_eco,synth_cells,48024
+isu_900_eco,timed_endpoints,40714
+isu_900_eco,wire_length_um,535287
 isu_eco,bench_decode_to_issue_cycles,4
 isu_eco,bench_dependent_issue_gap_cycles,1
 isu_eco,bench_issued_per_100_cycles,400
