@@ -483,7 +483,7 @@ alone, and the points that it found unclear are listed too.
      - The interface text now says so in each place.
      - the ``error_mask`` run, which makes each class's event before, at and
        after the mask write
-   * - M9
+   * - M8
      - The bench patch built each offered group in an automatic local array of
        four handles. Verilator keeps such an array across calls, so a case
        that offered fewer slots than the case before it offered the earlier
@@ -493,7 +493,7 @@ alone, and the points that it found unclear are listed too.
      - The list is padded with explicit nulls on every call.
      - the sign-off's bench, gatesim, coverage and mutants runs of
        ``+test=errors`` in Verilator, which failed on the first patch
-   * - M8
+   * - M9
      - The equivalence check of the sign-off compares the ECO's netlist with a
        netlist synthesised again from the patched RTL. Synthesis builds the
        free-list signature's XOR trees differently, and the checker leaves
