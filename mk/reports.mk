@@ -33,17 +33,19 @@ $(REPORTS)/floorplan.png: $(FLOW_BUILD)/4_place.odb scripts/floorplan_picture.py
 # the committed timing views against the sign-off's port delays and drivers: setup from the SS view,
 # hold from the FF view
 VIEW_CHECK = $(REPORTS)/views
+# the committed views to check: views/ for release 1.2, views/error_mask for the ECO
+VIEWS_DIR ?= views
 VIEW_SESSIONS = $(REPORTS)/timing/func/SS/summary.tsv $(REPORTS)/timing/func/FF/summary.tsv
 
 # the corner's cells stand for the sign-off's port drivers
 define view_timing
-	@FLOW_SETTINGS=$(FLOW_SETTINGS) VIEW_OUT=$(VIEW_CHECK) VIEW_CORNER=$(1) VIEW_LIB=views/isu_$(1).lib VIEW_CELL_LIBS="$(2)" \
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) VIEW_OUT=$(VIEW_CHECK) VIEW_CORNER=$(1) VIEW_LIB=$(VIEWS_DIR)/isu_$(1).lib VIEW_CELL_LIBS="$(2)" \
 	    $(PNR) $(PNR_FLAGS) flow/view_timing.tcl > $(VIEW_CHECK)/$(1).log 2>&1 || { tail -20 $(VIEW_CHECK)/$(1).log; exit 1; }
 endef
 
 .PHONY: view-check
-view-check: $(REPORTS)/ports.txt $(VIEW_SESSIONS) views/isu_SS.lib views/isu_FF.lib scripts/view_budgets.py flow/view_timing.tcl
-	@$(PYTHON) scripts/view_budgets.py prepare --signoff $(SIGNOFF_OUT) --timing $(REPORTS)/timing --lib views/isu_SS.lib \
+view-check: $(REPORTS)/ports.txt $(VIEW_SESSIONS) $(VIEWS_DIR)/isu_SS.lib $(VIEWS_DIR)/isu_FF.lib scripts/view_budgets.py flow/view_timing.tcl
+	@$(PYTHON) scripts/view_budgets.py prepare --signoff $(SIGNOFF_OUT) --timing $(REPORTS)/timing --lib $(VIEWS_DIR)/isu_SS.lib \
 	    --out $(VIEW_CHECK)
 	$(call view_timing,SS,$(STD_LIBS))
 	$(call view_timing,FF,$(FAST_LIBS))
