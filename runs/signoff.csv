@@ -69,11 +69,11 @@ isu_eco,die_area_um2,20612.6
 isu_eco,die_aspect_ratio,2
 isu_eco,excepted_endpoints,0
 isu_eco,exceptions,1
-isu_eco,hold_slack_ns,0.014668
+isu_eco,hold_slack_ns,0.007591
 isu_eco,period_ns,1.25
-isu_eco,power_mw,33.2887
-isu_eco,rerouted_nets,3
-isu_eco,setup_slack_ns,0.160253
-isu_eco,synth_cells,48527
-isu_eco,timed_endpoints,40674
-isu_eco,wire_length_um,528983
+isu_eco,power_mw,33.3285
+isu_eco,rerouted_nets,274
+isu_eco,setup_slack_ns,0.161931
+isu_eco,synth_cells,48024
+isu_eco,timed_endpoints,40714
+isu_eco,wire_length_um,535287
