@@ -259,3 +259,13 @@ Area is the placed standard-cell and macro area.
      - 0 (35,830 stock markers not judged)
      - 9,667 (flow)
      - s10_release.rst
+   * - R1
+     - 21af933 (ECO), 35015d0 (bench)
+     - release 1.3 trial: the error-mask ECO on release 1.2's layout, whole sign-off of isu_eco and isu_900_eco with --record; isu_eco SIGNOFF OPEN (equiv, pending), isu_900_eco FAIL (equiv, and the bench's fault M8 before 35015d0)
+     - +161.9 (isu_eco), +31.6 (isu_900_eco)
+     - 0
+     - +7.6 (func and shift, FF)
+     - not read
+     - 0 (frozen: 0 cells added, removed, resized or moved; 274 nets rerouted)
+     - 9,667 (flow, unchanged)
+     - r1_error_mask.rst
