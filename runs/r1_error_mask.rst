@@ -118,7 +118,7 @@ Sign-off
 --------
 
 Both levels ran whole with ``--record`` on the final layout (DEF md5
-8ae38bea...), against release 1.2's DEF, at 12 jobs.
+3f246d81...), against release 1.2's DEF, at 12 jobs.
 
 .. list-table::
    :header-rows: 1
