@@ -744,7 +744,10 @@ filler), clock tree, pins, pin order and outline stay. The table holds no
 wiring layer, because a net that an ECO reconnects loses its old wire
 wherever that ran, up to M7, and the check records how many nets were
 routed again. The ECO's own targets are no cell added, removed, resized or
-moved.
+moved. An ECO that changes the function names its patched copy of the
+design (RTL, model and bench, made by ``make eco-source`` from the patches in
+eco/NAME/) and the netlist synthesised from the patched RTL, and holds its
+own hand-off views, committed under views/NAME.
 
 Error mask (release 1.3)
 ------------------------
