@@ -269,3 +269,13 @@ Area is the placed standard-cell and macro area.
      - 0 (frozen: 0 cells added, removed, resized or moved; 274 nets rerouted)
      - 9,667 (flow, unchanged)
      - r1_error_mask.rst
+   * - S11
+     - 207f51f
+     - release 1.3: make release from a clean clone, release 1.2 rebuilt bit for bit, the ECO applied (DEF equal to R1's), whole sign-off of isu_eco and isu_900_eco with the release bars: SIGNOFF FAIL at both, 30 passed, failed equiv (pending, tool); own checks passed; 98.5 min
+     - +161.9 (isu_eco), +31.6 (isu_900_eco)
+     - 0
+     - +7.6 (func and shift, FF)
+     - not read
+     - 0 (frozen: 0 cells changed; 274 nets rerouted)
+     - 9,667 (flow, unchanged)
+     - s11_release.rst

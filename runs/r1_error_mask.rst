@@ -158,8 +158,9 @@ the one before offered that case's operation again, and the block and the
 model both issued it twice (review M8). With the array padded with nulls
 (35015d0) the 800 MHz level's bench, coverage, mutants and gatesim passed.
 The two surviving mutants are reset terms of the issue port and a payload
-read gate, outside the new logic. Release run S11 signs both levels off again
-with the fixed bench.
+read gate, outside the new logic. Release run S11 (runs/s11_release.rst)
+ran both levels again from a clean clone with the fixed bench on the same
+layout: every check but equiv passed at both.
 
 Equivalence
 -----------
