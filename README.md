@@ -95,9 +95,12 @@ fault of the command, and which the release bars do not allow:
   ECO moved, and release 1.2's own equivalence check proved those cones. The
   sign-off's rtl check of the ECO's netlist against the patched RTL passes.
 
-Release 1.2 (commit d012c8e) stays signed off at both grades (S10), and
-`make final RELEASE=1.2` with `signoff run signoff/isu.toml` and
-`signoff/isu_900.toml` signs off its layout from this tree.
+Release 1.2 (commit d012c8e) stays signed off at both grades (S10). S11
+rebuilt its DEF bit for bit from this tree. The configurations of `isu` and
+`isu_900` were split so that each level names its design and netlist, with
+the same content; CI ran their lock, design, bench, coverage, mutants and
+early checks at commit 8d90582 and they passed, but a whole sign-off of `isu`
+and `isu_900` was not repeated after the split.
 
 What 1.3 adds:
 
