@@ -216,6 +216,7 @@ module isu_model #(
 
   // errors and pending injections
   logic [7:0]        errors;
+  logic [7:0]        error_mask;
   logic              inject_ckpt;
   logic              inject_payload [4];
 
@@ -316,7 +317,7 @@ module isu_model #(
       4'd0:                 return value >= 1 && value <= N;
       4'd1:                 return value >= 1 && value <= 32;
       4'd3:                 return value <= 31;
-      4'd2, 4'd4, 4'd5, 4'd6: return 1'b1;
+      4'd2, 4'd4, 4'd5, 4'd6, 4'd7: return 1'b1;
       default:              return 1'b0;
     endcase
   endfunction
@@ -364,6 +365,7 @@ module isu_model #(
     end
 
     errors = '0;
+    error_mask = '0;
     inject_ckpt = 1'b0;
   endtask
 
@@ -620,9 +622,13 @@ module isu_model #(
     logic       clear_errors;
     logic       invert_signature;
     logic       restoring;
+    logic       mask_write;
+    logic [7:0] mask_value;
 
     clear_errors = 1'b0;
     invert_signature = 1'b0;
+    mask_write = 1'b0;
+    mask_value = '0;
     restoring = restore_pending;
 
     // checkpoint of the branch group renamed in the cycle before; the restore read wins over it
@@ -756,6 +762,10 @@ module isu_model #(
             4'd4: inject_ckpt = 1'b1;
             4'd5: inject_payload[op[3:2]] = 1'b1;
             4'd6: invert_signature = !invert_signature;
+            4'd7: begin
+              mask_write = 1'b1;
+              mask_value = op[35:28];
+            end
             default: ;
           endcase
         end
@@ -811,7 +821,9 @@ module isu_model #(
     end
     if (invert_signature) signature[0] = !signature[0];
 
-    errors = (clear_errors ? 8'h00 : errors) | p_errors;
+    // events of this cycle are judged by the mask held in it, the write takes effect next cycle
+    errors = (clear_errors ? 8'h00 : errors) | (p_errors & ~error_mask);
+    if (mask_write) error_mask = mask_value;
   endtask
 
   task automatic drive_outputs();

@@ -239,6 +239,12 @@ class isu_spine;
             slots[s] = packet(0, range(0, 40), q);
             if (random_injections) slots[s].kind = 2'(range(2, 3));
           end
+          7, 8: begin
+            int value = 0;
+            if (random_injections) value = range(0, 255);
+            if (random_injections && chance(25)) value = 0;
+            slots[s] = random_injections ? packet(7, value, q) : packet(0, queue_entries, q);
+          end
           default: slots[s] = packet(0, queue_entries, q);
         endcase
         continue;
