@@ -2,28 +2,47 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_DIR = build/kit
 
-# Release 1.3, the default, is release 1.2's layout with the metal-only ECO eco/error_mask. Release
-# 1.2 closes at the 900 MHz grade (clk_core at 1111 ps) with spare islands and the rebalanced tree,
-# and the same layout serves both levels, isu at 800 MHz and isu_900.
-# RELEASE=1.1 and RELEASE=1.0 rebuild the earlier layouts in folders of their own: 1.1 at 900 MHz
+# Release 1.4, the default, is built from the RTL with the error mask in its base layers, on release
+# 1.2's floorplan with its spare islands free again, and closes at the 900 MHz grade (clk_core at
+# 1111 ps); the same layout serves both levels, isu at 800 MHz and isu_900.
+# Releases 1.0 to 1.2 are rebuilt from the RTL and bench before the error mask (BASE_SOURCE, derived
+# from the committed sources by reversing the ECO's patches), each in a folder of its own:
+# RELEASE=1.2 is 1.2's layout at 900 MHz with spare islands and the rebalanced tree, 1.1 at 900 MHz
 # and 1.0 at 800 MHz, both without spares and with the tree as the builder leaves it.
-RELEASE ?= 1.3
+# RELEASE=1.3 is release 1.2's layout with the metal-only ECO eco/error_mask.
+RELEASE ?= 1.4
 RELEASE_GRADE_1.0 = 800
 RELEASE_GRADE_1.1 = 900
 RELEASE_GRADE_1.2 = 900
 RELEASE_GRADE_1.3 = 900
+RELEASE_GRADE_1.4 = 900
 RELEASE_ECO_1.3 = error_mask
 RELEASE_ECO = $(RELEASE_ECO_$(RELEASE))
 GRADE = $(RELEASE_GRADE_$(RELEASE))
 ifeq ($(GRADE),)
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 GRADE_PERIOD_PS_800 = 1250
 GRADE_PERIOD_PS_900 = 1111
 CLOCK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
-RELEASE_SETTINGS = $(wildcard flow/release_$(RELEASE).tcl)
-ifneq ($(filter 1.0 1.1,$(RELEASE)),)
+# an earlier release's settings, laid over flow/settings.tcl; 1.3's layout is 1.2's
+RELEASE_BASE_1.3 = 1.2
+RELEASE_SETTINGS = $(wildcard flow/release_$(or $(RELEASE_BASE_$(RELEASE)),$(RELEASE)).tcl)
+
+# the sources of releases 1.0 to 1.2, which 1.3's ECO patches; rtl/ and tb/ hold them with the patches applied
+BASE_PATCHES = eco/error_mask/rtl.patch eco/error_mask/bench.patch
+BASE_SOURCE = build/src_1.2
+BASE_SUMS = eco/error_mask/base_1.2.md5
+BASE_RTL_FILES = $(patsubst %,$(BASE_SOURCE)/%,$(sort $(wildcard rtl/*.sv)))
+ifneq ($(filter 1.0 1.1 1.2 1.3,$(RELEASE)),)
+RTL_FILES ?= $(BASE_RTL_FILES)
+endif
+ifneq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
 FLOW_BUILD ?= build/flow_$(RELEASE)
+endif
+# 1.3 is 1.2's layout with the ECO
+ifeq ($(RELEASE),1.3)
+FLOW_BUILD ?= build/flow_1.2
 endif
 
 FLOW_BUILD ?= build/flow
@@ -106,6 +125,20 @@ $(eval $(call content_stamp,global_route,$(FLOW_BUILD)/5_cts.odb $(COMMON) $(FAS
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/6_global_route.odb $(COMMON) $(FAST_LIBS) flow/route.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/7_route.odb $(COMMON) $(FAST_LIBS) flow/eco.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,final,$(FLOW_BUILD)/$(FINAL_STAGE).odb $(COMMON) $(FAST_LIBS) flow/final.tcl,$(PNR_VERSION) $(CORNER_ENV) $(FINAL_STAGE)))
+
+# releases 1.0 to 1.2 are built from BASE_SOURCE, which is checked against release 1.2's sums
+.PHONY: base-source check-base-source test-base-source
+base-source: $(BASE_SOURCE)/sums.ok
+$(BASE_SOURCE)/sums.ok $(BASE_RTL_FILES) &: $(sort $(wildcard rtl/* tb/* models/*)) $(BASE_PATCHES) $(BASE_SUMS) scripts/base_source.py
+	@$(PYTHON) scripts/base_source.py derive --patches $(BASE_PATCHES) --sums $(BASE_SUMS) --out $(BASE_SOURCE)
+	@touch $(BASE_SOURCE)/sums.ok
+
+check-base-source: base-source
+	@$(PYTHON) scripts/base_source.py check --sums $(BASE_SUMS) --dir $(BASE_SOURCE)
+
+# a copy with one line of the RTL changed, and one without a bench file, must fail
+test-base-source: base-source
+	@$(PYTHON) tests/base_source_bad.py --sums $(BASE_SUMS) --source $(BASE_SOURCE) --out build/checks/base_source_bad
 
 .PHONY: synth die-size floorplan pdn global-place place cts global-route route eco final signoff clock-report early-def ci-flow ir-estimate
 
@@ -224,19 +257,20 @@ $(ECO_BUILD)/final/isu.gds: $(ECO_BUILD)/final/isu.def $(STREAM_TECH) flow/strea
 	    -r flow/stream_gds.py > $(ECO_BUILD)/final/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/final/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(ECO_BUILD)/final/stream.log
 
-# the ECO's design: a copy of the RTL, models and bench with eco/NAME/rtl.patch and bench.patch applied,
-# and a netlist synthesised from it (the release's own netlist where the ECO changes no RTL)
+# the ECO's design: a copy of the released RTL, models and bench (release 1.2's, BASE_SOURCE) with
+# eco/NAME/rtl.patch and bench.patch applied, and a netlist synthesised from it (the release's own
+# netlist where the ECO changes no RTL)
 ECO_DIR = eco/$(ECO)
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_PATCHES = $(wildcard $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch)
-ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCE)/%)
+ECO_RTL_FILES = $(patsubst %,$(ECO_SOURCE)/%,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: design.json $(RTL_FILES) $(wildcard tb/* models/*) $(ECO_PATCHES) $(wildcard $(ECO_DIR)/runs.txt) scripts/eco_design.py
+$(ECO_SOURCE)/design.json: design.json $(BASE_SOURCE)/sums.ok $(ECO_PATCHES) $(wildcard $(ECO_DIR)/runs.txt) scripts/eco_design.py
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb models $(ECO_SOURCE)/
+	@cp -r $(BASE_SOURCE)/rtl $(BASE_SOURCE)/tb $(BASE_SOURCE)/models $(ECO_SOURCE)/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch to $(ECO_SOURCE)"; \
 	    patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; \
@@ -318,19 +352,30 @@ eco-check: ECO_REPORT = $(ECO_BUILD)/reports/eco_spares.txt
 eco-check: $(ECO_BUILD)/final/isu.def
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final/isu.def $(FLOORPLAN_CHECK)
 
-# the whole sign-off from a clean checkout: about 50 minutes and tens of GB, one run at a time
-# the project's own checks run after it, whatever its verdict
+# the whole sign-off from a clean checkout: about 50 minutes a level and tens of GB, one run at a time.
+# The own checks run after it, whatever its verdict: floorplan and spares, scan shift through every
+# chain, the four-state reset simulation, the clock report, and the committed timing views against
+# the flat timing of the 800 MHz level's sign-off.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-floorplan check-scan check-xprop clock-report
+OWN_CHECKS = check-floorplan check-scan check-xprop clock-report reports view-check
 # both speed grades, on the same layout
 LEVELS = isu isu_900
 
+# release 1.2's layout, the start of release 1.4's frozen footprint, is built beside it
+BASE_BUILD = build/flow_1.2
+.PHONY: base-layout layouts
+base-layout:
+	@$(MAKE) --no-print-directory RELEASE=1.2 final
+
+layouts:
+	@$(MAKE) --no-print-directory -j2 handoff base-layout
+
 ifeq ($(RELEASE_ECO),)
-signoff: final handoff
+signoff: layouts
 	@status=0; for level in $(LEVELS); do \
-	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
+	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml -D base=$(BASE_BUILD) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory CHECK_STAGE=final/isu $(OWN_CHECKS) || status=1; exit $$status
+	$(MAKE) -k --no-print-directory CHECK_STAGE=final/isu SIGNOFF_OUT=build/signoff/isu $(OWN_CHECKS) || status=1; exit $$status
 else
 # a release made by an ECO: the base release is rebuilt, the ECO applied, and both ECO levels and
 # the own checks run on the ECO's layout

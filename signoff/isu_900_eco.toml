@@ -12,7 +12,7 @@ gds = "$flow/final/isu.gds"
 # -D flow=build/eco_NAME names the ECO's build, -D release=build/NAME the released layout
 [vars]
 flow = "build/eco_error_mask"
-release = "build/flow"
+release = "build/flow_1.2"
 
 [[mode]]
 name = "func"
