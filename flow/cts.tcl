@@ -24,7 +24,7 @@ read_constraints
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -14,7 +14,7 @@ report_corners $reports/groute_slack_first.txt
 # repair against the routed wires, then route what it touched again
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -9,7 +9,7 @@ buffer_ports -buffer_cell $port_buffer
 source [file join [file dirname [info script]] scan_tree.tcl]
 
 repair_design
-repair_timing -setup -repair_tns 100
+repair_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -48,6 +48,16 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
+# setup repair, aiming at setup_margin where the settings give one: the repair otherwise stops at
+# zero slack and leaves the margin to chance
+proc repair_setup {} {
+    set margin {}
+    if {[info exists ::setup_margin] && $::setup_margin > 0} {
+        set margin [list -setup_margin $::setup_margin]
+    }
+    repair_timing -setup -repair_tns 100 {*}$margin
+}
+
 # hold repair with the delay cells allowed
 proc repair_hold {args} {
     unset_dont_use $::hold_cells

@@ -127,6 +127,41 @@ if {$tree_balance} {
     }
     puts "sram clocks: $twins trunk buffers twinned for the lifted gates"
 
+    # a buffer that drove nothing but the gates that climbed past it is left without a load: it
+    # goes, and so does a buffer passed above it that then drives nothing
+    set dropped 0
+    set pruning 1
+    while {$pruning} {
+        set pruning 0
+        foreach name [lsort -unique $passed] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set out [[$inst findITerm Y] getNet]
+            set loads 0
+            if {$out ne "NULL"} {
+                foreach pin [$out getITerms] {
+                    if {[$pin isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads == 0} {
+                [$inst findITerm A] disconnect
+                [$inst findITerm Y] disconnect
+                odb::dbInst_destroy $inst
+                if {$out ne "NULL"} {
+                    odb::dbNet_destroy $out
+                }
+                incr dropped
+                set pruning 1
+            }
+        }
+    }
+    set passed [lmap name $passed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+    puts "sram clocks: $dropped buffers left without a load removed"
+
     # the buffers that the gates climbed past lost loads and run early: each takes the size
     # from the tree's list that comes nearest its arrival as built
     estimate_parasitics -placement
