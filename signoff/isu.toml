@@ -7,9 +7,19 @@ synth = "$flow/synth/isu.v"
 def = "$flow/final/isu.def"
 gds = "$flow/final/isu.gds"
 
-# the layout build, which a trial layout may replace: -D flow=build/NAME
+# the layout build, which a trial layout may replace: -D flow=build/NAME, and release 1.2's build,
+# the start of the frozen footprint
 [vars]
 flow = "build/flow"
+base = "build/flow_1.2"
+
+# release 1.4 is built again from the RTL on release 1.2's floorplan and replaces it in the chip:
+# against release 1.2's DEF, the pins' shapes, their edges and order, and the die and core stay.
+# Every cell may move, so nothing else is kept. -D base=build/NAME names release 1.2's build.
+[frozen]
+start = "$base/final/isu.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.4 is a drop-in replacement for releases 1.2 and 1.3 in the chip: the same outline, pins and pin order, with every cell placed again"
 
 [[mode]]
 name = "func"
