@@ -33,8 +33,9 @@ step early signoff run signoff/isu.toml --early build/flow/place/isu.def --out b
 step early_900 signoff run signoff/isu_900.toml --early build/flow/place/isu.def --out build/signoff/ci-early-900
 step floorplan make check-floorplan
 step eco_list bash -c "python3 eco/error_mask/changes.py --out $log/changes.eco && cmp $log/changes.eco eco/error_mask/changes.eco"
-step eco_function bash -c "make eco-source ECO=error_mask && signoff run signoff/isu_eco.toml --only lock,design,bench \
-    --out build/signoff/ci-eco-function"
+step base_source make check-base-source test-base-source
+step eco_source bash -c "make eco-source ECO=error_mask RELEASE=1.3 && diff -r build/eco_error_mask/src/rtl rtl \
+    && diff -r build/eco_error_mask/src/tb tb && echo 'eco: release 1.3 patched sources equal rtl/ and tb/'"
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
