@@ -6,6 +6,28 @@ set_global_routing_layer_adjustment M2-M7 $route_adjustment
 estimate_parasitics -placement
 
 buffer_ports -buffer_cell $port_buffer
+
+# with a setup margin the repair takes a port buffer out again where its path is short of the
+# margin (rst_n lost its own in the first build of release 1.4), so the nets between the ports
+# and their buffers are kept; the clock port's net is left to the tree builder
+if {$keep_port_nets} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr kept
+    }
+    puts "port nets kept: $kept"
+}
 source [file join [file dirname [info script]] scan_tree.tcl]
 
 repair_design

@@ -3,3 +3,4 @@ set spare_columns 0
 set tree_balance 0
 set eco_hold_margin 14
 set setup_margin 0
+set keep_port_nets 0

@@ -50,6 +50,7 @@ set supply_voltage 0.7
 # placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+set keep_port_nets 1
 set scan_tree_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_tree_buffer BUFx8_ASAP7_75t_L
 set scan_tree_fanout 24
