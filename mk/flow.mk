@@ -227,11 +227,22 @@ $(FLOW_BUILD)/reports/$(FINAL_STAGE).png: $(FLOW_BUILD)/$(FINAL_STAGE).odb flow/
 ECO ?= $(if $(RELEASE_ECO),$(RELEASE_ECO),drill)
 ECO_LIST = $(firstword $(wildcard eco/$(ECO)/changes.eco) eco/$(ECO).eco)
 ECO_BUILD ?= build/eco_$(ECO)
+
+# a change list names nets of one release's netlist, so an ECO that makes a release runs only on
+# that release's base layout; on another netlist its net names would match unrelated nets
+ECO_RELEASE_error_mask = 1.3
+ECO_RELEASE = $(ECO_RELEASE_$(ECO))
+.PHONY: eco-release-check
+eco-release-check:
+	@if [ -n "$(ECO_RELEASE)" ] && [ "$(ECO_RELEASE)" != "$(RELEASE)" ]; then \
+	    echo "eco/$(ECO) makes release $(ECO_RELEASE) from its base layout: run it with RELEASE=$(ECO_RELEASE), not $(RELEASE)"; \
+	    exit 1; \
+	fi
 .PHONY: metal-eco
 metal-eco: $(ECO_BUILD)/final/isu.gds
 
 $(eval $(call content_stamp,eco_$(ECO),$(FINAL)/isu.def $(ECO_LIST) $(COMMON) $(FAST_LIBS) $(wildcard flow/metal_eco*.tcl) scripts/eco_hold_nets.py,$(PNR_VERSION) $(CORNER_ENV) $(ECO_BUILD)))
-$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO)) | $(ECO_BUILD)/synth/isu.v
+$(ECO_BUILD)/final/isu.def: $(call stamp,eco_$(ECO)) | eco-release-check $(ECO_BUILD)/synth/isu.v
 	@mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/reports
 	@date +%s > $(ECO_BUILD)/reports/eco_started
 	@echo "router: metal-only ECO $(ECO_LIST) into $(ECO_BUILD)"
@@ -267,7 +278,7 @@ ECO_RTL_FILES = $(patsubst %,$(ECO_SOURCE)/%,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_SOURCE)/design.json
-$(ECO_SOURCE)/design.json: design.json $(BASE_SOURCE)/sums.ok $(ECO_PATCHES) $(wildcard $(ECO_DIR)/runs.txt) scripts/eco_design.py
+$(ECO_SOURCE)/design.json: design.json $(BASE_SOURCE)/sums.ok $(ECO_PATCHES) $(wildcard $(ECO_DIR)/runs.txt) scripts/eco_design.py | eco-release-check
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cp -r $(BASE_SOURCE)/rtl $(BASE_SOURCE)/tb $(BASE_SOURCE)/models $(ECO_SOURCE)/
@@ -361,17 +372,27 @@ OWN_CHECKS = check-floorplan check-scan check-xprop clock-report reports view-ch
 # both speed grades, on the same layout
 LEVELS = isu isu_900
 
-# release 1.2's layout, the start of release 1.4's frozen footprint, is built beside it
+# release 1.2's layout, the start of release 1.4's frozen footprint, is built beside it, and must
+# be release 1.2's bit for bit, or the frozen table would compare with some other layout
 BASE_BUILD = build/flow_1.2
-.PHONY: base-layout layouts
+BASE_DEF_MD5 = a00afa28fe8190b178cb820441ddb0b2
+.PHONY: base-layout layouts check-base-layout
 base-layout:
 	@$(MAKE) --no-print-directory RELEASE=1.2 final
 
 layouts:
 	@$(MAKE) --no-print-directory -j2 handoff base-layout
 
-ifeq ($(RELEASE_ECO),)
+check-base-layout:
+	@echo "$(BASE_DEF_MD5)  $(BASE_BUILD)/final/isu.def" | md5sum -c --quiet \
+	    && echo "base layout: $(BASE_BUILD)/final/isu.def is release 1.2's (md5 $(BASE_DEF_MD5))"
+
+ifneq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+signoff:
+	@echo "release $(RELEASE) was signed off at its own commit (README); make final RELEASE=$(RELEASE) rebuilds its layout"; exit 1
+else ifeq ($(RELEASE_ECO),)
 signoff: layouts
+	@$(MAKE) --no-print-directory check-base-layout
 	@status=0; for level in $(LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml -D base=$(BASE_BUILD) || status=1; \
 	done; \
@@ -415,7 +436,9 @@ ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
 	@grep -E '^Total |Supply voltage|Worstcase IR drop|Percentage drop' $(FLOW_BUILD)/reports/ir.txt
 
 # hand-off views of the final layout, one corner a session, on the sign-off's extraction
-HANDOFF ?= build/handoff
+# an earlier release's views go to a folder of their own, since the sign-off compares build/handoff
+# with the committed views of release 1.4
+HANDOFF ?= build/handoff$(if $(filter 1.0 1.1 1.2,$(RELEASE)),_$(RELEASE))
 HANDOFF_BUILD ?= $(FLOW_BUILD)
 HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 # the abstract and the timing views are committed, and the sign-off compares them with these
