@@ -509,6 +509,79 @@ alone, and the points that it found unclear are listed too.
      - ``make eco-cones`` (with a bad copy that fails), the sign-off's rtl
        check, and the bench on the ECO's netlist (gatesim)
 
+Release 1.4
+-----------
+
+Release 1.4 (specification, "Error mask in the RTL (release 1.4)") was
+reviewed from the interface, the specification and the plan for the
+revision, the make file and the built layouts of releases 1.2 and 1.4, by
+working cases that would break the chip's integration or the older releases.
+The footprint, the chains and the spares were compared by script between the
+final DEFs of 1.2 and 1.4: the PINS sections, the die, the rows, the tracks and
+the power grid are identical, the abstract LEF equals release 1.2's byte for
+byte, all 16 chains hold 465 flip-flops with every flip-flop on one chain and
+the eight mask flip-flops among them, and all 1,120 spares have the name,
+cell, place and orientation of release 1.2's and are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - ``make metal-eco ECO=error_mask``, as documented for release 1.3,
+       took release 1.4's layout once 1.4 became the default release. The
+       change list names nets of release 1.2's netlist: 77 of its 84 names
+       exist in 1.4's as unrelated nets (``_046951_``, the D of
+       ``err_report[1]`` in 1.2, is an age-matrix D in 1.4), and the stage
+       creates the 7 missing ones as new nets, so it would have rewired 1.4
+       without an error, into the folder of release 1.3's layout.
+     - serious
+     - An ECO that makes a release runs only with that release
+       (``ECO_RELEASE_error_mask = 1.3``), and the documents give
+       ``RELEASE=1.3``.
+     - ``make eco-release-check ECO=error_mask`` fails with the default
+       release and passes with ``RELEASE=1.3`` (CI step eco_source)
+   * - N2
+     - ``make signoff RELEASE=1.2`` passed no layout to the sign-off, so it
+       judged release 1.4's layout and RTL; it built build/flow_1.2 twice at
+       once and wrote 1.2's views into build/handoff, which 1.4's rebuilt
+       check reads.
+     - serious
+     - ``make signoff`` refuses releases 1.0 to 1.2, which were signed off
+       at their own commits, and an older release's views go to
+       build/handoff_1.x.
+     - ``make signoff RELEASE=1.2`` stops with a message (run record R2)
+   * - N3
+     - The frozen table compares with whatever build/flow_1.2 holds. With
+       ``dec0_valid`` moved by one track in copies of both DEFs the frozen
+       check passed, and it failed against the real release 1.2.
+     - minor
+     - ``make signoff`` first checks that build/flow_1.2/final/isu.def is
+       release 1.2's (md5 a00afa28).
+     - ``make check-base-layout``, which fails on release 1.4's DEF
+   * - N4
+     - Release 1.3's layout had not been rebuilt since the flow's settings
+       and overlays changed.
+     - minor
+     - Rebuilt with ``make metal-eco RELEASE=1.3``.
+     - run record R2
+   * - N5
+     - The README still gave release 1.3 as the current release, with no
+       1.4 figures and a CI step that had been replaced.
+     - serious
+     - Rewritten for release 1.4.
+     - none automatic
+   * - N6
+     - A make-file comment still called views/ release 1.2's.
+     - minor
+     - Corrected.
+     - none
+
 Terms without a function at the ports
 -------------------------------------
 
