@@ -84,10 +84,8 @@ set sram_gate_cell ICGx6p67DC_ASAP7_75t_L
 set tree_balance 1
 set hold_margin 10
 
-# setup repair aims at this slack at placement, after the tree and at global route, so that a path
-# that synthesis maps deeper is mended before routing rather than left at whatever slack it lands on.
-# Without it, release 1.4's flow ended at +35.7 ps at SS on one queue's occupancy count (the repair
-# stops at zero); with it, at +105.6 ps. Releases 1.0 to 1.2 were built without a margin.
+# setup repair aims at this slack from placement to global route. Without it the repair stops at
+# zero, and release 1.4's flow ended at +35.7 ps at 900 MHz on one queue's occupancy count.
 set setup_margin 60
 
 # the kit's delay cells are barred with the other xp cells, and serve hold repair alone.

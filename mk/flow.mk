@@ -371,6 +371,9 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-scan check-xprop clock-report reports view-check
 # both speed grades, on the same layout
 LEVELS = isu isu_900
+# the faults of isu each build a bench copy, all at once up to the job count, at about 5 GB of
+# compiler memory each: at -j 12 the run was killed for memory on a 47 GB machine
+FAULT_JOBS = 6
 
 # release 1.2's layout, the start of release 1.4's frozen footprint, is built beside it, and must
 # be release 1.2's bit for bit, or the frozen table would compare with some other layout
@@ -394,7 +397,9 @@ else ifeq ($(RELEASE_ECO),)
 signoff: layouts
 	@$(MAKE) --no-print-directory check-base-layout
 	@status=0; for level in $(LEVELS); do \
-	    $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$level.toml -D base=$(BASE_BUILD) || status=1; \
+	    jobs=$(SIGNOFF_JOBS); \
+	    if [ $$level = isu ] && [ $$jobs -gt $(FAULT_JOBS) ]; then jobs=$(FAULT_JOBS); fi; \
+	    $(SIGNOFF) run -j $$jobs $(SIGNOFF_FLAGS) signoff/$$level.toml -D base=$(BASE_BUILD) || status=1; \
 	done; \
 	$(MAKE) -k --no-print-directory CHECK_STAGE=final/isu SIGNOFF_OUT=build/signoff/isu $(OWN_CHECKS) || status=1; exit $$status
 else
