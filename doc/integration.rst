@@ -8,10 +8,14 @@ need to place, connect and time it.
 
 The block comes in two speed grades on one layout: ``isu`` with
 ``clk_core`` at 800 MHz and ``isu_900`` at 900 MHz. Both are signed off on the
-same GDS, and every view below serves both. Run figures are named by their
-run in runs/. S10 is the release run of release 1.2 at both levels, and S9
-that of release 1.1. Geometry comes from flow/settings.tcl and from
-the final layout through the pin order table.
+same GDS, and every view below serves both. Release 1.4 is the current
+release. It carries the error mask of release 1.3 in its base layers and is
+pin-compatible with releases 1.2 and 1.3: the outline, the pins, their shapes
+and their order are the same, so it replaces either in the chip without a
+change to the chip's routing. Run figures are named by their run in runs/.
+R2 is the whole sign-off of release 1.4 at both levels, S10 the release run of
+release 1.2 and S9 that of release 1.1. Geometry comes from flow/settings.tcl
+and from the final layout through the pin order table.
 
 Hand-off views
 --------------
@@ -460,9 +464,9 @@ from ``scan_in[i]``.
        ``scan_out[i]`` complemented when it is 1.
 
 The flip-flop at place p of a chain (0 at ``scan_in``) holds the shifted bit
-inverted p times. In S10 the chains held 464 or 465 flip-flops, 7,432 in all,
-so some chains invert and others do not, and the test program must take
-``inverted`` from the file. ``make check-scan`` shifts through every chain of
+inverted p times. In release 1.4 every chain holds 465 flip-flops, 7,440 in
+all, so every chain inverts, but the test program must still take
+``inverted`` from the file, since in release 1.2 the chains held 464 or 465. ``make check-scan`` shifts through every chain of
 the netlist in simulation with the order and inversions of the file, and
 ``make test-check-scan`` shows that a swapped scan input, a reordered file
 and a wrong inversion each fail.
@@ -504,7 +508,8 @@ block unchanged. Every island holds the same 35 LVT cells.
 
 The islands lie on a grid of 8 columns and 4 rows. Each is 4.8 um wide and
 four rows (1.08 um) tall, and the table gives their lower edges, from the
-final layout of release 1.2 (flow/spares.tcl writes them to
+final layouts of releases 1.2 and 1.4, which place every spare at the same
+site (flow/spares.tcl writes them to
 reports/spares_islands.txt). Columns 2, 5, 6 and 7 of the north row are up
 to 1.1 um off their column's x or wider by up to 0.7 um, where they skip a
 tap cell.
@@ -528,14 +533,16 @@ tap cell.
      - the same, but 60.80 for column 2 and 137.48 for column 5
      - 86.67, but 84.78 for columns 3 and 4, below the checkpoint SRAMs
 
-No flip-flop of the design is farther than 15.2 um from an island, and no
-cell farther than 16.4 um (``make check-floorplan`` on the final layout).
+No flip-flop of the design is farther than 15.0 um from an island, and no
+cell farther than 16.4 um (``make check-floorplan`` on the final layout of
+release 1.4; 15.2 and 16.4 um in release 1.2).
 The spare inputs are tied low, their outputs are open, and the spare
 flip-flops are off the scan chains. ``make check-floorplan`` holds a layout
 to all of this.
 
 An ECO is a change list in eco/, taken by ``make metal-eco ECO=NAME`` onto
-the released layout in build/flow and written to build/eco_NAME. Each gate of
+the released layout (build/flow for release 1.4, build/flow_1.2 with
+``RELEASE=1.3``) and written to build/eco_NAME. Each gate of
 the list goes to the nearest free spare of its kind, gates joined by new nets
 go to one island together, and the stage routes only the nets whose pins
 changed while every other wire stays exactly as released.
@@ -553,9 +560,9 @@ Release 1.3: the error mask
 Release 1.3 is release 1.2 with one metal-only ECO, eco/error_mask. Its base
 layers are those of release 1.2: every cell, its place and the filler are
 unchanged, and the chip takes new masks for the changed metal and via layers
-alone. ``make final`` still builds release 1.2 in build/flow, and
-``make metal-eco ECO=error_mask`` applies the ECO in build/eco_error_mask.
-``make signoff`` and ``make release`` do both and sign off the ECO's layout.
+alone. ``make final RELEASE=1.2`` builds release 1.2 in build/flow_1.2, and
+``make metal-eco RELEASE=1.3`` applies the ECO in build/eco_error_mask.
+``make signoff RELEASE=1.3`` does both and signs off the ECO's layout.
 
 Configuration command 7 now writes an 8-bit error mask (value bits
 ``dec{s}_op[35:28]``), and bit i of the mask stops class i from setting
@@ -638,6 +645,26 @@ Spares left in each island after the ECO (of 35):
 
 The islands of columns 3 and 4 in the middle of the block, next to the
 decode, are half used, so a later ECO near the decode will reach farther.
+
+Release 1.4: the error mask in the base layers
+----------------------------------------------
+
+Release 1.4 is built again from the RTL, which holds the error mask, on
+release 1.2's floorplan, and is the next base-layer revision of the block.
+Its function at the ports is release 1.3's. For the chip:
+
+* The outline (203.04 x 101.52 um), every pin, its shape and its place in
+  the order are release 1.2's and 1.3's. The abstract LEF views/isu.lef is
+  byte for byte release 1.2's, doc/pin_order.csv is unchanged, and the
+  sign-off's frozen table against release 1.2's DEF (pins, pin order and
+  outline) passes at both levels.
+* All 1,120 spares are free again, in the same 32 islands at the same sites
+  with the same mix, so release 1.4 is as ready for a metal-only ECO as 1.2
+  was.
+* The mask register is placed with the rest of the error report, and its
+  eight flip-flops are on the scan chains, 465 flip-flops on each of the 16.
+* The timing views in views/ are release 1.4's. Release 1.3's stay in
+  views/error_mask/ for a chip that keeps 1.3.
 
 Errors
 ------

@@ -546,7 +546,9 @@ Error mask
 ^^^^^^^^^^
 
 From release 1.3 the block holds an 8-bit error mask, written by command 7 and
-0 after reset. Bit i of the mask stops class i from setting ``err_report`` bit
+0 after reset. Release 1.3 added it as a metal-only ECO of release 1.2, and
+from release 1.4 it is part of the RTL, with the same behaviour at the ports
+and nothing else changed. Bit i of the mask stops class i from setting ``err_report`` bit
 i. An event is judged against the mask held in the cycle at whose end it
 would set its bit, which is one cycle before its "bit high from" cycle. A
 command 7 of rename cycle Rm writes the mask at the end of Rm, so the new mask
@@ -721,7 +723,7 @@ t to t + n - 1) holds the logic in reset in cycles t + 1 to t + n.
      - empty
    * - ``err_report``
      - 0
-   * - error mask (release 1.3)
+   * - error mask (from release 1.3)
      - 0
    * - injections
      - none pending

@@ -277,6 +277,22 @@ that RTL at 46% starting utilization. From the freeze the RTL changes only for
 a reason from a report, a review or a failing test, and each such change
 names its reason in its commit.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.4
+     - The error mask of configuration command 7 (``isu_error_report``),
+       with nothing else in the function changed
+     - Release 1.3 made the mask a metal-only ECO of release 1.2, and its
+       sign-off left the equivalence of the ECO's netlist with the patched
+       RTL open (8 register next states undecided). The next base-layer
+       revision takes the change into the RTL.
+
 Clocks, modes and reset
 -----------------------
 
@@ -853,6 +869,38 @@ AO22 in front of ``err_report[0]``. Each tapped net gains one load and is
 routed again, which costs the rename paths through the decode multiplexers
 part of their slack: the worst setup slack at 900 MHz falls from +67.0 ps to
 +31.6 ps and the worst hold slack from +14.7 ps to +7.6 ps (run R1 in runs/).
+
+Error mask in the RTL (release 1.4)
+-----------------------------------
+
+From release 1.4 the error mask is part of the RTL (rtl/isu_error_report.sv is
+release 1.3's patched copy), and the bench checks it in every run
+(``+test=errors`` runs the mask cases after a reset). The function is release
+1.3's. Release 1.4 is the next base-layer revision of the chip and replaces
+releases 1.2 and 1.3 there without a change to the chip's routing:
+
+* The outline, the pins, their shapes and their order are release 1.2's. The
+  sign-off proves it with a frozen table against release 1.2's DEF that keeps
+  ``pins``, ``pin_order`` and ``outline`` and nothing else, since every cell
+  is placed again.
+* The floorplan is release 1.2's: SRAM places, pin groups, grid and straps,
+  and the 32 spare islands of the same mix at the same sites, all 1,120
+  spares free.
+* The mask register and its logic are placed by the placer with the rest of
+  the error report, and its eight flip-flops join the scan chains through the
+  normal stitching, so the 16 chains hold 465 flip-flops each (7,440).
+* The constraints, uncertainties, OCV, SLVT limit and hold rules are release
+  1.2's. The setup repair of placement, the tree and global routing aims at a
+  slack of 60 ps (``setup_margin``). Without it the repair stops at zero
+  slack, and in the first build of release 1.4 one queue's occupancy count,
+  whose adder tree synthesis had mapped one full adder deeper than in 1.2,
+  ended the flow at +35.7 ps at 900 MHz.
+
+Releases 1.0 to 1.2 stay buildable: ``make final RELEASE=1.2`` (and 1.1, 1.0)
+builds from the RTL and bench before the mask, which ``make base-source``
+derives by reversing the ECO's patches on a copy and checks against the sums
+of release 1.2's files (eco/error_mask/base_1.2.md5). ``RELEASE=1.3`` applies
+the ECO to that layout again.
 
 Verification
 ------------

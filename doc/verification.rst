@@ -297,6 +297,17 @@ early (``edges`` and ``illegal`` fail). The class-1 boundary that the
 interface table gives cannot be reached, since a packet waits while a
 checkpoint is in use, so early masking passes ``restore_edges``.
 
+Release 1.4
+~~~~~~~~~~~
+
+From release 1.4 the bench in tb/ is release 1.3's (release 1.2's with
+eco/error_mask/bench.patch), and it runs on the RTL in rtl/, which holds the
+mask. The cases and runs above are unchanged, so every run of the sign-off and
+of CI checks the mask. The bench of releases 1.0 to 1.2, which the rebuilds of
+those releases need, is derived by ``make base-source`` and checked against
+the sums of release 1.2's files. ``make test-base-source`` shows that the
+check fails with one RTL line changed and with a bench file missing.
+
 Runs on the design before the fix
 ---------------------------------
 
