@@ -279,3 +279,23 @@ Area is the placed standard-cell and macro area.
      - 0 (frozen: 0 cells changed; 274 nets rerouted)
      - 9,667 (flow, unchanged)
      - s11_release.rst
+   * - L0 to L4
+     - 2fef15b to 354da28
+     - release 1.4 trials: the flow on the RTL with the mask, from the SRAM clock step's division by zero (L0) through no setup margin (L1, +35.7 ps in the router at 900 MHz), a margin of 60 ps (L2, rst_n without port buffer), 30 ps (L3) and 60 ps with the port nets kept (L4, taken)
+     - +35.7 (L1) to +105.6 (L2), +103.4 (L4), router, 900 MHz
+     - 0
+     - +14.3 to +16.0 (router, FF)
+     - not read
+     - router 0
+     - 9,580 (L1) to 9,693 (L2)
+     - r2_release_1.4.rst
+   * - R2
+     - 354da28 (layout), 68a6d47 (record)
+     - release 1.4: whole sign-off of isu stopped for memory at faults after every other check passed; the figure checks of both levels with --record
+     - +200.9 (isu), +122.8 (isu_900)
+     - 0
+     - +13.9 (func and shift, FF)
+     - not read
+     - 0 at isu in the whole run (36,764 stock markers not judged)
+     - 9,628 (flow), 8,336 um2 of cells (sign-off)
+     - r2_release_1.4.rst
