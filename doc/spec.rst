@@ -894,7 +894,11 @@ releases 1.2 and 1.3 there without a change to the chip's routing:
   slack of 60 ps (``setup_margin``). Without it the repair stops at zero
   slack, and in the first build of release 1.4 one queue's occupancy count,
   whose adder tree synthesis had mapped one full adder deeper than in 1.2,
-  ended the flow at +35.7 ps at 900 MHz.
+  ended the flow at +35.7 ps at 900 MHz. The nets between the ports and
+  their buffers are kept from placement on, since with the margin the repair
+  took the port buffer of ``rst_n`` out. The flow then ends at +103.4 ps at
+  900 MHz, and the sign-off reads +122.8 ps (+200.9 ps at 800 MHz) and
+  +13.9 ps of hold at FF (run R2).
 
 Releases 1.0 to 1.2 stay buildable: ``make final RELEASE=1.2`` (and 1.1, 1.0)
 builds from the RTL and bench before the mask, which ``make base-source``
