@@ -263,17 +263,17 @@ of 3% leaves the chip the rest.
      - 900 MHz
      - Run
    * - workload power at TT, one instance
-     - 33.3 mW (19.1 mW in the cells, 14.2 mW in the SRAMs)
-     - 37.4 mW (21.5 mW in the cells, 15.9 mW in the SRAMs)
-     - S10
+     - 33.0 mW (18.8 mW in the cells, 14.2 mW in the SRAMs)
+     - 37.0 mW (21.1 mW in the cells, 15.9 mW in the SRAMs)
+     - R2
    * - current in each rail, one instance
-     - 47.6 mA
-     - 53.5 mA
-     - from S10
+     - 47.1 mA
+     - 52.9 mA
+     - from R2
    * - workload power at TT, eight instances on the same workload
-     - 266.3 mW
-     - 299.4 mW
-     - from S10
+     - 263.6 mW
+     - 296.4 mW
+     - from R2
    * - workload power at SS (0.63 V), one instance
      - 30.3 mW: 16.3 mW in the cells, of which 0.70 mW leakage, and the
        SRAMs at 1 mW each
@@ -351,14 +351,15 @@ Hold is timed with a minimum input delay of 0 on every input, against the
 same mean clock arrival at the block's registers (constraints/func.sdc, and
 constraints/shift.sdc in shift mode). The block thus assumes that no input
 changes before the clock edge has reached its registers on average, which is
-its mean insertion delay after the edge at ``clk_core``. The insertion of its
-registers was 195 to 217 ps at SS (mean 206 ps) and 113 to 128 ps at FF
-(mean 120 ps), and that of the SRAM clock pins 161 to 191 ps at SS and 93 to
-115 ps at FF, since the SRAMs are clocked early (S10, ``make reports``).
+its mean insertion delay after the edge at ``clk_core``. In release 1.4 the
+insertion of its registers is 202 to 227 ps at SS (mean 214 ps) and 117 to
+133 ps at FF (mean 124 ps), and that of the SRAM clock pins 163 to 187 ps at
+SS and 96 to 108 ps at FF, since the SRAMs are clocked early (``make
+clock-report`` on the final layout; release 1.2: mean 206 and 120 ps).
 When the core balances its tree against the mean, as the clock section asks,
 a spine output path of zero delay or more meets the assumption. Every hold
 path of the block, those from the inputs included, was timed this way, and
-the worst hold slack was +14.7 ps at FF at both grades (S10).
+the worst hold slack is +13.9 ps at FF at both grades (R2).
 
 Timing views against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

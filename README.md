@@ -8,11 +8,11 @@ table with parity or a running signature, and reports errors on an 8-bit
 port. It is one flat hard macro on ASAP7 with signals and power grid on M1
 to M7, closed at SS, 0.63 V, 100 C in two speed grades on one layout:
 800 MHz (sign-off level `isu`) and 900 MHz (level `isu_900`). The chip
-places eight of them, one in each core. From release 1.2 it carries 1,120
-spare cells in 32 islands, so that a late fix can be made in metal alone,
-and a scripted metal-only ECO stage that maps a change list onto them.
-Release 1.3 uses them for a change of function, an error mask that firmware
-sets by a configuration packet, on release 1.2's base layers.
+places eight of them, one in each core. It carries 1,120 spare cells in 32
+islands, so that a late fix can be made in metal alone, and a scripted
+metal-only ECO stage that maps a change list onto them. Release 1.4, the
+current one, holds in its base layers the error mask that release 1.3 added
+to release 1.2 by such an ECO, and is pin-compatible with both.
 
 ![Floorplan: registers and SRAMs by unit, M7 straps, pin groups on the south edge](doc/images/isu_floorplan.png)
 
@@ -27,120 +27,111 @@ are recorded in [runs/](runs/README.rst). The routed layout is in
 
 ## Targets and results
 
-Release 1.3 is release 1.2 with one metal-only ECO, the error mask of
-configuration command 7 (interface, "Error mask"). Its base layers are
-release 1.2's: the ECO reconnects 133 spare cells and reroutes 274 nets, and
-changes the masks of M2 to M7 and V1 to V6 alone. `make final` still builds
-release 1.2, and `make signoff` and `make release` rebuild it, apply the ECO
-(`make metal-eco ECO=error_mask`) and sign off the ECO's layout at both
-levels, `isu_eco` (800 MHz) and `isu_900_eco` (900 MHz), each with a frozen
-table against release 1.2's DEF ([runs/r1_error_mask.rst](runs/r1_error_mask.rst)).
-The 1.3 figures below are from the whole sign-off runs R1 of the ECO's layout
-at commit 21af933 (the ECO; `isu_eco` with the bench of 35015d0), and
-excerpts of their reports are in [runs/release_1.3/](runs/release_1.3/); the
-release run is in the Status section.
-Release 1.2 is commit d012c8e (run S10, `SIGNOFF PASS isu` and
-`SIGNOFF PASS isu_900` with the release bars,
-[runs/s10_release.rst](runs/s10_release.rst)), release 1.1 is commit 12be80c
-(run S9) and release 1.0 is commit ec28171 (run S7); `make final RELEASE=1.2`,
-`RELEASE=1.1` and `RELEASE=1.0` rebuild those layouts.
+Release 1.4 is built again from the RTL, which now holds the error mask of
+configuration command 7 (interface, "Error mask"), on release 1.2's
+floorplan: the same outline, pins and pin order (the sign-off's frozen table
+against release 1.2's DEF), the same SRAM places, grid and spare islands,
+with all 1,120 spares free again. Its function is release 1.3's, its mask
+flip-flops are on the scan chains (16 of 465), and the setup repair of the
+flow now aims at a margin ([runs/r2_release_1.4.rst](runs/r2_release_1.4.rst)).
+The 1.4 figures below are from run R2 at commit 68a6d47, on the layout that
+the release run S12 rebuilt bit for bit (Status); the drop, skew and check
+figures are S12's. Release 1.3 is release 1.2 with the metal-only ECO
+eco/error_mask (run R1, commit 21af933), release 1.2 is commit d012c8e (run
+S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
+(S7).
 
-| Target | Limit | 1.3 at 800 MHz, `isu_eco` (R1) | 1.3 at 900 MHz, `isu_900_eco` (R1) | 1.2 (S10), 800 / 900 MHz | Check |
-| --- | --- | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C with 5% OCV, func | >= 0 | +161.9 ps | +31.6 ps | +160.3 / +67.0 ps | sign-off slack |
-| Hold at SS and at FF, func and shift | >= 0 | +25.5 ps at SS, +7.6 ps at FF | +25.5 ps at SS, +7.6 ps at FF | +25.3 ps at SS, +14.7 ps at FF | sign-off slack |
-| Shift mode at 100 MHz, `scan_en` timed as data | >= 0 | setup +5.47 ns, hold +7.6 ps | setup +5.47 ns, hold +7.6 ps | setup +5.47 ns, hold +14.7 ps | sign-off slack |
-| Port budgets and registers on port paths near the mean clock arrival | budgets of doc/spec.rst; 30 ps or 5% of the period | worst group `br*` +161.9 ps; worst port register 10.2 ps from the mean (62.5 allowed) | worst group `br*` +85.2 ps; 10.2 ps (55.6 allowed) | `br*` +160.3 / +83.5 ps; 11.3 ps | sign-off slack and clocks |
-| Register clock skew at SS | about release 1.0's 25.3 ps | 23.6 ps (`make eco-clock-report`) | the same | 22.0 ps | clock report |
-| SLVT share of cells | <= 25% | 0.7% of 57,896 | the same layout | 0.7% | `make eco-check` |
-| Outline | 2:1, long edge south, fixed at RTL freeze | 203.04 x 101.52 um (20,613 um2, 2.000) | the same | the same | sign-off goals |
-| Starting utilization | 46% | 45.5% at the floorplan, 50.0% placed | the same | the same | floorplan check |
-| Routing and grid on M1 to M7, no M8, M9 or their vias in the GDS | none | none: the own deck finds 0 shapes | the same | the same | sign-off drc (own deck) |
-| Static IR drop per rail | <= 3%, SRAMs at 1 mW (800) or 1.125 mW (900) | VDD 2.53%, VSS 2.27% (estimate: SRAM views) | VDD 2.85%, VSS 2.55% (estimate) | 2.52 / 2.26%, 2.84 / 2.54% | sign-off ir |
-| Workload power at TT, one instance | none | 33.3 mW | 37.5 mW | 33.3 / 37.4 mW | sign-off power |
-| Renamed and issued per 100 cycles | >= 400 | 400 and 400 | the same | the same | bench, workload |
-| Dependent issue gap after a one-cycle producer | exactly 1 | 1 in every run | the same | the same | bench |
-| Decode in to issue out | <= 7 cycles | 4 in the workload | the same | 4, 7 worst over all runs | bench |
-| Mispredict to resumed renaming | <= 5 cycles | 3 | the same | 3 | bench |
-| Size | about 50,000 cells and 14 SRAMs | 48,024 synthesized from the patched RTL, 57,896 placed with 1,120 spares, 14 SRAMs, N = 24 | the same | 48,527 synthesized, the same placed | sign-off size and placement |
-| Frozen base layers (ECO) | 0 cells added, removed, resized or moved; placement, base layers, clock tree, pins, pin order and outline unchanged | 0, 0, 0, 0; 0 changes in each; 274 nets rerouted | the same | not an ECO | sign-off frozen and goals |
-| Spare cells | about 2% of placed cells, one mix in every island | 1,120 in 32 islands, 133 taken by the ECO, 987 left (table in doc/integration.rst) | the same | 1,120, none taken | `make eco-check` |
-| Equivalence | the final netlist proved equal to the synthesised one and to the RTL | rtl passes (31 points on random cycles, as in 1.2); equiv leaves 8 register next states undecided, pending, `make eco-cones` stands in | the same | both pass | sign-off equiv, rtl |
-| DRC and LVS | no class beyond a stock block's | DRC 0, LVS pass, router 0 | the same | the same | sign-off drc, lvs, routing |
-| Coverage | 90% of lines and branches | 100% and 100% | judged at `isu_eco` | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors are reset terms outside the new logic | judged at `isu_eco` | 29 of 30, 20 of 20 | sign-off mutants |
-| Hand-off views | committed views equal the rebuilt ones | views/error_mask/ equal | the same views | views/ equal | sign-off rebuilt |
-| Timing views against flat timing | agree or pessimistic | within 2.1 ps at SS setup and 1.5 ps at FF hold in every port group (`make view-check` on R1, views/error_mask) | the same | within 1.7 and 1.1 ps | `make view-check` |
-| Scan | 16 chains, every flip-flop | 16 chains of 465, shift passes, the 8 mask flip-flops on 8 chains | the same | 16 chains of 464 or 465 | `make eco-scan`, `make eco-check` |
+| Target | Limit | 1.4 at 800 MHz, `isu` (R2) | 1.4 at 900 MHz, `isu_900` (R2) | 1.3 (R1), 800 / 900 MHz | 1.2 (S10), 800 / 900 MHz | Check |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, 0.63 V, 100 C with 5% OCV, func | >= 0 | +200.9 ps | +122.8 ps | +161.9 / +31.6 ps | +160.3 / +67.0 ps | sign-off slack |
+| Hold at SS and at FF, func and shift | >= 0 | +33.3 ps at SS, +13.9 ps at FF | the same | +25.5 ps at SS, +7.6 ps at FF | +25.3 ps at SS, +14.7 ps at FF | sign-off slack |
+| Shift mode at 100 MHz, `scan_en` timed as data | >= 0 | setup +5.51 ns, hold +13.9 ps | the same hold | setup +5.47 ns, hold +7.6 ps | setup +5.47 ns, hold +14.7 ps | sign-off slack |
+| Registers on port paths near the mean clock arrival | 30 ps or 5% of the period | worst 9.8 ps from the mean at SS (`make clock-report`); sign-off clocks passes (S12) | the same layout; 55.6 ps allowed | 10.2 ps | 11.3 ps | sign-off clocks, clock report |
+| Register clock skew at SS | about release 1.0's 25.3 ps | 25.0 ps, insertion 202 to 227 ps (`make clock-report`) | the same | 23.6 ps | 22.0 ps | clock report |
+| SLVT share of cells | <= 25% | 1.7% of 57,383 | the same layout | 0.7% of 57,896 | 0.7% | floorplan check |
+| Outline | 2:1, long edge south, fixed at RTL freeze | 203.04 x 101.52 um (20,613 um2, 2.000), release 1.2's | the same | the same | the same | sign-off goals and frozen |
+| Pins and pin order | release 1.2's, for a drop-in replacement | 0 changes against release 1.2's DEF | the same | 0 changes | not judged | sign-off frozen |
+| Starting utilization | 46% | 45.3% at the floorplan, 50.2% placed | the same | 45.5%, 50.0% | the same | floorplan check |
+| Routing and grid on M1 to M7, no M8, M9 or their vias in the GDS | none | none: the own deck passes (S12 drc) | the same | none | none | sign-off drc (own deck) |
+| Static IR drop per rail | <= 3%, SRAMs at 1 mW (800) or 1.125 mW (900) | VDD 2.49%, VSS 2.28% (S12) (estimate: SRAM views) | @@IR900@@ (estimate) | 2.53 / 2.27%, 2.85 / 2.55% | 2.52 / 2.26%, 2.84 / 2.54% | sign-off ir |
+| Workload power at TT, one instance | none | 33.0 mW | 37.0 mW | 33.3 / 37.5 mW | 33.3 / 37.4 mW | sign-off power |
+| Renamed and issued per 100 cycles | >= 400 | 400 and 400 | the same | the same | the same | bench, workload |
+| Dependent issue gap after a one-cycle producer | exactly 1 | 1 in every run | the same | the same | the same | bench |
+| Decode in to issue out | <= 7 cycles | 4 in the workload | the same | 4 | 4, 7 worst over all runs | bench |
+| Mispredict to resumed renaming | <= 5 cycles | 3 | the same | 3 | 3 | bench |
+| Size | about 50,000 cells and 14 SRAMs | 48,024 synthesized, 57,383 placed with 1,120 spares, 14 SRAMs, N = 24 | the same | 48,024 and 57,896 | 48,527 and 57,896 | sign-off size and placement |
+| Spare cells | about 2% of placed cells, one mix in every island | 1,120 in 32 islands at release 1.2's sites, none taken | the same | 133 taken | none taken | floorplan check |
+| Equivalence | the final netlist proved equal to the synthesised one and to the RTL | equiv and rtl pass (S12; rtl with 34 points on random cycles, as in R2) | the same netlist | rtl passes, equiv 8 undecided (pending) | both pass | sign-off equiv, rtl |
+| DRC and LVS | no class beyond a stock block's | DRC pass on 47 of 231 windows (36,764 markers in 12 stock rules not judged), LVS pass, router 0 (S12) | the same | DRC 0, LVS pass | the same | sign-off drc, lvs, routing |
+| Coverage | 90% of lines and branches | 100% and 100% (S12, no uncovered line) | judged at `isu` | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (S12); the 2 survivors are reset terms | judged at `isu` | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Hand-off views | committed views equal the rebuilt ones | views/ equal; views/isu.lef is release 1.2's byte for byte | the same views | views/error_mask/ | views/ of 1.2 | sign-off rebuilt |
+| Timing views against flat timing | agree or pessimistic | make view-check in S12's own checks (not ended) | not run | within 2.1 and 1.5 ps | within 1.7 and 1.1 ps | `make view-check` |
+| Scan | 16 chains, every flip-flop | 16 chains of 465, the 8 mask flip-flops on chain 6; shift in S12's own checks (not ended) | the same | 16 of 465 | 464 or 465 | `make check-scan`, floorplan check |
 
 ## Status
 
-Release 1.3 is not signed off. The release run S11, a clean clone of
-commit 207f51f running `make release`, rebuilt release 1.2's DEF bit for bit
-and the ECO's DEF equal to R1's, and gave `SIGNOFF FAIL isu_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults` and `SIGNOFF FAIL isu_900_eco (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults`
-([runs/s11_release.rst](runs/s11_release.rst)). Every other check passed at
-both levels, with the record check at 22 of 22, and the own checks passed on
-the ECO's layout: floorplan and spares with the 133 spares taken (12 of 12), scan shift through the 16 chains of 465, the four-state reset simulation of the patched RTL, the clock report (skew 23.6 ps at SS), the mask set and the cone check with its bad copy. The one open item is the sign-off's
-equivalence check of the ECO levels, which stands in signoff/pending as a
-fault of the command, and which the release bars do not allow:
+Release 1.4 is built and its layout is closed at both grades, but it is not
+yet signed off: the release run S12 had not ended when these figures were
+written. S12 is a clean clone of commit 2367b69 running `make release
+SIGNOFF_JOBS=14`. It rebuilt release 1.4's DEF bit for bit equal to R2's (md5
+09fb945f) and release 1.2's beside it (md5 a00afa28, checked by `make
+check-base-layout` before the sign-off), and in its sign-off of `isu` with the
+release bars every check that had ended had passed: lock, rebuilt, frozen,
+placement, size, structure, design, grid, lvs, crossings, electrical,
+parasitics, slack, corners, equiv, rtl, exceptions, clocks, constrained, sdc,
+macros, power, ir, coverage, routing, bench, gatesim, drc, mutants and goals
+(antenna and levels not applicable). Its faults and record checks, the whole
+sign-off of `isu_900` and the own checks were still running
+([runs/s12_release.rst](runs/s12_release.rst)). In R2 the first whole run of
+`isu` on this layout passed every check up to its faults check, where it was
+killed for memory; the faults check alone then passed 8 of 8 at 4 jobs
+(build/faults_j4), and the record runs of both levels passed their checks.
+signoff/pending holds no row for `isu` or `isu_900`.
 
-- `isu_eco:equiv`, `isu_900_eco:equiv`: the check compares the ECO's netlist
-  with a netlist synthesised again from the patched RTL, and synthesis builds
-  the free-list signature's XOR trees anew. At the checker's fixed effort 8 of
-  7,462 register next states stay undecided (`u_freelist.signature[0..6]`,
-  `u_error.err_report[2]`). A longer patience, a synthesis with the error
-  report's hierarchy kept, and the project's own equivalence run on the final
-  netlist did not decide them. `make eco-cones` stands in: the 8 cones in the
-  ECO's netlist equal release 1.2's gate by gate but for the one pin that the
-  ECO moved, and release 1.2's own equivalence check proved those cones. The
-  sign-off's rtl check of the ECO's netlist against the patched RTL passes.
+Releases 1.0 to 1.3 still rebuild bit for bit from this tree: `make final
+RELEASE=1.2`, `1.1` and `1.0` gave a00afa28, aa45d143 and 1784d59d, and `make
+metal-eco RELEASE=1.3` gave 3f246d81, release 1.3's DEF. Release 1.2 (commit
+d012c8e, S10) stays signed off at both grades, and release 1.3 (S11) stays not
+signed off on its equivalence rows, which the command leaves undecided.
 
-Release 1.2 (commit d012c8e) stays signed off at both grades (S10). S11
-rebuilt its DEF bit for bit from this tree. The configurations of `isu` and
-`isu_900` were split so that each level names its design and netlist, with
-the same content; CI ran their lock, design, bench, coverage, mutants and
-early checks at commit 8d90582 and they passed, but a whole sign-off of `isu`
-and `isu_900` was not repeated after the split.
+What 1.4 changes:
 
-What 1.3 adds:
+- The RTL holds the error mask of release 1.3 (the function is unchanged from
+  1.3), and the bench in tb/ checks it in every run.
+- The layout is built again on release 1.2's floorplan. Outline, pins, pin
+  shapes and pin order are release 1.2's (the frozen table at both levels, the
+  abstract LEF byte for byte, doc/pin_order.csv unchanged), and the 1,120
+  spares are at release 1.2's sites and free.
+- The flow's setup repair aims at 60 ps up to global route and keeps the
+  port buffers, so setup at 900 MHz is +122.8 ps (1.2: +67.0, 1.3: +31.6).
 
-- Configuration command 7, which writes an 8-bit error mask: bit i stops
-  class i from setting `err_report` bit i, judged in the cycle at whose end
-  the bit would be set; the mask is 0 after reset
-  ([doc/interface.rst](doc/interface.rst), "Error mask").
-- The ECO in eco/error_mask/: the RTL patch, the bench patch (written from
-  the interface text, with eight directed cases and command 7 in the random
-  runs), and the change list on spare cells with its generator. The stage
-  gained named groups, pinned or avoided spares, flip-flops stitched into the
-  shortest scan chains with buffered long links, a chain file written again,
-  and the mask set of an ECO (`make eco-masks`).
-- Timing at 900 MHz on the ECO's layout: setup +31.6 ps and hold +7.6 ps
-  (1.2: +67.0 and +14.7 ps). The taps on the decode multiplexers cost the
-  rename paths about 35 ps.
 
 Open points and known weaknesses:
 
-- The equivalence check of the ECO levels, above.
-- The ECO keeps no wire of a net that it reconnects, so its mask set is M2 to
-  M7 and V1 to V6; keeping the other branches of a net that only gains a load
-  was not tried.
-- The islands are chosen by distance in a fixed group order, with one
-  avoided spare, not by slack. The islands of columns 3 and 4 next to the
-  decode are half used.
+- Worst hold at FF is +13.9 ps, 0.8 ps short of release 1.2's +14.7 ps,
+  which was the aim of this release; the limit (0) is met with margin. The
+  flow's hold target (``eco_hold_margin``) was left at release 1.2's.
+- Release 1.3 stays not signed off: its levels `isu_eco` and `isu_900_eco`
+  keep their rows in signoff/pending (the sign-off's equivalence check leaves
+  8 register next states undecided between the ECO's netlist and the patched
+  RTL synthesised again, a fault of the command; `make eco-cones` stands in).
+  Release 1.4 carries the same function and its equiv check passes.
+- The faults check of `isu` compiles one bench copy per fault at about 5 GB,
+  so `make signoff` runs that level at 6 jobs at most on a 47 GB machine.
 - The size is above the planned 50,000 cells: the result lanes and the age
   matrix that the second review called for add about 40% to the synthesized
   block at N = 32, and N is already at the bottom of its range. The planned
   size is corrected to the measured placed cells, and the outline stays at
   the 46% of the RTL freeze.
-- 2,374 hold buffers remain from release 1.2, most on the decode inputs and
-  the SRAM data pins ([runs/t1_clock_tree.rst](runs/t1_clock_tree.rst)).
 - The SRAM views have a typical corner only, so SRAM timing rests on the 10%
   derate and SRAM power and drop on the power of the limits; the sign-off
   marks these as estimates.
 - The DRC deck samples 47 of the die's 231 windows, as the sign-off does for
   a die of this size.
-- One mutant of release 1.2's default draw survives; each changes nothing
-  that the interface defines (doc/verification.rst).
+- Two mutants of the default draw survive on reset terms that change nothing
+  that the interface defines (doc/design_review.rst, "Terms without a
+  function at the ports").
 - The hand-off netlist and SPEF are written by `make handoff` and not judged
   directly; the sign-off writes and extracts its own from the same layout.
 - `make sim` builds the larger testbench slowly in Verilator (a 10.7 MB C++
@@ -157,39 +148,43 @@ It builds the trimmed M7 views, runs `signoff run signoff/isu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through placement
 (failing on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), proves the placed netlist equal to
-the RTL, runs `signoff run --early` on the placed DEF for both levels and holds the layout to
-the floorplan, pin table and scan targets. It then checks that the error-mask
-change list is the one that its generator writes, and runs the bench of the
-patched design (`signoff run signoff/isu_eco.toml --only lock,design,bench`).
-It closes with a line of passed and failed steps.
+the RTL, runs `signoff run --early` on the placed DEF for both levels and holds
+the layout to the floorplan, pin table and scan targets. It then checks that
+the error-mask change list is the one that its generator writes, that the
+sources of release 1.2 derived from the tree equal release 1.2's (with a bad
+copy that must fail), and that release 1.3's patched copy equals rtl/ and
+tb/, and that the ECO refuses any release but 1.3. It closes with a line of
+passed and failed steps.
 
-`make signoff` rebuilds release 1.2 from a clean checkout to the GDS with
-the hold ECO stage, applies the error-mask ECO (`make metal-eco
-ECO=error_mask`, with the patched RTL synthesised for the sign-off), writes
-the ECO's hand-off views, runs the whole sign-off of `isu_eco` and then of
-`isu_900_eco` on the ECO's layout with the frozen table against release
-1.2's DEF, and then the project's own checks on that layout
-(`make eco-own-checks`): the floorplan and spare checks with the spares
-taken, the scan shift through the ECO's chains, the four-state reset
-simulation of the patched RTL, the clock report, the mask set and the cone
-check with its bad copy. `make release` is the same run with the release
-bars, under which nothing may be open. `make signoff RELEASE=1.2` signs off
-release 1.2 as before (78 minutes for S10 on eight cores). After it,
-`make reports SIGNOFF_OUT=build/signoff/isu_900` writes the timing and IR
-report set of a level, `make view-check` times the committed views against the port budgets and
-`make power-ss` gives the workload power at SS. `make handoff` writes the
-hand-off views into build/handoff/, and `make update-views` copies the
-abstract and timing views into views/ after a layout change. Other targets:
-`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`,
-`pin-order`, `hold-buffers`, `slvt-report`, `scan-en-report`,
-`floorplan-picture`, `sim`, `checks`. The flow builds the layout of release
-1.2 at the 900 MHz grade; `make final RELEASE=1.1` and `make final
-RELEASE=1.0` build the layouts of those releases in build/flow_1.1 and
-build/flow_1.0.
+`make signoff` builds release 1.4 from a clean checkout to the GDS with the
+hold ECO stage and its hand-off views, builds release 1.2 beside it in
+build/flow_1.2 and checks that its DEF is release 1.2's, runs the whole
+sign-off of `isu` and then of `isu_900` with the frozen footprint table
+against it, and then the project's own checks on the final layout: the
+floorplan and spare checks, the scan shift through every chain, the
+four-state reset simulation, the clock report, the report set of `isu`
+(`make reports`) and the committed timing views against its flat timing
+(`make view-check`). `make release` is the same run with the release bars,
+under which nothing may be open. After it, `make reports
+SIGNOFF_OUT=build/signoff/isu_900 REPORTS=build/reports_900` writes the
+report set of the other level and `make power-ss` gives the workload power
+at SS. `make handoff` writes the hand-off views into build/handoff/, and
+`make update-views` copies the abstract and timing views into views/ after a
+layout change. Other targets: `synth`, `floorplan`, `pdn`, `place`, `cts`,
+`route`, `eco`, `final`, `pin-order`, `hold-buffers`, `slvt-report`,
+`scan-en-report`, `floorplan-picture`, `sim`, `checks`.
+
+`RELEASE` selects what the flow builds: 1.4 (the default, build/flow), 1.2,
+1.1 and 1.0 (build/flow_1.2, flow_1.1, flow_1.0, each rebuilt bit for bit
+from the sources that `make base-source` derives) and 1.3, release 1.2's
+layout with the ECO eco/error_mask (`make metal-eco RELEASE=1.3`, in
+build/eco_error_mask). `make signoff RELEASE=1.3` signs release 1.3 off at
+its own levels `isu_eco` and `isu_900_eco`; releases 1.0 to 1.2 were signed
+off at their own commits, and `make signoff` refuses them.
 
 A metal-only ECO is a change list in eco/ (eco/drill.eco is the drill's,
 eco/error_mask/ holds release 1.3's with its patches). `make metal-eco
-ECO=NAME` maps it onto the spares of the layout in build/flow and writes
+ECO=NAME` maps it onto the spares of the release's layout and writes
 build/eco_NAME, `make eco-source` and `make eco-synth` make its patched copy
 of the design and the netlist synthesised from it, `make eco-signoff
 ECO=NAME` runs the sign-off of both levels against the release with a frozen
