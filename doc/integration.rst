@@ -281,17 +281,17 @@ of 3% leaves the chip the rest.
        SRAMs at 1.125 mW each
      - ``make power-ss`` on S10
    * - static drop with ideal supply at the pins, VDD and VSS
-     - 2.52% (17.7 mV) and 2.26% (15.8 mV)
-     - 2.84% (19.9 mV) and 2.54% (17.8 mV)
-     - S10
+     - 2.49% (17.4 mV) and 2.28% (16.0 mV)
+     - 2.80% (19.6 mV) and 2.56% (17.9 mV)
+     - S12 (800), R2's ir run (900)
    * - share of the 3% limit that the block uses, VDD and VSS
-     - 84% and 75%
-     - 95% and 85%
-     - from S10
+     - 83% and 76%
+     - 93% and 85%
+     - from the drop
    * - left to the chip's grid down to the pins, VDD and VSS
-     - 0.48 and 0.74 points (3.4 and 5.2 mV)
-     - 0.16 and 0.46 points (1.1 and 3.2 mV)
-     - from S10
+     - 0.51 and 0.72 points (3.6 and 5.0 mV)
+     - 0.20 and 0.44 points (1.4 and 3.1 mV)
+     - from the drop
 
 The worst point of the drop on VDD lies at the write clock gate of a payload
 SRAM of queue 1, and on VSS at a clock buffer of the second level, both near

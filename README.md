@@ -54,7 +54,7 @@ S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
 | Pins and pin order | release 1.2's, for a drop-in replacement | 0 changes against release 1.2's DEF | the same | 0 changes | not judged | sign-off frozen |
 | Starting utilization | 46% | 45.3% at the floorplan, 50.2% placed | the same | 45.5%, 50.0% | the same | floorplan check |
 | Routing and grid on M1 to M7, no M8, M9 or their vias in the GDS | none | none: the own deck passes (S12 drc) | the same | none | none | sign-off drc (own deck) |
-| Static IR drop per rail | <= 3%, SRAMs at 1 mW (800) or 1.125 mW (900) | VDD 2.49%, VSS 2.28% (S12) (estimate: SRAM views) | to come from S12's `isu_900` | 2.53 / 2.27%, 2.85 / 2.55% | 2.52 / 2.26%, 2.84 / 2.54% | sign-off ir |
+| Static IR drop per rail | <= 3%, SRAMs at 1 mW (800) or 1.125 mW (900) | VDD 2.49%, VSS 2.28% (S12) (estimate: SRAM views) | VDD 2.80%, VSS 2.56% (estimate; `--only slack,ir,clocks,power` on the same layout) | 2.53 / 2.27%, 2.85 / 2.55% | 2.52 / 2.26%, 2.84 / 2.54% | sign-off ir |
 | Workload power at TT, one instance | none | 33.0 mW | 37.0 mW | 33.3 / 37.5 mW | 33.3 / 37.4 mW | sign-off power |
 | Renamed and issued per 100 cycles | >= 400 | 400 and 400 | the same | the same | the same | bench, workload |
 | Dependent issue gap after a one-cycle producer | exactly 1 | 1 in every run | the same | the same | the same | bench |
