@@ -370,7 +370,8 @@ own on-chip derates (5% on cells and nets, 10% on the SRAMs), so the chip
 must not derate the ISU instance again. ``make view-check`` times the SS view
 alone for setup and the FF view for hold, with the sign-off's port delays,
 drivers and reference clock arrivals, and sets each port group's worst slack
-beside the flat sign-off's (S10, ``isu_900``, func mode):
+beside the flat sign-off's (release 1.4, ``isu_900``, func mode, on the
+sign-off run of slack, ir, clocks and power of R2's layout):
 
 .. list-table::
    :header-rows: 1
@@ -381,38 +382,38 @@ beside the flat sign-off's (S10, ``isu_900``, func mode):
      - View, hold FF
      - Sign-off, hold FF
    * - ``dec*`` inputs
-     - +176.9 ps
-     - +175.3 ps
-     - +17.0 ps
-     - +17.7 ps
+     - +180.3 ps
+     - +186.2 ps
+     - +16.4 ps
+     - +17.2 ps
    * - ``res*`` inputs
-     - +305.6 ps
-     - +304.0 ps
-     - +18.1 ps
-     - +18.8 ps
+     - +294.8 ps
+     - +292.9 ps
+     - +18.5 ps
+     - +19.4 ps
    * - ``ret*`` inputs
-     - +416.1 ps
-     - +414.4 ps
-     - +19.6 ps
+     - +400.6 ps
+     - +398.7 ps
      - +20.2 ps
+     - +21.1 ps
    * - ``br*`` inputs
-     - +76.7 ps
-     - +83.5 ps
+     - +125.7 ps
+     - +124.2 ps
      - +28.6 ps
-     - +29.2 ps
+     - +29.1 ps
    * - ``iss*`` outputs
-     - +250.3 ps
-     - +252.0 ps
-     - +52.5 ps
-     - +51.4 ps
+     - +259.1 ps
+     - +260.9 ps
+     - +47.4 ps
+     - +45.9 ps
    * - ``dec_ready``
-     - +373.7 ps
-     - +374.3 ps
-     - +81.1 ps
-     - +80.1 ps
+     - +368.5 ps
+     - +369.2 ps
+     - +77.9 ps
+     - +76.7 ps
 
-The views agree with flat timing within 1.7 ps at SS setup and 1.1 ps at FF
-hold in every port group, or read worse. Before release 1.1 they were up to 35 ps optimistic at SS setup and
+The views agree with flat timing within 2.0 ps at SS setup and 1.5 ps at FF
+hold in every port group, or read worse (release 1.2: 1.7 and 1.1 ps). Before release 1.1 they were up to 35 ps optimistic at SS setup and
 18 ps at FF hold, because the writer left the derates off the clock-to-output
 arcs, missed one kind of cell arc and took the router's extraction, and
 because the check itself had no port drivers (run V1). A chip that times the

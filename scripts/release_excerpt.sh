@@ -7,7 +7,7 @@ level=$3
 run=$4
 commit=$5
 mkdir -p "$out"
-head="From release run $run (commit $commit), level $level: make reports, make view-check and make power-ss on its sign-off folder, cut by scripts/release_excerpt.sh."
+head="From run $run (commit $commit), level $level: make reports, make view-check and make power-ss on its sign-off folder, cut by scripts/release_excerpt.sh."
 
 for name in clock ir ports timing power_SS; do
     { echo "$head"; echo; cat "$reports/$name.txt"; } > "$out/$name.txt"
