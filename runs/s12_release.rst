@@ -20,20 +20,24 @@ Layouts
 Sign-off of isu
 ---------------
 
-Every check that had ended when this record was written passed:
-
 .. code-block:: none
 
-   PASS  lock rebuilt placement size structure design grid frozen lvs crossings electrical
-         parasitics slack corners equiv exceptions clocks constrained sdc macros power ir
-         coverage routing rtl bench gatesim drc mutants goals
-   N/A   antenna (the kit has no antenna rules), levels (no hardened block inside)
-   PASS  ir: VDD 2.49% (17.4 mV), VSS 2.28% (16.0 mV)
-   PASS  mutants: 28 of 30 caught, 20 of 20 in control
-   PASS  drc: the deck ran on 47 of the die's 231 windows; 36764 markers lie in 12 rules
-         that stock blocks break too, and are not judged
-   PASS  rtl: 34 of 24002 compare points rest on 20000 random cycles
+   PASS  faults       8 of 8 items passed, 3404 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS isu: 32 passed; not applicable: antenna, levels
 
-At 6 jobs the run is about twice as slow as R2's first whole run at 12 jobs
-(macros at 4,171 s against 2,148 s). The faults and record checks of
-``isu``, the sign-off of ``isu_900`` and the own checks had not ended.
+Every check passed with the release bars: the frozen footprint (pins,
+pin_order and outline, 0 changes each against release 1.2's DEF), equiv
+(7,462 of 7,462 register next states proved equal to the synthesised
+netlist), rtl (34 of 24,002 compare points on 64 random runs of 20,000
+cycles), slack (setup +200.9 ps, hold +13.9 ps at FF), clocks (port
+registers at most 10.4 ps from the mean at SS, 62.5 ps allowed), ir (VDD
+2.49%, 17.4 mV; VSS 2.28%, 16.0 mV), coverage (100% of lines and branches),
+mutants (28 of 30, 20 of 20 in control), drc (own deck, GDS against the
+database, the deck on 47 of 231 windows with 36,764 markers in 12 stock
+rules not judged), lvs, faults (each of the 8 planted faults failed the
+bench) and record (21 of 21 figures within 2% of R2's). The level took 95
+minutes at 6 jobs, about twice R2's first whole run at 12 jobs.
+
+The sign-off of ``isu_900`` at 14 jobs and the own checks were still running
+when this record was written.

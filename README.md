@@ -47,7 +47,7 @@ S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
 | Setup at SS, 0.63 V, 100 C with 5% OCV, func | >= 0 | +200.9 ps | +122.8 ps | +161.9 / +31.6 ps | +160.3 / +67.0 ps | sign-off slack |
 | Hold at SS and at FF, func and shift | >= 0 | +33.3 ps at SS, +13.9 ps at FF | the same | +25.5 ps at SS, +7.6 ps at FF | +25.3 ps at SS, +14.7 ps at FF | sign-off slack |
 | Shift mode at 100 MHz, `scan_en` timed as data | >= 0 | setup +5.51 ns, hold +13.9 ps | the same hold | setup +5.47 ns, hold +7.6 ps | setup +5.47 ns, hold +14.7 ps | sign-off slack |
-| Registers on port paths near the mean clock arrival | 30 ps or 5% of the period | worst 9.8 ps from the mean at SS (`make clock-report`); sign-off clocks passes (S12) | the same layout; 55.6 ps allowed | 10.2 ps | 11.3 ps | sign-off clocks, clock report |
+| Registers on port paths near the mean clock arrival | 30 ps or 5% of the period | 10.4 ps from the mean at SS (S12; 62.5 allowed), 9.8 ps in `make clock-report` | the same layout; 55.6 ps allowed | 10.2 ps | 11.3 ps | sign-off clocks, clock report |
 | Register clock skew at SS | about release 1.0's 25.3 ps | 25.0 ps, insertion 202 to 227 ps (`make clock-report`) | the same | 23.6 ps | 22.0 ps | clock report |
 | SLVT share of cells | <= 25% | 1.7% of 57,383 | the same layout | 0.7% of 57,896 | 0.7% | floorplan check |
 | Outline | 2:1, long edge south, fixed at RTL freeze | 203.04 x 101.52 um (20,613 um2, 2.000), release 1.2's | the same | the same | the same | sign-off goals and frozen |
@@ -62,33 +62,28 @@ S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
 | Mispredict to resumed renaming | <= 5 cycles | 3 | the same | 3 | 3 | bench |
 | Size | about 50,000 cells and 14 SRAMs | 48,024 synthesized, 57,383 placed with 1,120 spares, 14 SRAMs, N = 24 | the same | 48,024 and 57,896 | 48,527 and 57,896 | sign-off size and placement |
 | Spare cells | about 2% of placed cells, one mix in every island | 1,120 in 32 islands at release 1.2's sites, none taken | the same | 133 taken | none taken | floorplan check |
-| Equivalence | the final netlist proved equal to the synthesised one and to the RTL | equiv and rtl pass (S12; rtl with 34 points on random cycles, as in R2) | the same netlist | rtl passes, equiv 8 undecided (pending) | both pass | sign-off equiv, rtl |
+| Equivalence | the final netlist proved equal to the synthesised one and to the RTL | equiv proves 7,462 of 7,462 register next states; rtl passes (34 of 24,002 points on random cycles) (S12) | the same netlist | rtl passes, equiv 8 undecided (pending) | both pass | sign-off equiv, rtl |
 | DRC and LVS | no class beyond a stock block's | DRC pass on 47 of 231 windows (36,764 markers in 12 stock rules not judged), LVS pass, router 0 (S12) | the same | DRC 0, LVS pass | the same | sign-off drc, lvs, routing |
 | Coverage | 90% of lines and branches | 100% and 100% (S12, no uncovered line) | judged at `isu` | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (S12); the 2 survivors are reset terms | judged at `isu` | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Hand-off views | committed views equal the rebuilt ones | views/ equal; views/isu.lef is release 1.2's byte for byte | the same views | views/error_mask/ | views/ of 1.2 | sign-off rebuilt |
 | Timing views against flat timing | agree or pessimistic | `make view-check` in S12's own checks (not ended) | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` on the 900 MHz ir run) | within 2.1 and 1.5 ps | within 1.7 and 1.1 ps | `make view-check` |
-| Scan | 16 chains, every flip-flop | 16 chains of 465, the 8 mask flip-flops on chain 6; shift in S12's own checks (not ended) | the same | 16 of 465 | 464 or 465 | `make check-scan`, floorplan check |
+| Scan | 16 chains, every flip-flop | 16 chains of 465, the 8 mask flip-flops on chain 6; shift passes through all 16 (`make check-scan` on the final layout) | the same | 16 of 465 | 464 or 465 | `make check-scan`, floorplan check |
 
 ## Status
 
-Release 1.4 is built and its layout is closed at both grades, but it is not
-yet signed off: the release run S12 had not ended when these figures were
-written. S12 is a clean clone of commit 2367b69 running `make release
-SIGNOFF_JOBS=14`. It rebuilt release 1.4's DEF bit for bit equal to R2's (md5
+The release run S12, a clean clone of commit 2367b69 running `make release
+SIGNOFF_JOBS=14`, rebuilt release 1.4's DEF bit for bit equal to R2's (md5
 09fb945f) and release 1.2's beside it (md5 a00afa28, checked by `make
-check-base-layout` before the sign-off), and in its sign-off of `isu` with the
-release bars every check that had ended had passed: lock, rebuilt, frozen,
-placement, size, structure, design, grid, lvs, crossings, electrical,
-parasitics, slack, corners, equiv, rtl, exceptions, clocks, constrained, sdc,
-macros, power, ir, coverage, routing, bench, gatesim, drc, mutants and goals
-(antenna and levels not applicable). Its faults and record checks, the whole
-sign-off of `isu_900` and the own checks were still running
-([runs/s12_release.rst](runs/s12_release.rst)). In R2 the first whole run of
-`isu` on this layout passed every check up to its faults check, where it was
-killed for memory; the faults check alone then passed 8 of 8 at 4 jobs
-(build/faults_j4), and the record runs of both levels passed their checks.
-signoff/pending holds no row for `isu` or `isu_900`.
+check-base-layout` before the sign-off), and gave `SIGNOFF PASS isu: 32
+passed; not applicable: antenna, levels` with the release bars, the frozen
+footprint, equiv (7,462 of 7,462 register next states), rtl, faults (8 of 8)
+and record (21 of 21) included. When these lines were written its sign-off of
+`isu_900` and the own checks were still running
+([runs/s12_release.rst](runs/s12_release.rst)), so release 1.4 is signed off
+at 800 MHz and not yet at 900 MHz. The checks of `isu_900` that ran on the
+same layout in R2 (slack, ir, clocks, power and the record's figure checks)
+passed. signoff/pending holds no row for `isu` or `isu_900`.
 
 Releases 1.0 to 1.3 still rebuild bit for bit from this tree: `make final
 RELEASE=1.2`, `1.1` and `1.0` gave a00afa28, aa45d143 and 1784d59d, and `make
