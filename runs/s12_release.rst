@@ -36,8 +36,8 @@ registers at most 10.4 ps from the mean at SS, 62.5 ps allowed), ir (VDD
 mutants (28 of 30, 20 of 20 in control), drc (own deck, GDS against the
 database, the deck on 47 of 231 windows with 36,764 markers in 12 stock
 rules not judged), lvs, faults (each of the 8 planted faults failed the
-bench) and record (21 of 21 figures within 2% of R2's). The level took 95
-minutes at 6 jobs, about twice R2's first whole run at 12 jobs.
+bench) and record (21 of 21 figures within 2% of R2's). The level took about 155
+minutes at 6 jobs (11:11 to 13:46 by the machine's clock).
 
 The sign-off of ``isu_900`` at 14 jobs and the own checks were still running
 when this record was written.
