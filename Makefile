@@ -1,5 +1,9 @@
 .DEFAULT_GOAL := help
 
+# the flow scripts' home, where the environment does not name it; the sign-off configurations read it too
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
