@@ -299,3 +299,43 @@ Area is the placed standard-cell and macro area.
      - 0 at isu in the whole run (36,764 stock markers not judged)
      - 9,628 (flow), 8,336 um2 of cells (sign-off)
      - r2_release_1.4.rst
+   * - S12
+     - 2367b69
+     - release 1.4: make release from a clean clone, both DEFs bit for bit (1.4 09fb945f, 1.2 a00afa28); SIGNOFF PASS isu with the release bars (32 passed, faults 8 of 8, record 21 of 21, 155 min at 6 jobs); the machine was shut down during the sign-off of isu_900 and the own checks, which gave no verdict
+     - +200.9 (isu)
+     - 0
+     - +13.9 (func and shift, FF)
+     - not read
+     - 0 (36,764 stock markers not judged)
+     - 9,628 (flow)
+     - s12_release.rst
+   * - Q1
+     - 6404580
+     - releases 1.0 to 1.3 rebuilt on a new machine, each DEF bit for bit; release 1.3's two tool rows (equiv) tried again: the same 8 undecided registers
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - unchanged
+     - q1_tool_rows.rst
+   * - H2
+     - 355ce18
+     - hold trial, part of no release: the routed ECO's hold aim at 18 ps (flow/trial_hold.tcl), slack checks of both levels
+     - +198.4 (isu), +121.7 (isu_900)
+     - 0
+     - +15.0 (func and shift, FF)
+     - not read
+     - router 0
+     - 9,676 (flow)
+     - h2_hold_aim.rst
+   * - S13
+     - 6404580
+     - release 1.4: make release from a clean clone on a new machine, both DEFs bit for bit (1.4 09fb945f, 1.2 a00afa28); SIGNOFF PASS isu (31 passed; faults 8 of 8, record 21 of 21; 134 min at 6 jobs) and SIGNOFF PASS isu_900 (29 passed, record 21 of 21; 49 min at 14 jobs), with the release bars; own checks passed; 206 min in all
+     - +200.9 (isu), +122.8 (isu_900)
+     - 0
+     - +13.9 (func and shift, FF)
+     - not read
+     - 0 (36,764 stock markers not judged)
+     - 9,628 (flow), 8,336 um2 of cells (sign-off)
+     - s13_release.rst

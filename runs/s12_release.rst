@@ -39,5 +39,7 @@ rules not judged), lvs, faults (each of the 8 planted faults failed the
 bench) and record (21 of 21 figures within 2% of R2's). The level took about 155
 minutes at 6 jobs (11:11 to 13:46 by the machine's clock).
 
-The sign-off of ``isu_900`` at 14 jobs and the own checks were still running
-when this record was written.
+The machine was shut down while the sign-off of ``isu_900`` and the own
+checks were running, and neither gave a verdict; its build folder was lost
+with the machine. The release run S13 (runs/s13_release.rst) ran the whole
+release again from a clean clone.
