@@ -34,27 +34,30 @@ against release 1.2's DEF), the same SRAM places, grid and spare islands,
 with all 1,120 spares free again. Its function is release 1.3's, its mask
 flip-flops are on the scan chains (16 of 465), and the setup repair of the
 flow now aims at a margin ([runs/r2_release_1.4.rst](runs/r2_release_1.4.rst)).
-The 1.4 figures below are from run R2 at commit 68a6d47, on the layout that
-the release run S12 rebuilt bit for bit (Status); the drop and the check
-figures are S12's `isu` run, and skew and insertion are `make clock-report`
-on the same layout. Release 1.3 is release 1.2 with the metal-only ECO
+Release 1.4 is commit 6404580 (its layout is run R2's, commit 354da28; the
+commits after 6404580 add records, documents, a trial overlay that no release
+uses, and CI's default paths), signed off at both levels by the
+release run S13 ([runs/s13_release.rst](runs/s13_release.rst)). The 1.4
+figures below are S13's, on a layout equal bit for bit to R2's; skew and
+insertion are `make clock-report` on the same layout in S13's own checks.
+Release 1.3 is release 1.2 with the metal-only ECO
 eco/error_mask (run R1, commit 21af933), release 1.2 is commit d012c8e (run
 S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
 (S7).
 
-| Target | Limit | 1.4 at 800 MHz, `isu` (R2) | 1.4 at 900 MHz, `isu_900` (R2) | 1.3 (R1), 800 / 900 MHz | 1.2 (S10), 800 / 900 MHz | Check |
+| Target | Limit | 1.4 at 800 MHz, `isu` (S13) | 1.4 at 900 MHz, `isu_900` (S13) | 1.3 (R1), 800 / 900 MHz | 1.2 (S10), 800 / 900 MHz | Check |
 | --- | --- | --- | --- | --- | --- | --- |
 | Setup at SS, 0.63 V, 100 C with 5% OCV, func | >= 0 | +200.9 ps | +122.8 ps | +161.9 / +31.6 ps | +160.3 / +67.0 ps | sign-off slack |
 | Hold at SS and at FF, func and shift | >= 0 | +33.3 ps at SS, +13.9 ps at FF | the same | +25.5 ps at SS, +7.6 ps at FF | +25.3 ps at SS, +14.7 ps at FF | sign-off slack |
 | Shift mode at 100 MHz, `scan_en` timed as data | >= 0 | setup +5.51 ns, hold +13.9 ps | the same hold | setup +5.47 ns, hold +7.6 ps | setup +5.47 ns, hold +14.7 ps | sign-off slack |
-| Registers on port paths near the mean clock arrival | 30 ps or 5% of the period | 10.4 ps from the mean at SS (S12; 62.5 allowed), 9.8 ps in `make clock-report` | the same layout; 55.6 ps allowed | 10.2 ps | 11.3 ps | sign-off clocks, clock report |
+| Registers on port paths near the mean clock arrival | 30 ps or 5% of the period | 10.4 ps from the mean at SS (62.5 allowed), 9.8 ps in `make clock-report` | 10.4 ps (55.6 allowed) | 10.2 ps | 11.3 ps | sign-off clocks, clock report |
 | Register clock skew at SS | about release 1.0's 25.3 ps | 25.0 ps, insertion 202 to 227 ps (`make clock-report`) | the same | 23.6 ps | 22.0 ps | clock report |
 | SLVT share of cells | <= 25% | 1.7% of 57,383 | the same layout | 0.7% of 57,896 | 0.7% | floorplan check |
 | Outline | 2:1, long edge south, fixed at RTL freeze | 203.04 x 101.52 um (20,613 um2, 2.000), release 1.2's | the same | the same | the same | sign-off goals and frozen |
 | Pins and pin order | release 1.2's, for a drop-in replacement | 0 changes against release 1.2's DEF | the same | 0 changes | not judged | sign-off frozen |
 | Starting utilization | 46% | 45.3% at the floorplan, 50.2% placed | the same | 45.5%, 50.0% | the same | floorplan check |
-| Routing and grid on M1 to M7, no M8, M9 or their vias in the GDS | none | none: the own deck passes (S12 drc) | the same | none | none | sign-off drc (own deck) |
-| Static IR drop per rail | <= 3%, SRAMs at 1 mW (800) or 1.125 mW (900) | VDD 2.49%, VSS 2.28% (S12) (estimate: SRAM views) | VDD 2.80%, VSS 2.56% (estimate; `--only slack,ir,clocks,power` on the same layout) | 2.53 / 2.27%, 2.85 / 2.55% | 2.52 / 2.26%, 2.84 / 2.54% | sign-off ir |
+| Routing and grid on M1 to M7, no M8, M9 or their vias in the GDS | none | none: the own deck passes (drc) | the same | none | none | sign-off drc (own deck) |
+| Static IR drop per rail | <= 3%, SRAMs at 1 mW (800) or 1.125 mW (900) | VDD 2.49%, VSS 2.28% (estimate: SRAM views) | VDD 2.80%, VSS 2.56% (estimate) | 2.53 / 2.27%, 2.85 / 2.55% | 2.52 / 2.26%, 2.84 / 2.54% | sign-off ir |
 | Workload power at TT, one instance | none | 33.0 mW | 37.0 mW | 33.3 / 37.5 mW | 33.3 / 37.4 mW | sign-off power |
 | Renamed and issued per 100 cycles | >= 400 | 400 and 400 | the same | the same | the same | bench, workload |
 | Dependent issue gap after a one-cycle producer | exactly 1 | 1 in every run | the same | the same | the same | bench |
@@ -62,34 +65,48 @@ S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
 | Mispredict to resumed renaming | <= 5 cycles | 3 | the same | 3 | 3 | bench |
 | Size | about 50,000 cells and 14 SRAMs | 48,024 synthesized, 57,383 placed with 1,120 spares, 14 SRAMs, N = 24 | the same | 48,024 and 57,896 | 48,527 and 57,896 | sign-off size and placement |
 | Spare cells | about 2% of placed cells, one mix in every island | 1,120 in 32 islands at release 1.2's sites, none taken | the same | 133 taken | none taken | floorplan check |
-| Equivalence | the final netlist proved equal to the synthesised one and to the RTL | equiv proves 7,462 of 7,462 register next states; rtl passes (34 of 24,002 points on random cycles) (S12) | the same netlist | rtl passes, equiv 8 undecided (pending) | both pass | sign-off equiv, rtl |
-| DRC and LVS | no class beyond a stock block's | DRC pass on 47 of 231 windows (36,764 markers in 12 stock rules not judged), LVS pass, router 0 (S12) | the same | DRC 0, LVS pass | the same | sign-off drc, lvs, routing |
-| Coverage | 90% of lines and branches | 100% and 100% (S12, no uncovered line) | judged at `isu` | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (S12); the 2 survivors are reset terms | judged at `isu` | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Equivalence | the final netlist proved equal to the synthesised one and to the RTL | equiv proves 7,462 of 7,462 register next states; rtl passes (34 of 24,002 points on random cycles) | the same netlist | rtl passes, equiv 8 undecided (pending) | both pass | sign-off equiv, rtl |
+| DRC and LVS | no class beyond a stock block's | DRC pass on 47 of 231 windows (36,764 markers in 12 stock rules not judged), LVS pass, router 0 | the same | DRC 0, LVS pass | the same | sign-off drc, lvs, routing |
+| Coverage | 90% of lines and branches | 100% and 100% (no uncovered line) | judged at `isu` | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors are reset terms | judged at `isu` | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Hand-off views | committed views equal the rebuilt ones | views/ equal; views/isu.lef is release 1.2's byte for byte | the same views | views/error_mask/ | views/ of 1.2 | sign-off rebuilt |
-| Timing views against flat timing | agree or pessimistic | `make view-check` in S12's own checks (not ended) | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` on the 900 MHz ir run) | within 2.1 and 1.5 ps | within 1.7 and 1.1 ps | `make view-check` |
+| Timing views against flat timing | agree or pessimistic | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` in S13's own checks) | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` on the 900 MHz ir run) | within 2.1 and 1.5 ps | within 1.7 and 1.1 ps | `make view-check` |
 | Scan | 16 chains, every flip-flop | 16 chains of 465, the 8 mask flip-flops on chain 6; shift passes through all 16 (`make check-scan` on the final layout) | the same | 16 of 465 | 464 or 465 | `make check-scan`, floorplan check |
 
 ## Status
 
-The release run S12, a clean clone of commit 2367b69 running `make release
-SIGNOFF_JOBS=14`, rebuilt release 1.4's DEF bit for bit equal to R2's (md5
-09fb945f) and release 1.2's beside it (md5 a00afa28, checked by `make
-check-base-layout` before the sign-off), and gave `SIGNOFF PASS isu: 32
-passed; not applicable: antenna, levels` with the release bars, the frozen
-footprint, equiv (7,462 of 7,462 register next states), rtl, faults (8 of 8)
-and record (21 of 21) included. When these lines were written its sign-off of
-`isu_900` and the own checks were still running
-([runs/s12_release.rst](runs/s12_release.rst)), so release 1.4 is signed off
-at 800 MHz and not yet at 900 MHz. The checks of `isu_900` that ran on the
-same layout in R2 (slack, ir, clocks, power and the record's figure checks)
-passed. signoff/pending holds no row for `isu` or `isu_900`.
+Release 1.4 is signed off at both grades. The release run S13, a clean
+clone of commit 6404580 running `make release SIGNOFF_JOBS=14`
+([runs/s13_release.rst](runs/s13_release.rst)), rebuilt release 1.4's DEF
+bit for bit equal to R2's (md5 09fb945f) and release 1.2's beside it (md5
+a00afa28, checked by `make check-base-layout` before the sign-off), and gave,
+with the release bars:
 
-Releases 1.0 to 1.3 still rebuild bit for bit from this tree: `make final
-RELEASE=1.2`, `1.1` and `1.0` gave a00afa28, aa45d143 and 1784d59d, and `make
-metal-eco RELEASE=1.3` gave 3f246d81, release 1.3's DEF. Release 1.2 (commit
+    SIGNOFF PASS isu: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS isu_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The frozen footprint (pins, pin order and outline against release 1.2's DEF,
+0 changes each), equiv (7,462 of 7,462 register next states), rtl, faults (8
+of 8, at `isu`) and record (21 of 21 at each level) passed at both levels.
+The lock check has nothing to compare in a clone that stands alone and says
+so; in the project's working tree at the same commit it passed 3 of 3.
+The own checks that followed on the same layout passed: the floorplan and
+spare checks (0 of 12 failed, 1,120 spares free), the scan shift through all
+16 chains, the four-state reset simulation, the clock report (skew 25.0 ps,
+insertion 202 to 227 ps at SS), the report set of `isu` and the views
+against flat timing. The whole run took 206 minutes.
+signoff/pending holds no row for `isu` or `isu_900`. The earlier run S12
+passed `isu` on the same layout, and its machine was shut down before
+`isu_900` ended.
+
+Releases 1.0 to 1.3 still rebuild bit for bit from this tree (run Q1, on a
+new machine, at commit 6404580): `make final RELEASE=1.2`, `1.1` and `1.0`
+gave a00afa28, aa45d143 and 1784d59d, and `make metal-eco RELEASE=1.3` gave
+3f246d81, release 1.3's DEF. Release 1.2 (commit
 d012c8e, S10) stays signed off at both grades, and release 1.3 (S11) stays not
-signed off on its equivalence rows, which the command leaves undecided.
+signed off on its equivalence rows, which the command leaves undecided; Q1
+tried both rows again with signoff 1.6d and got the same 8 undecided
+registers.
 
 What 1.4 changes:
 
@@ -107,7 +124,13 @@ Open points and known weaknesses:
 
 - Worst hold at FF is +13.9 ps, 0.8 ps short of release 1.2's +14.7 ps,
   which was the aim of this release; the limit (0) is met with margin. The
-  flow's hold target (``eco_hold_margin``) was left at release 1.2's.
+  paths that bind are bare scan links between flip-flops on different clock
+  gates, which the sign-off reads at least 2 ps below the router's figure
+  after the routed hold ECO (aim 16 ps). A trial with the aim at 18 ps
+  (flow/trial_hold.tcl, run H2, [runs/h2_hold_aim.rst](runs/h2_hold_aim.rst))
+  gave +15.0 ps at sign-off slack at both levels, for 813 more hold buffers
+  and 2.5 ps of setup at 800 MHz; it moves every cell, so it waits for the
+  next base-layer revision with its own release run.
 - Release 1.3 stays not signed off: its levels `isu_eco` and `isu_900_eco`
   keep their rows in signoff/pending (the sign-off's equivalence check leaves
   8 register next states undecided between the ECO's netlist and the patched
@@ -149,8 +172,9 @@ the layout to the floorplan, pin table and scan targets. It then checks that
 the error-mask change list is the one that its generator writes, that the
 sources of release 1.2 derived from the tree equal release 1.2's (with a bad
 copy that must fail), and that release 1.3's patched copy equals rtl/ and
-tb/, and that the ECO refuses any release but 1.3. It closes with a line of
-passed and failed steps.
+tb/, and that the ECO refuses any release but 1.3. The function checks,
+which spend most of their time compiling the bench, run beside the flow
+steps. It closes with a line of passed and failed steps.
 
 `make signoff` builds release 1.4 from a clean checkout to the GDS with the
 hold ECO stage and its hand-off views, builds release 1.2 beside it in
@@ -193,5 +217,6 @@ The project needs these installed tools: the sign-off command `signoff`
 synthesis, place-and-route, simulation and equivalence tools listed with
 their versions and steps in [tools/README.rst](tools/README.rst); Verilator,
 OpenROAD, KLayout and Python 3; and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every generated
+OpenROAD-flow-scripts under `$FLOW_HOME` (make and `.ci/run` take
+/opt/orfs/flow where the environment does not set it). `build/` holds every generated
 file and is never committed.
