@@ -25,8 +25,33 @@ step() {
     fi
 }
 
+# a step that runs beside the next ones; finish_beside waits for it and counts it
+start_beside() {
+    beside_name=$1
+    shift
+    beside_command="$*"
+    beside_start=$SECONDS
+    "$@" > "$log/$beside_name.log" 2>&1 &
+    beside_pid=$!
+}
+
+finish_beside() {
+    echo "== $beside_name: $beside_command (beside the steps above)"
+    if wait "$beside_pid"; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - beside_start)) s from its start)"
+    else
+        failed=$((failed + 1))
+        failures+=("$beside_name")
+        echo "   FAIL ($((SECONDS - beside_start)) s from its start), last lines of $log/$beside_name.log:"
+        tail -25 "$log/$beside_name.log" | sed 's/^/   | /'
+    fi
+}
+
 step views make setup check-views
-step function signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# the function checks spend most of their time compiling the bench on four cores, so the flow
+# steps, which write other folders, run beside them
+start_beside function signoff run signoff/isu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow early-def
 step equivalence make equivalence
 step early signoff run signoff/isu.toml --early build/flow/place/isu.def --out build/signoff/ci-early
@@ -37,6 +62,8 @@ step base_source make check-base-source test-base-source
 step eco_source bash -c "! make eco-release-check ECO=error_mask RELEASE=1.4 && make eco-source ECO=error_mask RELEASE=1.3 \
     && diff -r build/eco_error_mask/src/rtl rtl && diff -r build/eco_error_mask/src/tb tb \
     && echo 'eco: release 1.3 patched sources equal rtl/ and tb/'"
+
+finish_beside
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
