@@ -9,6 +9,18 @@ commit=$5
 mkdir -p "$out"
 head="From run $run (commit $commit), level $level: make reports, make view-check and make power-ss on its sign-off folder, cut by scripts/release_excerpt.sh."
 
+# a missing or empty report is an error, never an excerpt of a header alone
+for file in clock ir ports timing power_SS views/views; do
+    if [ ! -s "$reports/$file.txt" ]; then
+        echo "release_excerpt: $reports/$file.txt is missing or empty" >&2
+        exit 1
+    fi
+done
+if [ ! -s "$reports/ir_drop.png" ]; then
+    echo "release_excerpt: $reports/ir_drop.png is missing or empty" >&2
+    exit 1
+fi
+
 for name in clock ir ports timing power_SS; do
     { echo "$head"; echo; cat "$reports/$name.txt"; } > "$out/$name.txt"
 done
