@@ -13,8 +13,8 @@ release. It carries the error mask of release 1.3 in its base layers and is
 pin-compatible with releases 1.2 and 1.3: the outline, the pins, their shapes
 and their order are the same, so it replaces either in the chip without a
 change to the chip's routing. Run figures are named by their run in runs/.
-R2 is the whole sign-off of release 1.4 at both levels, S10 the release run of
-release 1.2 and S9 that of release 1.1. Geometry comes from flow/settings.tcl
+S13 is the release run of release 1.4 at both levels (its layout is R2's, bit
+for bit), S10 the release run of release 1.2 and S9 that of release 1.1. Geometry comes from flow/settings.tcl
 and from the final layout through the pin order table.
 
 Hand-off views
@@ -275,15 +275,15 @@ of 3% leaves the chip the rest.
      - 296.4 mW
      - from R2
    * - workload power at SS (0.63 V), one instance
-     - 30.3 mW: 16.3 mW in the cells, of which 0.70 mW leakage, and the
+     - 30.1 mW: 16.1 mW in the cells, of which 0.73 mW leakage, and the
        SRAMs at 1 mW each
-     - 34.0 mW: 18.2 mW in the cells, of which 0.70 mW leakage, and the
+     - 33.7 mW: 18.0 mW in the cells, of which 0.73 mW leakage, and the
        SRAMs at 1.125 mW each
-     - ``make power-ss`` on S10
+     - ``make power-ss`` on S13
    * - static drop with ideal supply at the pins, VDD and VSS
      - 2.49% (17.4 mV) and 2.28% (16.0 mV)
      - 2.80% (19.6 mV) and 2.56% (17.9 mV)
-     - S12 (800), R2's ir run (900)
+     - S13
    * - share of the 3% limit that the block uses, VDD and VSS
      - 83% and 76%
      - 93% and 85%
@@ -293,10 +293,11 @@ of 3% leaves the chip the rest.
      - 0.20 and 0.44 points (1.4 and 3.1 mV)
      - from the drop
 
-The worst point of the drop on VDD lies at the write clock gate of a payload
-SRAM of queue 1, and on VSS at a clock buffer of the second level, both near
-the centre of the die (S10), away from the pins, at both grades. The map at
-900 MHz is runs/release_1.2/isu_900/ir_drop.png.
+The worst point of the drop on VSS lies at the read clock gate of a payload
+SRAM of queue 1 at both grades, and on VDD at a repair buffer beside it at
+800 MHz and at that SRAM's write clock gate at 900 MHz, all near the centre
+of the die (S13), away from the pins. The maps are
+runs/release_1.4/isu/ir_drop.png and runs/release_1.4/isu_900/ir_drop.png.
 
 Clock and reset
 ---------------
@@ -359,7 +360,7 @@ clock-report`` on the final layout; release 1.2: mean 206 and 120 ps).
 When the core balances its tree against the mean, as the clock section asks,
 a spine output path of zero delay or more meets the assumption. Every hold
 path of the block, those from the inputs included, was timed this way, and
-the worst hold slack is +13.9 ps at FF at both grades (R2).
+the worst hold slack is +13.9 ps at FF at both grades (S13).
 
 Timing views against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +372,8 @@ must not derate the ISU instance again. ``make view-check`` times the SS view
 alone for setup and the FF view for hold, with the sign-off's port delays,
 drivers and reference clock arrivals, and sets each port group's worst slack
 beside the flat sign-off's (release 1.4, ``isu_900``, func mode, on the
-sign-off run of slack, ir, clocks and power of R2's layout):
+sign-off of the release run S13; the figures equal those of R2's run on the
+same layout):
 
 .. list-table::
    :header-rows: 1

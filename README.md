@@ -70,7 +70,7 @@ S10), release 1.1 is commit 12be80c (S9) and release 1.0 is commit ec28171
 | Coverage | 90% of lines and branches | 100% and 100% (no uncovered line) | judged at `isu` | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the 2 survivors are reset terms | judged at `isu` | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Hand-off views | committed views equal the rebuilt ones | views/ equal; views/isu.lef is release 1.2's byte for byte | the same views | views/error_mask/ | views/ of 1.2 | sign-off rebuilt |
-| Timing views against flat timing | agree or pessimistic | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` in S13's own checks) | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` on the 900 MHz ir run) | within 2.1 and 1.5 ps | within 1.7 and 1.1 ps | `make view-check` |
+| Timing views against flat timing | agree or pessimistic | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` in S13's own checks) | within 2.0 ps at SS setup and 1.5 ps at FF hold in every port group, or pessimistic (`make view-check` on S13's `isu_900` sign-off) | within 2.1 and 1.5 ps | within 1.7 and 1.1 ps | `make view-check` |
 | Scan | 16 chains, every flip-flop | 16 chains of 465, the 8 mask flip-flops on chain 6; shift passes through all 16 (`make check-scan` on the final layout) | the same | 16 of 465 | 464 or 465 | `make check-scan`, floorplan check |
 
 ## Status
