@@ -93,55 +93,65 @@ Figures
    * - Figure
      - isu (800 MHz)
      - isu_900 (900 MHz)
-     - R2 (800 / 900)
+     - R1, release 1.3 (800 / 900)
      - S10, release 1.2 (800 / 900)
+   * - verdict with the release bars
+     - PASS
+     - PASS
+     - FAIL at both in S11 (equiv, pending with a tool reason)
+     - PASS at both
    * - setup at SS, func
      - +200.9 ps
      - +122.8 ps (``br_ckpt_q[0]`` to ``g_queue[1].u_queue.count_q[4]``)
-     - +200.9 / +122.8 ps
+     - +161.9 / +31.6 ps
      - +160.3 / +67.0 ps
    * - hold at FF, func and shift
      - +13.9 ps
      - +13.9 ps
-     - +13.9 ps
+     - +7.6 ps
      - +14.7 ps
    * - hold at SS
      - +33.3 ps
      - +33.3 ps
-     - +33.3 ps
+     - +25.5 ps
      - +25.3 ps
    * - port registers from the mean clock arrival at SS
      - 10.4 ps (62.5 allowed)
      - 10.4 ps (55.6 allowed)
-     - 10.4 ps
+     - 10.2 ps
      - 11.3 ps
    * - static drop, VDD / VSS
      - 2.49 / 2.28%
      - 2.80 / 2.56%
-     - 2.49 / 2.28%, 2.80 / 2.56%
+     - 2.53 / 2.27%, 2.85 / 2.55%
      - 2.52 / 2.26%, 2.84 / 2.54%
    * - workload power at TT
      - 33.0 mW
      - 37.0 mW
-     - 33.0 / 37.0 mW
+     - 33.3 / 37.5 mW
      - 33.3 / 37.4 mW
+   * - placed cells, spares taken
+     - 57,383, 0 of 1,120
+     - the same layout
+     - 57,896, 133 of 1,120
+     - 57,896, 0 of 1,120
    * - frozen footprint against release 1.2's DEF
      - pins, pin order, outline: 0 changes each
      - the same
-     - the same at isu
+     - 0 cells added, removed, resized or moved
      - not judged
    * - equiv
      - 7,462 of 7,462 register next states
      - the same
-     - the same
+     - 8 undecided
      - both pass
    * - record
      - 21 of 21 within the bar of runs/signoff.csv
      - 21 of 21
-     - written by R2
-     -
+     - written by R1 (``--record``)
+     - 21 of 21 at each level, against C1's figures
 
-Every figure equals R2's and S12's, since the layout is the same.
+Every figure of S13 equals R2's and S12's, since the layout is the same.
 
 Own checks
 ----------
