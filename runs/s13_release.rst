@@ -25,7 +25,7 @@ Sign-off of isu, with the release bars, at 6 jobs
 
 .. code-block:: none
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (reason shortened: no lock folder beside the clone, nothing compared)
    PASS  rebuilt      3 of 3 items passed, 2 s
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 73 s
@@ -69,7 +69,7 @@ Sign-off of isu_900, with the release bars, at 14 jobs
 .. code-block:: none
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (reason shortened: no lock folder beside the clone, nothing compared)
    N/A   antenna      the kit has no antenna rules
    PASS  frozen       3 of 3 items passed, 301 s
    PASS  equiv        6 of 6 items passed, 341 s
