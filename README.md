@@ -175,7 +175,7 @@ copy that must fail), and that release 1.3's patched copy equals rtl/ and
 tb/, and that the ECO refuses any release but 1.3. The function checks,
 which spend most of their time compiling the bench, run beside the flow
 steps. It closes with a line of passed and failed steps. `.ci/run` on a
-clean clone of 04115fb, with a bare environment and an empty HOME, passed 10
+clean clone of a tree equal to 74a1bdf's, with a bare environment and an empty HOME, passed 10
 of 10 steps in 18.8 minutes.
 
 `make signoff` builds release 1.4 from a clean checkout to the GDS with the
