@@ -175,7 +175,7 @@ class isu_spine;
     foreach (slots[s]) offer.push_back(slots[s] == null ? -1 : slots[s].id);
   endfunction
 
-  // workload: four operations on four queues, at most one branch in the last slot,
+  // workload: four operations on four queues, at most one branch, in any slot,
   // queue 3 is the multi-cycle pipe, sources ready or from single-cycle producers
   function int pick_source(int group);
     for (int tries = 0; tries < 8; tries++) begin
@@ -190,14 +190,16 @@ class isu_spine;
     int queues [4] = '{0, 1, 2, 3};
     isu_op slots [4];
     int group = gen_group++;
+    int branch_slot;
     for (int i = 3; i > 0; i--) begin
       int j = range(0, i);
       int swap = queues[i];
       queues[i] = queues[j];
       queues[j] = swap;
     end
+    branch_slot = chance(50) ? range(0, 3) : -1;
     for (int s = 0; s < 4; s++) begin
-      bit is_branch = s == 3 && chance(50);
+      bit is_branch = s == branch_slot;
       int q = queues[s];
       int src1 = chance(75) ? pick_source(group) : -1;
       int src2 = chance(60) ? pick_source(group) : -1;
