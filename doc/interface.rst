@@ -155,13 +155,19 @@ Rename groups
 ^^^^^^^^^^^^^
 
 The oldest accepted group with slots left is renamed in rename groups. A
-rename group is the remaining slots of that decode group up to and including
-the first remaining slot that holds an operation (kind 0) with the branch
-flag, or all remaining slots when none does. The branch flag of a packet or a
-reserved kind is ignored. A decode group with k branches is therefore
-renamed as k or k + 1 rename groups, in consecutive cycles when nothing
-stalls. A rename group is renamed in one cycle R, at the earliest the cycle
-after its decode group was accepted (R = A + 1).
+branch is an operation (kind 0) with the branch flag; the branch flag of a
+packet or a reserved kind is ignored. A rename group is the remaining slots
+of that decode group up to, not including, the first remaining slot that
+follows a remaining branch and is itself a branch, a configuration packet or
+a reserved kind; it is all remaining slots when there is no such slot. A
+rename group therefore holds at most one branch, and no packet or reserved
+kind after its branch. A decode group of operations with k branches is
+renamed as one rename group when k is 0 or 1 and as k rename groups
+otherwise; each packet or reserved kind that follows a branch of its decode
+group starts one more. The rename groups of a decode group are renamed in
+consecutive cycles when nothing stalls. A rename group is renamed in one
+cycle R, at the earliest the cycle after its decode group was accepted
+(R = A + 1).
 
 A rename group is renamed in cycle R only if all of these hold at the start of
 cycle R:
@@ -326,22 +332,27 @@ A rename group that holds a branch allocates one checkpoint. Checkpoint
 numbers are 6 bits: the low 5 bits are the checkpoint index (the SRAM address)
 and bit 5 is a lap bit. Checkpoints are allocated in increasing number modulo
 64, starting at 0 after reset. The checkpoint holds the map as it stands after
-the rename group (which ends at the branch), the free-list head and its lap
-bit after the group's pops, and P after those pops. It is written at the end
-of cycle R + 1. Up to 32 checkpoints can be in use, and the configured limit
-(1 to 32, 32 after reset) bounds the number in use.
+the branch's slot (the writes of the slots up to and including the branch, not
+of the slots after it), the free-list head and its lap bit after the pops of
+the slots up to and including the branch, and P after those pops. It is
+written at the end of cycle R + 1. Up to 32 checkpoints can be in use, and the
+configured limit (1 to 32, 32 after reset) bounds the number in use.
 
 Epoch and speculative bit
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each operation carries an epoch and a speculative bit from rename to issue.
-Every operation renamed in cycle R, the branch of the rename group included,
-takes as its epoch the number one below the next number to be allocated at the
-start of cycle R (63 after reset), which is the youngest checkpoint in use
-whenever one is. It is speculative exactly when a checkpoint that was in use at
-the start of cycle R is still in use after the release of cycle R. The
-checkpoint that the rename group allocates in cycle R does not count. The operations of the next rename group therefore take
-the branch's checkpoint as their epoch.
+Every operation renamed in cycle R up to and including the branch of its
+rename group (every operation of a rename group without a branch) takes as
+its epoch the number one below the next number to be allocated at the start
+of cycle R (63 after reset), which is the youngest checkpoint in use whenever
+one is. It is speculative exactly when a checkpoint that was in use at the
+start of cycle R is still in use after the release of cycle R; the checkpoint
+that the rename group allocates in cycle R does not count for these
+operations. Every operation of the rename group after its branch takes the
+branch's checkpoint, the number allocated in cycle R, as its epoch, and is
+speculative. The operations of the next rename group take the branch's
+checkpoint as their epoch too.
 
 A branch does not count its own checkpoint, so a mispredict on it does not kill
 it, and a branch that writes a register (a branch-and-link) still delivers its
@@ -430,7 +441,8 @@ A slot of kind 1 is a configuration packet. It takes no tag and no queue
 entry, and it is not counted as a renamed operation. It is applied at the end
 of its rename cycle R, in slot order with the other packets of its group, so a
 later packet wins. Since a rename group with a packet waits until no
-checkpoint is in use, a packet is never applied on a wrong path.
+checkpoint is in use, and no packet follows the branch in its rename group,
+a packet is never applied on a wrong path.
 
 .. list-table::
    :header-rows: 1
@@ -647,9 +659,12 @@ Where requests meet
      - Decode withdraws or replaces the group in M + 1 (see Mispredict). A
        group accepted from M + 1 is kept as correct-path work.
    * - A configuration packet in a group with operations and a branch
-     - The rename group waits until no checkpoint is in use and is then
-       renamed in one cycle. The packet takes effect at the end of that cycle,
-       so the operations of the group are dispatched under the new setting.
+     - A packet before the branch is in the branch's rename group, which
+       waits until no checkpoint is in use and is then renamed in one cycle.
+       The packet takes effect at the end of that cycle, so the operations of
+       the group are dispatched under the new setting. A packet after the
+       branch starts the next rename group, which waits until no checkpoint
+       is in use, the branch's included.
    * - Two packets of one group that set the same register
      - The higher slot wins.
    * - An error event and a clear of the error report in one cycle

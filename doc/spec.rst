@@ -32,13 +32,15 @@ Units
    * - decode input
      - ``isu_decode_in``
      - two-group input buffer, ``dec_ready`` register, cut of a decode group
-       into rename groups at each branch, packet recognition, compares of
-       register numbers inside the group
+       into rename groups before each second branch and each packet after a
+       branch, packet recognition, compares of register numbers inside the
+       group
      - 2 x 4 x 112 bits
    * - rename
      - ``isu_rename``
      - map read, group bypass, map write, parity generate and check, checkpoint
-       staging, epoch and speculative bit
+       staging (map, head and P after the branch's slot), epoch and
+       speculative bit of each slot
      - map of 32 x (7-bit tag + parity)
    * - free list
      - ``isu_freelist``
@@ -110,8 +112,9 @@ Cycle A is the cycle in which a decode group is accepted.
        inside the group
    * - A+1
      - rename
-     - map read, group bypass, map write, free tags popped, checkpoint staged,
-       one branch at most
+     - map read, group bypass, map write, free tags popped, checkpoint staged
+       from the map and free-list head after the branch's slot, one branch at
+       most
    * - A+2
      - dispatch
      - steering to the queues, busy-table read merged with the four buses of
@@ -130,9 +133,16 @@ Decode to issue takes four cycles against the limit of seven. The three
 spare cycles cover a decode group that is renamed in several rename groups
 (up to four branches) and a group whose four operations steer to one queue,
 both of which leave by A+7. A rename group holds at most one branch, because
-the checkpoint SRAMs are single-port and take one write a cycle. The
-throughput target of four renamed and four issued a cycle is stated for
-decode groups with at most one branch that spread across the four queues.
+the checkpoint SRAMs are single-port and take one write a cycle, so a decode
+group is cut only before a second branch (and before a packet that follows
+a branch, which must wait for the branch's checkpoint to be released). The
+checkpoint of a branch holds the map, the free-list head with its lap bit and
+P as they stand just after the branch's slot, and the slots after the branch
+take the new checkpoint as their epoch with the speculative bit set. A decode
+group with one branch in any slot is therefore renamed in one cycle, and one
+with k branches (k of 2 to 4) in k cycles. The throughput target of four
+renamed and four issued a cycle holds for decode groups of operations with at
+most one branch, in any slot, that spread across the four queues.
 
 The payload leaves straight from the SRAM read port. Its path is the SRAM's
 clock-to-output (227 ps in the kit's typical view, 250 ps with the 10%

@@ -136,8 +136,8 @@ module isu
   // rename
   logic [3:0][6:0]   free_tag;
   logic [4:1]        free_at_least;
-  logic [7:0]        free_head_after;
-  logic [6:0]        popped_after;
+  logic [7:0]        ckpt_head;
+  logic [6:0]        ckpt_popped;
   logic [5:0]        next_ckpt;
   logic              below_limit;
   logic              none_in_use;
@@ -149,6 +149,7 @@ module isu
   logic              restore_lap;
   logic [31:0]       map_flip;
   logic [2:0]        pop_count;
+  logic [2:0]        ckpt_pop_count;
   logic [3:0]        op_valid;
   logic [3:0]        op_spec;
   renamed_op_t [3:0] op;
@@ -173,8 +174,8 @@ module isu
     .src2_same         (src2_same),
     .free_tag          (free_tag),
     .free_at_least     (free_at_least),
-    .free_head_after   (free_head_after),
-    .popped_after      (popped_after),
+    .ckpt_head         (ckpt_head),
+    .ckpt_popped       (ckpt_popped),
     .next_ckpt         (next_ckpt),
     .below_limit       (below_limit),
     .none_in_use       (none_in_use),
@@ -186,6 +187,7 @@ module isu
     .map_flip          (map_flip),
     .fire              (fire),
     .pop_count         (pop_count),
+    .ckpt_pop_count    (ckpt_pop_count),
     .op_valid          (op_valid),
     .op_spec           (op_spec),
     .op                (op),
@@ -213,6 +215,7 @@ module isu
     .ret_tag        (ret_tag),
     .pop            (fire),
     .pop_count      (pop_count),
+    .ckpt_count     (ckpt_pop_count),
     .restore        (restore),
     .restore_head   (restore_data.head),
     .restore_lap    (restore_lap),
@@ -221,8 +224,8 @@ module isu
     .head_tag       (free_tag),
     .free_at_least  (free_at_least),
     .pop_valid      (pop_valid),
-    .head_after     (free_head_after),
-    .popped_after   (popped_after),
+    .ckpt_head      (ckpt_head),
+    .ckpt_popped    (ckpt_popped),
     .signature_error(signature_error),
     .overflow_error (overflow_error)
   );

@@ -101,10 +101,18 @@ module isu_decode_in (
     end
   end
 
-  // rename group: up to and including the first branch left
+  // rename group: the slots left up to, not including, the first one after a branch that is a
+  // second branch or not an operation (a packet or a reserved kind); each group holds one branch
+  // at most, and a packet never follows a branch in its group
+  logic [3:0] slot_stop;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      group_slot[s] = slot_left[s] & ~|(slot_left & slot_branch & ((4'd1 << s) - 4'd1));
+      slot_stop[s] = slot_left[s] & (slot_branch[s] | (slot_op[s][1:0] != 2'd0))
+                   & |(slot_left & slot_branch & ((4'd1 << s) - 4'd1));
+    end
+    for (int s = 0; s < 4; s++) begin
+      group_slot[s] = slot_left[s] & ~|(slot_stop & ((4'd2 << s) - 4'd1));
     end
   end
 

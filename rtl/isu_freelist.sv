@@ -7,6 +7,7 @@ module isu_freelist (
   input  logic [3:0][6:0] ret_tag,
   input  logic            pop,
   input  logic [2:0]      pop_count,
+  input  logic [2:0]      ckpt_count,
   input  logic            restore,
   input  logic [6:0]      restore_head,
   input  logic            restore_lap,
@@ -15,8 +16,8 @@ module isu_freelist (
   output logic [3:0][6:0] head_tag,
   output logic [4:1]      free_at_least,
   output logic [3:0]      pop_valid,
-  output logic [7:0]      head_after,
-  output logic [6:0]      popped_after,
+  output logic [7:0]      ckpt_head,
+  output logic [6:0]      ckpt_popped,
   output logic            signature_error,
   output logic            overflow_error
 );
@@ -77,21 +78,30 @@ module isu_freelist (
     end
   end
 
-  // pops
+  // pops, and the first ckpt_count of them, which a checkpoint of the group records
   logic [6:0] pop_xor;
+  logic [6:0] ckpt_xor;
+  logic [7:0] head_after;
+  logic [6:0] popped_after;
 
   always_comb begin
     pop_xor = '0;
+    ckpt_xor = '0;
     for (int k = 0; k < 4; k++) begin
       pop_valid[k] = pop & (3'(k) < pop_count);
       if (3'(k) < pop_count) begin
         pop_xor = pop_xor ^ head_tag[k];
+      end
+      if (3'(k) < ckpt_count) begin
+        ckpt_xor = ckpt_xor ^ head_tag[k];
       end
     end
   end
 
   assign head_after = advance(head, pop_count);
   assign popped_after = popped ^ pop_xor;
+  assign ckpt_head = advance(head, ckpt_count);
+  assign ckpt_popped = popped ^ ckpt_xor;
 
   // pushes in slot order, each one that would pass 96 dropped
   logic [3:0]      push_valid;

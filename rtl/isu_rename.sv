@@ -13,8 +13,8 @@ module isu_rename
   input  logic [3:0][3:0]   src2_same,
   input  logic [3:0][6:0]   free_tag,
   input  logic [4:1]        free_at_least,
-  input  logic [7:0]        free_head_after,
-  input  logic [6:0]        popped_after,
+  input  logic [7:0]        ckpt_head,
+  input  logic [6:0]        ckpt_popped,
   input  logic [5:0]        next_ckpt,
   input  logic              below_limit,
   input  logic              none_in_use,
@@ -26,6 +26,7 @@ module isu_rename
   input  logic [31:0]       map_flip,
   output logic              fire,
   output logic [2:0]        pop_count,
+  output logic [2:0]        ckpt_pop_count,
   output logic [3:0]        op_valid,
   output logic [3:0]        op_spec,
   output renamed_op_t [3:0] op,
@@ -45,14 +46,21 @@ module isu_rename
   logic       group_branch;
   logic       group_packet;
   logic       free_ok;
+  logic [3:0] after_branch;
+  logic [3:0] upto_branch;
 
+  // the slots of the group after its branch, and those up to and including it
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       is_op[s] = slot_op[s][1:0] == 2'd0;
+      after_branch[s] = |(group_slot & slot_branch & ((4'd1 << s) - 4'd1));
     end
+    upto_branch = group_slot & ~after_branch;
     pop_count = '0;
+    ckpt_pop_count = '0;
     for (int s = 0; s < 4; s++) begin
       pop_count = pop_count + 3'(group_slot[s] & slot_dst[s]);
+      ckpt_pop_count = ckpt_pop_count + 3'(upto_branch[s] & slot_dst[s]);
     end
   end
 
@@ -130,8 +138,9 @@ module isu_rename
   assign parity_error = fire & |(group_slot & is_op & (src1_bad | src2_bad));
 
   // renamed operations
-  // The branch takes the epoch before its own checkpoint, so that a mispredict on
-  // that checkpoint keeps the branch and its destination tag.
+  // The branch and the slots before it take the epoch before the branch's checkpoint, so
+  // that a mispredict on that checkpoint keeps the branch and its destination tag; the
+  // slots after it take the branch's checkpoint, which is in use, so they are speculative.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       op[s].queue_hot = 4'd1 << slot_op[s][3:2];
@@ -143,24 +152,31 @@ module isu_rename
       op[s].src1 = src1_tag[s];
       op[s].src2_valid = slot_op[s][23];
       op[s].src2 = src2_tag[s];
-      op[s].epoch = next_ckpt - 6'd1;
+      op[s].epoch = after_branch[s] ? next_ckpt : next_ckpt - 6'd1;
       op[s].body = slot_op[s][111:24];
-      op_spec[s] = spec_after_release;
+      op_spec[s] = after_branch[s] | spec_after_release;
     end
   end
 
-  // map write, the youngest writer wins
+  // map write, the youngest writer wins; the checkpoint takes the map after the branch's
+  // slot (a packet never follows the branch in its group, so the parity flips are in both)
   logic [31:0][7:0] map_after;
+  logic [31:0][7:0] map_ckpt;
 
   always_comb begin
     for (int r = 0; r < 32; r++) begin
       map_after[r] = map[r];
+      map_ckpt[r] = map[r];
       for (int j = 0; j < 4; j++) begin
         if (group_slot[j] & slot_dst[j] & (slot_op[j][10:6] == 5'(r))) begin
           map_after[r] = {^new_tag[j], new_tag[j]};
         end
+        if (upto_branch[j] & slot_dst[j] & (slot_op[j][10:6] == 5'(r))) begin
+          map_ckpt[r] = {^new_tag[j], new_tag[j]};
+        end
       end
       map_after[r][7] = map_after[r][7] ^ map_flip[r];
+      map_ckpt[r][7] = map_ckpt[r][7] ^ map_flip[r];
     end
   end
 
@@ -187,10 +203,10 @@ module isu_rename
   );
 
   always_ff @(posedge stage_clk) begin
-    stage.map <= map_after;
-    stage.head <= free_head_after[6:0];
-    stage.popped <= popped_after;
-    stage_lap <= free_head_after[7];
+    stage.map <= map_ckpt;
+    stage.head <= ckpt_head[6:0];
+    stage.popped <= ckpt_popped;
+    stage_lap <= ckpt_head[7];
     stage_index <= next_ckpt[4:0];
   end
 

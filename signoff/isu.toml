@@ -74,3 +74,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/result_lane_mask.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rename_cut_after_branch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/checkpoint_whole_group.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/packet_after_branch.patch"
+fails = "bench"
