@@ -331,12 +331,13 @@ Checkpoints
 A rename group that holds a branch allocates one checkpoint. Checkpoint
 numbers are 6 bits: the low 5 bits are the checkpoint index (the SRAM address)
 and bit 5 is a lap bit. Checkpoints are allocated in increasing number modulo
-64, starting at 0 after reset. The checkpoint holds the map as it stands after
-the branch's slot (the writes of the slots up to and including the branch, not
-of the slots after it), the free-list head and its lap bit after the pops of
-the slots up to and including the branch, and P after those pops. It is
-written at the end of cycle R + 1. Up to 32 checkpoints can be in use, and the
-configured limit (1 to 32, 32 after reset) bounds the number in use.
+64, starting at 0 after reset. The checkpoint holds the map (each entry's tag
+and parity bit) as it stands after the branch's slot (the writes of the slots
+up to and including the branch, not of the slots after it), the free-list head
+and its lap bit after the pops of the slots up to and including the branch,
+and P after those pops. It is written at the end of cycle R + 1. Up to 32
+checkpoints can be in use, and the configured limit (1 to 32, 32 after reset)
+bounds the number in use.
 
 Epoch and speculative bit
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -467,7 +468,7 @@ a packet is never applied on a wrong path.
      - ignored
    * - 5
      - invert the parity bit of the low payload word of the next operation
-       written into queue ``dec{s}_op[3:2]``
+       written into queue ``dec{s}_op[3:2]`` from R + 1
      - ignored
    * - 6
      - invert bit 0 of the free-list signature S
@@ -552,7 +553,8 @@ still issues. After a signature mismatch S is loaded from the stored tags, so
 one fault is reported once.
 
 A packet with command 6 applied at the end of cycle R makes S differ in cycle
-R + 1, so bit 2 is high from R + 2.
+R + 1, so bit 2 is high from R + 2, also when a mismatch reloads S at the end
+of R.
 
 Error mask
 ^^^^^^^^^^
@@ -692,6 +694,9 @@ Where requests meet
    * - Several ``ret*`` tags that overflow the list
      - Pushes are taken in slot order and each one that would pass 96 is
        dropped.
+   * - A mispredict of a checkpoint in the cycle of its release (resolved
+       correctly before, a fault of the spine)
+     - The mispredict wins, and the checkpoint is not released.
    * - A mispredict on a checkpoint whose write is still pending
      - Not possible: the branch of a checkpoint is renamed at least two cycles
        before it can issue.

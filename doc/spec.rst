@@ -946,5 +946,6 @@ figures that the specification's limits hold:
        with nothing older ready in the consumer's queue
      - exactly 1
    * - ``mispredict_to_rename_cycles``
-     - rename cycle of the first correct-path group, offered from M+1, minus M
+     - rename cycle of the first correct-path group, offered from M+1, minus M,
+       for a group whose other rename conditions hold from M+3
      - at most 5
