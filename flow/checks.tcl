@@ -23,15 +23,12 @@ foreach line [split $sdc_log "\n"] {
     }
 }
 
-# every endpoint timed; in shift mode the clock gates' test enable is held at 1, which stops
-# the timer's clock at them, so the endpoints are judged in func mode only
-if {$::env(CHECK_ENDPOINTS)} {
-    estimate_parasitics -placement
-    tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
-    foreach line [split $setup_log "\n"] {
-        if {[string trim $line] ne ""} {
-            fail "timing: $line"
-        }
+# every endpoint timed, in each mode's constraints
+estimate_parasitics -placement
+tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
+foreach line [split $setup_log "\n"] {
+    if {[string trim $line] ne ""} {
+        fail "timing: $line"
     }
 }
 

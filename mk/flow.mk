@@ -430,9 +430,9 @@ $(FLOW_BUILD)/place/isu.def: $(FLOW_BUILD)/4_place.odb
 	cp $(FLOW_BUILD)/4_place.def $@
 
 ci-flow: $(FLOW_BUILD)/3_global_place.odb
-	@$(PNR_ENV) CHECK_ENDPOINTS=1 $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_func.log 2>&1; status=$$?; \
+	@$(PNR_ENV) $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_func.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks_func.log || tail -20 $(FLOW_BUILD)/checks_func.log; exit $$status
-	@$(PNR_ENV) SDC_FILES="$(SHIFT_SDC)" CHECK_ENDPOINTS=0 $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_shift.log 2>&1; status=$$?; \
+	@$(PNR_ENV) SDC_FILES="$(SHIFT_SDC)" $(PNR) $(PNR_FLAGS) flow/checks.tcl > $(FLOW_BUILD)/checks_shift.log 2>&1; status=$$?; \
 	    grep -E '^(FAIL|checks:)' $(FLOW_BUILD)/checks_shift.log || tail -20 $(FLOW_BUILD)/checks_shift.log; exit $$status
 
 # static drop at the typical corner, fed at the M7 pins alone
