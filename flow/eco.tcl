@@ -38,8 +38,18 @@ set routed_pins [net_pins]
 
 global_route -start_incremental
 
+# input hold margin for the repair alone, taken off again for the reports
+if {$eco_input_hold_margin > 0} {
+    set outside [at_mean_arrival clk_core]
+    set_input_delay {*}$outside -min [expr {-$eco_input_hold_margin}] [all_inputs -no_clocks]
+}
+
 # without -hold_missed_only the repair also pads ends that already meet the margin, with twice the buffers
 repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -hold_missed_only
+
+if {$eco_input_hold_margin > 0} {
+    set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+}
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}] cells added"
 
 # only new and resized cells move

@@ -95,7 +95,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # the router's extraction reads up to 4 ps more hold than sign-off's near the margin,
 # so the routed ECO aims at 16 ps for 12 at sign-off
 set eco_hold_margin 16
-set eco_setup_margin 50
+
+# the repair may spend setup down to this slack; at 50 ps it put the hold delay of br_ckpt[0] on the
+# stem ahead of the kill logic and took 900 MHz setup from +106 to +69 ps at sign-off
+set eco_setup_margin 90
+
+# the session takes the outside drivers of environment.sdc from the slow library at both corners, so
+# an input's hold at the fast corner reads up to 9.4 ps better than sign-off's, which uses the fast
+# library's driver and its own reference register: the routed ECO lowers the inputs' hold delay by this
+set eco_input_hold_margin 10
 
 # routing and fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
