@@ -110,7 +110,10 @@ mispredict. It then checks:
 * ``dec_ready``, ``rel_valid`` and ``iss{q}_valid`` are low in every cycle with
   the logic in reset, and no group offered then is ever renamed;
 * every bit of ``err_report`` is 0 unless a run injected its error, and then
-  rises in exactly the cycle that the interface document gives.
+  rises in exactly the cycle that the interface document gives;
+* the slots that the model renames in a cycle are the rename group that the
+  interface gives for the slots left: up to, not including, the first slot
+  after a branch that is itself a branch, a packet or a reserved kind.
 
 Runs
 ----
@@ -128,8 +131,8 @@ out.
      - Review findings
    * - ``+test=workload``
      - Sustained load: groups of four operations, one a queue, a branch in
-       every second group, multi-cycle operations on queue 3, sources ready or
-       from single-cycle producers. Rename and issue rates over 1,000 steady
+       any slot of every second group, multi-cycle operations on queue 3,
+       sources ready or from single-cycle producers. Rename and issue rates over 1,000 steady
        cycles, then 300 cycles with mispredicts. It gives the activity for
        power.
      - R5
@@ -206,7 +209,24 @@ out.
        leaving by A + 7, ``res`` to ``iss`` in exactly t + 3 on every bus, a tag
        popped in each slot that stays busy for a later group, a tag broadcast
        on each bus that is ready for a later group, and 150 groups with two
-       branches each.
+       branches each. Case ``branch_pairs``: for each of the six pairs of
+       branch slots, a group of four whose slots before the second branch are
+       renamed in A + 1 and the rest in A + 2. Case ``restore_after_branch``:
+       a group with its branch in slot 0, 1 or 2, renamed in one cycle, whose
+       slots after the branch write r20 (written before them in the group)
+       and r21 and r22; they must leave speculative on the branch's
+       checkpoint, and after a mispredict of the branch the correct path must
+       read r20 to r22 and take tags as they stood just after the branch's
+       slot. Case ``packet_after_branch``: a watermark packet after the
+       branch of its group, in three positions; the slots before the packet
+       are renamed in A + 1, and the packet and the slots after it wait for
+       the branch's release and are renamed three cycles after its
+       resolution. Case ``branch_rate``: after a reset, a group of four
+       single-cycle operations with destinations every cycle, one a queue in
+       a random order, a branch in slot 0, 1 or 2, and sources written by the
+       group before; branches are resolved correctly one to three cycles
+       after they leave. Over 1,000 steady cycles both rates must be 400 per
+       100 cycles.
      - R5, R6
    * - ``+test=reset``
      - Reset in the cycle an operation leaves on each port, reset in a
@@ -217,7 +237,10 @@ out.
    * - ``+test=mispredicts``
      - Ten mispredicts, each at a different distance from the branch's issue,
        so that killed operations are found in the input buffer, renamed and
-       waiting, selected in M + 1 and leaving in M + 1, and twice a killed
+       waiting, selected in M + 1 and leaving in M + 1. The branch of
+       mispredict d (0 to 9) is in slot d mod 4, the slots after it in its
+       rename group are on the wrong path, and the correct path reads the
+       registers that its group writes. Twice a killed
        operation selected in M + 1 on every queue. Case ``wrong_path``: a
        wrong-path group W is offered while ``dec_ready`` is low in the
        mispredict cycle and withdrawn in M + 1; W must never be accepted and
@@ -242,7 +265,9 @@ out.
      - 2,500 random groups at high load: any slots, kinds, queues and
        dependencies, results after 1 to 6 cycles, resolutions in any order
        with 15% mispredicts, packets including injections, and an occasional
-       reset.
+       reset. The run fails unless branches were renamed in each of the four
+       slots and some operation renamed after the branch of its rename group
+       was killed.
      - all
 
 Every run also checks at its end that each correct-path operation left
@@ -361,8 +386,8 @@ Figures
 -------
 
 A line ``FIGURE name value`` gives a figure. The rates come from the workload
-run. The latencies are the worst over the operations that meet their
-conditions.
+run, and the branch-group rates from ``branch_rate`` in decode_groups. The
+latencies are the worst over the operations that meet their conditions.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +400,8 @@ conditions.
      - operations leaving on ``iss*`` in the same cycles, divided by 10
    * - ``decode_to_issue_cycles``
      - issue cycle minus acceptance cycle, for an operation renamed without
-       waiting, with its sources ready when it is dispatched and no operation
+       waiting (in A + 1 + k, with k rename groups before it in its decode
+       group), with its sources ready when it is dispatched and no operation
        of an older group still waiting in its queue
    * - ``dependent_issue_gap_cycles``
      - issue cycle of a consumer minus that of its single-cycle producer, for
@@ -387,6 +413,11 @@ conditions.
        minus M
    * - ``two_branch_renamed_per_100_cycles``
      - operations renamed per 100 cycles with two branches in every group
+   * - ``branch_group_renamed_per_100_cycles``
+     - operations renamed in the 1,000 steady cycles of ``branch_rate``,
+       divided by 10
+   * - ``branch_group_issued_per_100_cycles``
+     - operations leaving on ``iss*`` in the same cycles, divided by 10
 
 The rename and dispatch cycles are taken from the model. Every run prints
 the dependent gap when it has a pair that meets the condition, and the gap
@@ -406,12 +437,18 @@ Verilator and in the simulator:
    * - free_list, mispredicts
      - mispredict to rename 3 (and dependent gap 1 in mispredicts)
    * - decode_groups
-     - two-branch renamed 200.0, decode to issue 7, dependent gap 1
+     - two-branch renamed 200.0, branch-group renamed 400.0 and issued
+       400.0, decode to issue 7, dependent gap 1
    * - sections, epochs, reset, errors, random (both seeds)
      - dependent gap 1
 
 Every run passed in both, and each run's log was the same line for line in
-the two. The run times of that last run:
+the two. The random runs renamed 452, 452, 453 and 445 branches in slots 0
+to 3 (seed 1) and 440, 447, 432 and 464 (seed 2), and killed 673 and 676
+operations renamed after the branch of their rename group. The run times,
+from ``make sim-4state`` in the simulator, each with its compile, and in
+Verilator from a build of the same sources with the C++ optimization off
+(``-O0``), since the build of ``make sim`` had not ended after 37 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -422,74 +459,65 @@ the two. The run times of that last run:
      - Simulator, four states (s)
    * - workload
      - 1,425
-     - 0.28
-     - 1.05
+     - 1.01
+     - 0.71
    * - result_bus
-     - 2,931
-     - 0.36
-     - 1.28
+     - 3,631
+     - 1.47
+     - 0.94
    * - sections
-     - 7,145
-     - 0.55
-     - 1.59
+     - 10,221
+     - 4.90
+     - 1.26
    * - free_list
      - 786
-     - 0.07
-     - 0.64
+     - 0.37
+     - 0.47
    * - epochs
-     - 2,513
-     - 0.21
-     - 1.20
+     - 2,355
+     - 0.95
+     - 0.79
    * - decode_groups
-     - 1,196
-     - 0.14
-     - 0.62
+     - 2,591
+     - 1.70
+     - 0.82
    * - reset
      - 224
-     - 0.04
-     - 0.47
+     - 0.13
+     - 0.40
    * - mispredicts
-     - 378
-     - 0.06
-     - 0.50
+     - 382
+     - 0.17
+     - 0.42
    * - config
-     - 4,897
-     - 0.86
-     - 1.49
+     - 4,889
+     - 2.98
+     - 0.75
    * - errors
-     - 1,784
-     - 0.19
-     - 0.71
+     - 11,440
+     - 4.85
+     - 1.34
    * - random, seed 1
-     - 5,978
-     - 0.64
-     - 1.63
+     - 5,376
+     - 2.69
+     - 0.86
    * - random, seed 2
-     - 5,722
-     - 0.60
-     - 1.74
+     - 5,309
+     - 2.11
+     - 0.89
    * - all twelve
-     - 34,979
-     - 4.00
-     - 12.92
-
-The cases ``age_pairs`` and ``entry_lanes`` came later. They add 3,100
-cycles to sections (10,245 in all) and 700 to result_bus (3,631), so the
-twelve runs take 38,779 cycles. They took 4.7 s together in Verilator in the
-sign-off's bench check of the default draw, of which 1.75 s in sections and
-0.40 s in result_bus, and 7.8 s in four states in the simulator with ``make
-sim-4state``. Every run passed in both with the figures given above, and each
-run's log was the same line for line in the two.
+     - 48,629
+     - 23.33
+     - 9.65
 
 Running
 -------
 
 ``make sim`` builds the bench with the RTL of design.json in Verilator and
 runs every entry, printing each result, its time and its figures. It fails
-when a run fails. Since the cases ``age_pairs`` and ``entry_lanes`` its build is slow:
-the main C++ file of the bench is 10.7 MB, and its compile had not ended
-after 12 minutes, while the sign-off's own build of the same bench takes
-about 4 minutes. ``make sim-4state`` runs the same entries in four states in
+when a run fails. Its build is slow: the main C++ file of the bench is
+22 MB, its compile at ``-Os`` had not ended after 37 minutes, and a build at
+``-O0`` takes about 12 minutes. ``make sim-4state`` runs the same entries in four states in
 the simulator, through ``$(SIM_RUN)`` of tools/tools.mk with the plusargs at
 the end of the file list. One run can be repeated with
 ``build/tb/verilator/isu_tb +test=NAME +seed=N``, and ``+trace`` prints every
@@ -505,6 +533,14 @@ of the RTL in the sign-off's coverage check. With the cases ``age_pairs`` and
 over all modules and 20 of 20 in control logic, and the draw with
 ``--seed 3`` 27 of 30 and 20 of 20 (runs M1 and M2 in runs/README.rst).
 Before these cases the figures were 27 of 30 and 26 of 30.
+
+Two hand-made mutants of the checkpoint are caught in decode_groups (case
+``restore_after_branch``), mispredicts, epochs, workload and both random
+runs: one that takes the map after the whole rename group, so that the
+correct path reads a wrong-path tag, and one that takes the free-list head
+and P after all the group's pops, so that the correct path gets other
+destination tags. The scoreboard alone, with the comparison with the model
+left out, catches both in ``restore_after_branch`` and mispredicts.
 
 The age-matrix bits (bit 0 of row 17 of queue 2 in the default draw, bit 7
 of row 1 of queue 0 in seed 3) survived because the runs made every pair of

@@ -192,6 +192,10 @@ module isu_model #(
   logic              ckpt_bad [32];
   logic              ckpt_write_pending;
   logic [5:0]        ckpt_write_number;
+  logic [6:0]        stage_map_tag [32];
+  logic              stage_map_parity [32];
+  int                stage_head;
+  logic [6:0]        stage_popped;
   logic              restore_pending;
   logic [5:0]        restore_number;
 
@@ -246,6 +250,7 @@ module isu_model #(
   logic              p_rename;
   logic [3:0]        p_rename_slots;
   logic              p_rename_branch;
+  logic [3:0]        p_rename_after_branch;
   logic [3:0]        p_rename_op;
   logic [3:0]        p_rename_packet;
   logic [3:0]        p_rename_dst_valid;
@@ -255,6 +260,7 @@ module isu_model #(
   logic [3:0]        p_rename_spec;
   operation_t        p_rename_operation [4];
   int                p_pops;
+  int                p_ckpt_pops;
 
   logic [3:0]        p_push;
 
@@ -387,6 +393,7 @@ module isu_model #(
     p_rename = 1'b0;
     p_rename_slots = '0;
     p_rename_branch = 1'b0;
+    p_rename_after_branch = '0;
     p_rename_op = '0;
     p_rename_packet = '0;
     p_rename_dst_valid = '0;
@@ -395,6 +402,7 @@ module isu_model #(
     p_rename_epoch = '0;
     p_rename_spec = '0;
     p_pops = 0;
+    p_ckpt_pops = 0;
     p_push = '0;
     for (int q = 0; q < 4; q++) begin
       p_select_index[q] = 0;
@@ -488,10 +496,21 @@ module isu_model #(
       logic [5:0] shared_epoch;
       logic       shared_spec;
 
-      for (int s = 0; s < 4; s++) begin
-        if (buffer_left[0][s] && !p_rename_branch) begin
-          p_rename_slots[s] = 1'b1;
-          if (is_operation(buffer_op[0][s]) && buffer_op[0][s][5]) p_rename_branch = 1'b1;
+      // rename group: cut before a second branch, or before a packet or reserved kind after the branch
+      begin
+        logic cut;
+        cut = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          logic [111:0] op;
+          logic         is_branch;
+          op = buffer_op[0][s];
+          is_branch = is_operation(op) && op[5];
+          if (buffer_left[0][s] && p_rename_branch && (is_branch || !is_operation(op))) cut = 1'b1;
+          if (buffer_left[0][s] && !cut) begin
+            p_rename_slots[s] = 1'b1;
+            p_rename_after_branch[s] = p_rename_branch;
+            if (is_branch) p_rename_branch = 1'b1;
+          end
         end
       end
 
@@ -521,6 +540,7 @@ module isu_model #(
       if (!p_rename) begin
         p_rename_slots = '0;
         p_rename_branch = 1'b0;
+        p_rename_after_branch = '0;
       end
 
       shared_epoch = ckpt_next - 6'd1;
@@ -570,8 +590,10 @@ module isu_model #(
             p_rename_old_tag[s] = old_tag;
             p_pops++;
           end
-          p_rename_epoch[s] = shared_epoch;
-          p_rename_spec[s] = shared_spec;
+          // the slots after the branch are in the epoch of its new checkpoint
+          p_rename_epoch[s] = p_rename_after_branch[s] ? ckpt_next : shared_epoch;
+          p_rename_spec[s] = p_rename_after_branch[s] || shared_spec;
+          if (!p_rename_after_branch[s]) p_ckpt_pops = p_pops;
 
           o.valid = 1'b1;
           o.queue = op[3:2];
@@ -636,11 +658,11 @@ module isu_model #(
       int index;
       index = int'(ckpt_write_number[4:0]);
       for (int r = 0; r < 32; r++) begin
-        ckpt_map_tag[index][r] = map_tag[r];
-        ckpt_map_parity[index][r] = map_parity[r];
+        ckpt_map_tag[index][r] = stage_map_tag[r];
+        ckpt_map_parity[index][r] = stage_map_parity[r];
       end
-      ckpt_head[index] = list_head;
-      ckpt_popped[index] = popped_xor;
+      ckpt_head[index] = stage_head;
+      ckpt_popped[index] = stage_popped;
       ckpt_bad[index] = inject_ckpt;
       inject_ckpt = 1'b0;
     end
@@ -726,17 +748,30 @@ module isu_model #(
     if (p_rename) begin
       for (int s = 0; s < 4; s++) dispatch_op[s] = p_rename_operation[s];
 
+      // the checkpoint takes head and P after the pops up to the branch
+      stage_popped = popped_xor;
       for (int i = 0; i < p_pops; i++) begin
         logic [6:0] tag;
         tag = list_at(list_head + i);
         tag_ready[tag] = 1'b0;
         popped_xor ^= tag;
         signature ^= tag;
+        if (i < p_ckpt_pops) stage_popped = popped_xor;
       end
+      stage_head = (list_head + p_ckpt_pops) % (2 * LIST);
       list_head = (list_head + p_pops) % (2 * LIST);
 
+      // and the map after the branch's slot
       for (int s = 0; s < 4; s++) begin
-        if (p_rename_op[s] && p_rename_dst_valid[s]) begin
+        if (p_rename_op[s] && p_rename_dst_valid[s] && !p_rename_after_branch[s]) begin
+          map_tag[buffer_op[0][s][10:6]] = p_rename_tag[s];
+          map_parity[buffer_op[0][s][10:6]] = ^p_rename_tag[s];
+        end
+      end
+      stage_map_tag = map_tag;
+      stage_map_parity = map_parity;
+      for (int s = 0; s < 4; s++) begin
+        if (p_rename_op[s] && p_rename_dst_valid[s] && p_rename_after_branch[s]) begin
           map_tag[buffer_op[0][s][10:6]] = p_rename_tag[s];
           map_parity[buffer_op[0][s][10:6]] = ^p_rename_tag[s];
         end
@@ -758,7 +793,11 @@ module isu_model #(
             4'd0: watermark[op[3:2]] = int'(op[35:28]);
             4'd1: ckpt_limit = int'(op[35:28]);
             4'd2: clear_errors = 1'b1;
-            4'd3: map_parity[op[32:28]] = !map_parity[op[32:28]];
+            // no packet follows the branch of its group, so the checkpoint takes every flip
+            4'd3: begin
+              map_parity[op[32:28]] = !map_parity[op[32:28]];
+              stage_map_parity[op[32:28]] = !stage_map_parity[op[32:28]];
+            end
             4'd4: inject_ckpt = 1'b1;
             4'd5: inject_payload[op[3:2]] = 1'b1;
             4'd6: invert_signature = !invert_signature;

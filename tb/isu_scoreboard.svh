@@ -99,20 +99,45 @@ class isu_scoreboard;
     return (tail - head + 192) % 192;
   endfunction
 
+  // the rename group of the slots left: up to, not including, the first slot after a branch that is
+  // a second branch, a packet or a reserved kind
+  function bit [3:0] rename_group(bit [3:0] slots_left, int ids [$]);
+    bit [3:0] slots = 0;
+    bit seen = 0;
+    bit ended = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (slots_left[s]) begin
+        isu_op op;
+        op = ops[ids[s]];
+        if (seen && (op.kind != 0 || op.branch)) ended = 1;
+        if (!ended) slots[s] = 1;
+        if (op.kind == 0 && op.branch) seen = 1;
+      end
+    end
+    return slots;
+  endfunction
+
   // acceptance of a decode group in cycle A
   function void accept(int ids [4], bit [3:0] valid, longint cycle, int group);
     bit [3:0] left = 0;
-    int branches = 0;
+    int groups = 0;
+    bit seen = 0;
     for (int s = 0; s < 4; s++) begin
+      isu_op op;
       buffer_ids.push_back(valid[s] ? ids[s] : -1);
       if (!valid[s]) continue;
+      op = ops[ids[s]];
       left[s] = 1;
-      ops[ids[s]].accepted = cycle;
-      ops[ids[s]].group = group;
-      ops[ids[s]].slot = s;
-      ops[ids[s]].seq = order.size();
-      ops[ids[s]].rename_index = branches;
-      if (ops[ids[s]].kind == 0 && ops[ids[s]].branch) branches++;
+      op.accepted = cycle;
+      op.group = group;
+      op.slot = s;
+      op.seq = order.size();
+      if (seen && (op.kind != 0 || op.branch)) begin
+        groups++;
+        seen = 0;
+      end
+      if (op.kind == 0 && op.branch) seen = 1;
+      op.rename_index = groups;
       order.push_back(ids[s]);
       if (ops[ids[s]].kind == 0) waiting[ops[ids[s]].queue].push_back(ids[s]);
     end
@@ -132,6 +157,9 @@ class isu_scoreboard;
       fail($sformatf("the model renames slots %b of a group whose slots %b are left", mask, buffer_left[0]));
       return;
     end
+    if (mask != rename_group(buffer_left[0], buffer_ids))
+      fail($sformatf("the model renames slots %b of a group whose slots %b are left, but its rename group is %b",
+                     mask, buffer_left[0], rename_group(buffer_left[0], buffer_ids)));
     for (int s = 0; s < 4; s++) begin
       isu_op op;
       if (!mask[s]) continue;

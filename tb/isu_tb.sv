@@ -740,6 +740,10 @@ module isu_tb;
 
   // random mix at high load
   task automatic run_random();
+    int branch_slots [4] = '{0, 0, 0, 0};
+    int behind_branch [$];
+    int killed_behind = 0;
+    int mispredicts = 0;
     spine.mode = 2;
     spine.generate_left = 2500;
     spine.result_min = 1;
@@ -754,6 +758,12 @@ module isu_tb;
     err_allowed = 8'b0011_0111;
     while (spine.generate_left > 0 && failure == "") begin
       step();
+      for (int s = 0; s < 4; s++) begin
+        if (model.p_rename_op[s] && model.buffer_op[0][s][5]) branch_slots[s]++;
+        if (model.p_rename_op[s] && model.p_rename_after_branch[s])
+          behind_branch.push_back(int'(model.buffer_op[0][s][55:24]) - 1);
+      end
+      if (model.p_mispredict) mispredicts++;
       masked_events += $countones(model.p_errors & model.error_mask);
       reported_events += $countones(model.p_errors & ~model.error_mask);
       for (int s = 0; s < 4; s++)
@@ -767,6 +777,12 @@ module isu_tb;
     drain(6000);
     $display("random: %0d command 7 packets, %0d error events masked, %0d reported", mask_writes, masked_events,
              reported_events);
+    foreach (behind_branch[i]) if (sb.ops[behind_branch[i]].wrong) killed_behind++;
+    $display("random: branches renamed in slots 0 to 3: %0d %0d %0d %0d; %0d mispredicts; %0d operations behind the branch of their rename group, %0d of them killed",
+             branch_slots[0], branch_slots[1], branch_slots[2], branch_slots[3], mispredicts, behind_branch.size(),
+             killed_behind);
+    if (branch_slots[0] == 0 || branch_slots[1] == 0 || branch_slots[2] == 0 || branch_slots[3] == 0 || killed_behind == 0)
+      fail("the random run left a branch slot, or a mispredict behind a branch in its rename group, untried");
   endtask
 
 
@@ -1775,16 +1791,194 @@ module isu_tb;
     wait_quiet();
   endtask
 
+  // a branch in slot 0, 1 or 2 of every group, each source from the group before
+  task automatic case_branch_rate();
+    int sources [4];
+    int bank = 0;
+    real renamed_rate, issued_rate;
+    case_name = "branch_rate";
+    wait_quiet();
+    reset_block(4);
+    spine.resolve_min = 1;
+    spine.resolve_max = 3;
+    foreach (sources[s]) sources[s] = -1;
+    window_renamed = 0;
+    window_issued = 0;
+    window_start = cycle + 100;
+    window_end = window_start + 1000;
+
+    // registers alternate between two banks, so that no slot reads a register of its own group
+    while (cycle <= window_end && failure == "") begin
+      while (spine.offer.size() < 16) begin
+        int queues [4] = '{0, 1, 2, 3};
+        int written [4];
+        isu_op slots [4];
+        int branch_slot = spine.range(0, 2);
+        for (int i = 3; i > 0; i--) begin
+          int j = spine.range(0, i);
+          int swap = queues[i];
+          queues[i] = queues[j];
+          queues[j] = swap;
+        end
+        for (int s = 0; s < 4; s++) begin
+          int src1 = sources[spine.range(0, 3)];
+          int src2 = sources[spine.range(0, 3)];
+          written[s] = 16 * bank + spine.range(0, 15);
+          slots[s] = alu(queues[s], written[s], src1, src2);
+          slots[s].branch = s == branch_slot;
+        end
+        sources = written;
+        bank = 1 - bank;
+        push(slots[0], slots[1], slots[2], slots[3]);
+      end
+      step();
+    end
+
+    renamed_rate = window_renamed / 10.0;
+    issued_rate = window_issued / 10.0;
+    window_start = -1;
+    $display("FIGURE branch_group_renamed_per_100_cycles %0.1f", renamed_rate);
+    $display("FIGURE branch_group_issued_per_100_cycles %0.1f", issued_rate);
+    if (renamed_rate < 400 || issued_rate < 400)
+      fail($sformatf("with a branch in slot 0, 1 or 2 of every group, %0.1f renamed and %0.1f issued per 100 cycles, not 400",
+                     renamed_rate, issued_rate));
+    spine.resolve_max = 2;
+    wait_quiet();
+    case_name = "";
+  endtask
+
+  // two branches in a group of four: the slots before the second branch are renamed in A + 1, the rest in A + 2
+  task automatic case_branch_pairs();
+    case_name = "branch_pairs";
+    for (int first = 0; first < 3; first++)
+      for (int second = first + 1; second < 4; second++) begin
+        isu_op slots [4];
+        wait_quiet();
+        for (int s = 0; s < 4; s++) slots[s] = s == first || s == second ? branch_op(s) : alu(s, 8 + s);
+        push(slots[0], slots[1], slots[2], slots[3]);
+        wait_quiet();
+        for (int s = 0; s < 4; s++)
+          check($sformatf("slot %0d of a group with branches in slots %0d and %0d renamed", s, first, second),
+                slots[s].renamed, slots[0].accepted + (s < second ? 1 : 2));
+      end
+    case_name = "";
+  endtask
+
+  // a group with its branch in slot k renames in one cycle, and the slots after the branch write r20, which an
+  // earlier slot (or the branch itself, in slot 0) writes, and r21 and r22. The branch is mispredicted, and the
+  // correct path must read r20 to r22 and take tags as they stood just after the branch's slot.
+  task automatic case_restore_after_branch(int k);
+    isu_op slots [4];
+    isu_op branch, writer, first_after, reader, other;
+    int after = 0;
+    longint mispredict;
+    bit [6:0] before_21, before_22;
+    case_name = $sformatf("restore_after_branch slot %0d", k);
+    wait_quiet();
+    before_21 = sb.map_tag[21];
+    before_22 = sb.map_tag[22];
+    for (int s = 0; s < 4; s++) begin
+      if (s < k) slots[s] = alu(s, s == k - 1 ? 20 : 23);
+      else if (s == k) slots[s] = spine.operation(s, 1, k == 0 ? 20 : -1, -1, -1);
+      else begin
+        slots[s] = alu(s, 20 + after, 23);
+        after++;
+      end
+    end
+    branch = slots[k];
+    branch.branch = 1;
+    writer = slots[k == 0 ? 0 : k - 1];
+    first_after = slots[k + 1];
+    hold(branch);
+    push(slots[0], slots[1], slots[2], slots[3]);
+    wait_issued(branch);
+    step(2);
+    for (int s = 0; s < 4; s++)
+      check($sformatf("slot %0d of a group with its branch in slot %0d renamed", s, k), slots[s].renamed,
+            slots[0].accepted + 1);
+    for (int s = k + 1; s < 4; s++)
+      if (slots[s].issue_count == 0 || slots[s].left_epoch != branch.ckpt || !slots[s].left_spec)
+        fail($sformatf("%s after the branch left %0d times, with epoch %0d and speculative bit %0d, not once on checkpoint %0d, speculative",
+                       slots[s].describe(), slots[s].issue_count, slots[s].left_epoch, slots[s].left_spec, branch.ckpt));
+    resolve(branch, 1);
+    mispredict = cycle;
+    step();
+    reader = alu(0, 24, 20, 21);
+    other = alu(1, 25, 22);
+    push(reader, other);
+    wait_quiet();
+    if (reader.issue_count == 0 || other.issue_count == 0) fail("a correct-path reader did not leave");
+    if (reader.src1_tag != writer.dst_tag)
+      fail($sformatf("the correct-path reader of r20 took tag %0d, not %0d of %s", reader.src1_tag, writer.dst_tag,
+                     writer.describe()));
+    if (reader.src2_tag != before_21)
+      fail($sformatf("the correct-path reader of r21 took tag %0d, not %0d from before the group", reader.src2_tag,
+                     before_21));
+    if (other.src1_tag != before_22)
+      fail($sformatf("the correct-path reader of r22 took tag %0d, not %0d from before the group", other.src1_tag,
+                     before_22));
+    if (reader.dst_tag != first_after.dst_tag)
+      fail($sformatf("the first correct-path destination took tag %0d, not %0d, the first popped after the branch",
+                     reader.dst_tag, first_after.dst_tag));
+    $display("%s: mispredict in %0d, r20 read as %0d, r21 as %0d, r22 as %0d, first tag %0d", case_name, mispredict,
+             reader.src1_tag, reader.src2_tag, other.src1_tag, reader.dst_tag);
+    case_name = "";
+  endtask
+
+  // a packet after the branch of its decode group starts a rename group that waits for the branch's release
+  task automatic case_packet_after_branch(int variant);
+    isu_op slots [4];
+    isu_op branch, setting, first, second;
+    int at;
+    longint resolution;
+    case_name = $sformatf("packet_after_branch variant %0d", variant);
+    wait_quiet();
+    branch = branch_op(variant);
+    setting = packet(0, ENTRIES - 4, 3);
+    first = alu(variant == 1 ? 0 : 1, 3);
+    second = alu(variant == 2 ? 3 : 2, 4);
+    case (variant)
+      0: slots = '{branch, first, setting, second};
+      1: slots = '{first, branch, second, setting};
+      default: slots = '{branch, setting, first, second};
+    endcase
+    for (int s = 0; s < 4; s++) if (slots[s] == setting) at = s;
+    hold(branch);
+    push(slots[0], slots[1], slots[2], slots[3]);
+    wait_issued(branch);
+    step(6);
+    for (int s = 0; s < at; s++)
+      check($sformatf("slot %0d, before the packet in slot %0d, renamed", s, at), slots[s].renamed,
+            slots[0].accepted + 1);
+    if (setting.renamed >= 0) fail("the packet after the branch was renamed while the branch's checkpoint was in use");
+    resolve(branch, 0);
+    resolution = cycle;
+    wait_quiet();
+    for (int s = at; s < 4; s++)
+      check($sformatf("slot %0d, from the packet on, renamed after the branch's release", s), slots[s].renamed,
+            resolution + 3);
+    apply_in_idle(packet(0, ENTRIES, 3));
+    case_name = "";
+  endtask
+
   task automatic run_decode_groups();
     show_decode = 1;
-    case_four_branches();
-    for (int q = 0; q < 4; q++) case_one_queue(q);
-    for (int q = 0; q < 4; q++) case_result_timing(q);
-    for (int slot = 0; slot < 4; slot++) case_busy_after_pop(slot);
-    for (int q = 0; q < 4; q++) case_busy_wakeup(q);
-    case_pop_and_wakeup();
-    repeat (4) case_busy_alias();
-    case_two_branches();
+    if (existing_cases()) begin
+      case_four_branches();
+      for (int q = 0; q < 4; q++) case_one_queue(q);
+      for (int q = 0; q < 4; q++) case_result_timing(q);
+      for (int slot = 0; slot < 4; slot++) case_busy_after_pop(slot);
+      for (int q = 0; q < 4; q++) case_busy_wakeup(q);
+      case_pop_and_wakeup();
+      repeat (4) case_busy_alias();
+      case_two_branches();
+    end
+    if (wanted("branch_pairs")) case_branch_pairs();
+    if (wanted("restore_after_branch"))
+      for (int k = 0; k < 3; k++) case_restore_after_branch(k);
+    if (wanted("packet_after_branch"))
+      for (int variant = 0; variant < 3; variant++) case_packet_after_branch(variant);
+    if (wanted("branch_rate")) case_branch_rate();
   endtask
 
   // R7: resets
@@ -1987,11 +2181,22 @@ module isu_tb;
       isu_op branch = branch_op(d % 4);
       isu_op producer = mul(3, 30);
       isu_op wrong [$];
+      isu_op branch_group [4];
       branch.plan_resolve = d;
       branch.plan_mispredict = 1;
       hold(producer);
       push(producer, alu(0, 1), alu(1, 2, 1));
-      push(branch, alu(2, 3));
+
+      // the branch in slot d mod 4, the slots after it on the wrong path in its own rename group
+      for (int s = 0; s < 4; s++) begin
+        if (s == d % 4) branch_group[s] = branch;
+        else if (s < d % 4) branch_group[s] = alu(s, 3 + s);
+        else begin
+          branch_group[s] = alu(s, 3 + s, s == d % 4 + 1 ? 30 : 3);
+          wrong.push_back(branch_group[s]);
+        end
+      end
+      push(branch_group[0], branch_group[1], branch_group[2], branch_group[3]);
       for (int g = 0; g < 8; g++) begin
         isu_op slots [4];
         for (int s = 0; s < 4; s++) begin
@@ -2003,7 +2208,7 @@ module isu_tb;
       end
       wait_issued(branch);
       step(d + 4);
-      push(alu(0, 10), alu(1, 11, 10), alu(2, 12), alu(3, 13, 12));
+      push(alu(0, 10, 3), alu(1, 11, 10, 4), alu(2, 12, 5), alu(3, 13, 12, 6));
       step(4);
       give_result(producer);
       wait_quiet();
