@@ -2,25 +2,27 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_DIR = build/kit
 
-# Release 1.4, the default, is built from the RTL with the error mask in its base layers, on release
-# 1.2's floorplan with its spare islands free again, and closes at the 900 MHz grade (clk_core at
-# 1111 ps); the same layout serves both levels, isu at 800 MHz and isu_900.
-# Releases 1.0 to 1.2 are rebuilt from the RTL and bench before the error mask (BASE_SOURCE, derived
-# from the committed sources by reversing the ECO's patches), each in a folder of its own:
-# RELEASE=1.2 is 1.2's layout at 900 MHz with spare islands and the rebalanced tree, 1.1 at 900 MHz
-# and 1.0 at 800 MHz, both without spares and with the tree as the builder leaves it.
+# Release 1.5, the default, is built from the RTL, on release 1.2's floorplan with its spare islands
+# free, and closes at the 900 MHz grade (clk_core at 1111 ps); the same layout serves both levels,
+# isu at 800 MHz and isu_900.
+# Earlier releases are rebuilt each in a folder of its own, from sources derived from the committed
+# ones by reversing later changes' patches: RELEASE=1.4 from the sources before release 1.5's rename
+# cut (SOURCE_1.4) with the same flow, and 1.0 to 1.2 from those before the error mask as well
+# (BASE_SOURCE). RELEASE=1.2 is 1.2's layout at 900 MHz with spare islands and the rebalanced tree,
+# 1.1 at 900 MHz and 1.0 at 800 MHz, both without spares and with the tree as the builder leaves it.
 # RELEASE=1.3 is release 1.2's layout with the metal-only ECO eco/error_mask.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RELEASE_GRADE_1.0 = 800
 RELEASE_GRADE_1.1 = 900
 RELEASE_GRADE_1.2 = 900
 RELEASE_GRADE_1.3 = 900
 RELEASE_GRADE_1.4 = 900
+RELEASE_GRADE_1.5 = 900
 RELEASE_ECO_1.3 = error_mask
 RELEASE_ECO = $(RELEASE_ECO_$(RELEASE))
 GRADE = $(RELEASE_GRADE_$(RELEASE))
 ifeq ($(GRADE),)
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 GRADE_PERIOD_PS_800 = 1250
 GRADE_PERIOD_PS_900 = 1111
@@ -29,15 +31,24 @@ CLOCK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
 RELEASE_BASE_1.3 = 1.2
 RELEASE_SETTINGS = $(wildcard flow/release_$(or $(RELEASE_BASE_$(RELEASE)),$(RELEASE)).tcl)
 
-# the sources of releases 1.0 to 1.2, which 1.3's ECO patches; rtl/ and tb/ hold them with the patches applied
-BASE_PATCHES = eco/error_mask/rtl.patch eco/error_mask/bench.patch
+# the sources of release 1.4: rtl/ and tb/ without release 1.5's change of the rename cut
+SOURCE_1.4_PATCHES = releases/1.5/rtl.patch releases/1.5/bench.patch
+SOURCE_1.4 = build/src_1.4
+SUMS_1.4 = releases/1.5/base_1.4.md5
+SOURCE_1.4_RTL_FILES = $(patsubst %,$(SOURCE_1.4)/%,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(RELEASE),1.4)
+RTL_FILES ?= $(SOURCE_1.4_RTL_FILES)
+endif
+
+# the sources of releases 1.0 to 1.2, which 1.3's ECO patches: release 1.4's without the error mask
+BASE_PATCHES = eco/error_mask/rtl.patch eco/error_mask/bench.patch $(SOURCE_1.4_PATCHES)
 BASE_SOURCE = build/src_1.2
 BASE_SUMS = eco/error_mask/base_1.2.md5
 BASE_RTL_FILES = $(patsubst %,$(BASE_SOURCE)/%,$(sort $(wildcard rtl/*.sv)))
 ifneq ($(filter 1.0 1.1 1.2 1.3,$(RELEASE)),)
 RTL_FILES ?= $(BASE_RTL_FILES)
 endif
-ifneq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+ifneq ($(filter 1.0 1.1 1.2 1.4,$(RELEASE)),)
 FLOW_BUILD ?= build/flow_$(RELEASE)
 endif
 # 1.3 is 1.2's layout with the ECO
@@ -126,19 +137,34 @@ $(eval $(call content_stamp,route,$(FLOW_BUILD)/6_global_route.odb $(COMMON) $(F
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/7_route.odb $(COMMON) $(FAST_LIBS) flow/eco.tcl,$(PNR_VERSION) $(CORNER_ENV)))
 $(eval $(call content_stamp,final,$(FLOW_BUILD)/$(FINAL_STAGE).odb $(COMMON) $(FAST_LIBS) flow/final.tcl,$(PNR_VERSION) $(CORNER_ENV) $(FINAL_STAGE)))
 
-# releases 1.0 to 1.2 are built from BASE_SOURCE, which is checked against release 1.2's sums
-.PHONY: base-source check-base-source test-base-source
+# release 1.4 is built from SOURCE_1.4 and releases 1.0 to 1.2 from BASE_SOURCE, each checked against
+# the sums of its release's commit
+.PHONY: source-1.4 base-source check-base-source test-base-source release-patches
+source-1.4: $(SOURCE_1.4)/sums.ok
+$(SOURCE_1.4)/sums.ok $(SOURCE_1.4_RTL_FILES) &: $(sort $(wildcard rtl/* tb/* models/*)) $(SOURCE_1.4_PATCHES) $(SUMS_1.4) scripts/base_source.py
+	@$(PYTHON) scripts/base_source.py derive --patches $(SOURCE_1.4_PATCHES) --sums $(SUMS_1.4) --release 1.4 --out $(SOURCE_1.4)
+	@touch $(SOURCE_1.4)/sums.ok
+
 base-source: $(BASE_SOURCE)/sums.ok
 $(BASE_SOURCE)/sums.ok $(BASE_RTL_FILES) &: $(sort $(wildcard rtl/* tb/* models/*)) $(BASE_PATCHES) $(BASE_SUMS) scripts/base_source.py
-	@$(PYTHON) scripts/base_source.py derive --patches $(BASE_PATCHES) --sums $(BASE_SUMS) --out $(BASE_SOURCE)
+	@$(PYTHON) scripts/base_source.py derive --patches $(BASE_PATCHES) --sums $(BASE_SUMS) --release 1.2 --out $(BASE_SOURCE)
 	@touch $(BASE_SOURCE)/sums.ok
 
-check-base-source: base-source
-	@$(PYTHON) scripts/base_source.py check --sums $(BASE_SUMS) --dir $(BASE_SOURCE)
+check-base-source: source-1.4 base-source
+	@$(PYTHON) scripts/base_source.py check --sums $(SUMS_1.4) --release 1.4 --dir $(SOURCE_1.4)
+	@$(PYTHON) scripts/base_source.py check --sums $(BASE_SUMS) --release 1.2 --dir $(BASE_SOURCE)
 
 # a copy with one line of the RTL changed, and one without a bench file, must fail
-test-base-source: base-source
-	@$(PYTHON) tests/base_source_bad.py --sums $(BASE_SUMS) --source $(BASE_SOURCE) --out build/checks/base_source_bad
+test-base-source: source-1.4 base-source
+	@$(PYTHON) tests/base_source_bad.py --sums $(SUMS_1.4) --release 1.4 --source $(SOURCE_1.4) --out build/checks/source_1.4_bad
+	@$(PYTHON) tests/base_source_bad.py --sums $(BASE_SUMS) --release 1.2 --source $(BASE_SOURCE) --out build/checks/base_source_bad
+
+# release 1.5's patches, written from the committed rtl/ and tb/ against release 1.4's commit
+RELEASE_1.4_COMMIT = 6404580
+release-patches:
+	@mkdir -p releases/1.5
+	@$(PYTHON) scripts/base_source.py diff --commit $(RELEASE_1.4_COMMIT) --folder rtl --out releases/1.5/rtl.patch
+	@$(PYTHON) scripts/base_source.py diff --commit $(RELEASE_1.4_COMMIT) --folder tb --out releases/1.5/bench.patch
 
 .PHONY: synth die-size floorplan pdn global-place place cts global-route route eco final signoff clock-report early-def ci-flow ir-estimate
 
@@ -375,7 +401,7 @@ LEVELS = isu isu_900
 # compiler memory each: at -j 12 the run was killed for memory on a 47 GB machine
 FAULT_JOBS = 6
 
-# release 1.2's layout, the start of release 1.4's frozen footprint, is built beside it, and must
+# release 1.2's layout, the start of the current release's frozen footprint, is built beside it, and must
 # be release 1.2's bit for bit, or the frozen table would compare with some other layout
 BASE_BUILD = build/flow_1.2
 BASE_DEF_MD5 = a00afa28fe8190b178cb820441ddb0b2
@@ -390,7 +416,7 @@ check-base-layout:
 	@echo "$(BASE_DEF_MD5)  $(BASE_BUILD)/final/isu.def" | md5sum -c --quiet \
 	    && echo "base layout: $(BASE_BUILD)/final/isu.def is release 1.2's (md5 $(BASE_DEF_MD5))"
 
-ifneq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+ifneq ($(filter 1.0 1.1 1.2 1.4,$(RELEASE)),)
 signoff:
 	@echo "release $(RELEASE) was signed off at its own commit (README); make final RELEASE=$(RELEASE) rebuilds its layout"; exit 1
 else ifeq ($(RELEASE_ECO),)
@@ -442,8 +468,8 @@ ir-estimate: $(FLOW_BUILD)/4_place.odb flow/ir.tcl
 
 # hand-off views of the final layout, one corner a session, on the sign-off's extraction
 # an earlier release's views go to a folder of their own, since the sign-off compares build/handoff
-# with the committed views of release 1.4
-HANDOFF ?= build/handoff$(if $(filter 1.0 1.1 1.2,$(RELEASE)),_$(RELEASE))
+# with the committed views of the current release
+HANDOFF ?= build/handoff$(if $(filter 1.0 1.1 1.2 1.4,$(RELEASE)),_$(RELEASE))
 HANDOFF_BUILD ?= $(FLOW_BUILD)
 HANDOFF_SDC = constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 # the abstract and the timing views are committed, and the sign-off compares them with these

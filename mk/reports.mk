@@ -33,7 +33,7 @@ $(REPORTS)/floorplan.png: $(FLOW_BUILD)/4_place.odb scripts/floorplan_picture.py
 # the committed timing views against the sign-off's port delays and drivers: setup from the SS view,
 # hold from the FF view
 VIEW_CHECK = $(REPORTS)/views
-# the committed views to check: views/ for release 1.4, views/error_mask for release 1.3
+# the committed views to check: views/ for the current release, views/error_mask for release 1.3
 VIEWS_DIR ?= views
 VIEW_SESSIONS = $(REPORTS)/timing/func/SS/summary.tsv $(REPORTS)/timing/func/FF/summary.tsv
 

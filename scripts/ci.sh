@@ -60,8 +60,8 @@ step floorplan make check-floorplan
 step eco_list bash -c "python3 eco/error_mask/changes.py --out $log/changes.eco && cmp $log/changes.eco eco/error_mask/changes.eco"
 step base_source make check-base-source test-base-source
 step eco_source bash -c "! make eco-release-check ECO=error_mask RELEASE=1.4 && make eco-source ECO=error_mask RELEASE=1.3 \
-    && diff -r build/eco_error_mask/src/rtl rtl && diff -r build/eco_error_mask/src/tb tb \
-    && echo 'eco: release 1.3 patched sources equal rtl/ and tb/'"
+    && make source-1.4 && diff -r build/eco_error_mask/src/rtl build/src_1.4/rtl && diff -r build/eco_error_mask/src/tb build/src_1.4/tb \
+    && echo 'eco: release 1.3 patched sources equal those of release 1.4'"
 
 finish_beside
 

@@ -13,13 +13,13 @@ gds = "$flow/final/isu.gds"
 flow = "build/flow"
 base = "build/flow_1.2"
 
-# release 1.4 is built again from the RTL on release 1.2's floorplan and replaces it in the chip:
+# release 1.5 is built again from the RTL on release 1.2's floorplan and replaces it in the chip:
 # against release 1.2's DEF, the pins' shapes, their edges and order, and the die and core stay.
 # Every cell may move, so nothing else is kept. -D base=build/NAME names release 1.2's build.
 [frozen]
 start = "$base/final/isu.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.4 is a drop-in replacement for releases 1.2 and 1.3 in the chip: the same outline, pins and pin order, with every cell placed again"
+reason = "release 1.5 is a drop-in replacement for releases 1.2 to 1.4 in the chip: the same outline, pins and pin order, with every cell placed again"
 
 # the 900 MHz grade reads the same constraints with clk_core at 1111 ps; each port
 # budget is the same share of the period as at 800 MHz
