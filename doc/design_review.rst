@@ -90,18 +90,28 @@ reason.
        placed timing of the SRAM-to-pin path in the run records, fault
        ``issue_extra_stage.patch``
    * - R6
-     - Groups with two branches each rename in two cycles, 200 per 100 cycles
-       against 400, because the checkpoint SRAMs take one write a cycle.
+     - A decode group with one branch before its last slot, cut into rename
+       groups at the branch, renames in two cycles, so groups with a branch
+       in slot 0, 1 or 2 run at 200 renamed per 100 cycles against 400.
+       Groups with two branches need two checkpoint writes, and the
+       checkpoint SRAMs take one a cycle.
      - serious
-     - A rename group holds at most one branch. The throughput target is
-       stated for decode groups with at most one branch, and the rate of
-       groups with two is measured and recorded. No design change removes
-       the limit of one checkpoint write a cycle.
-     - ``test=workload`` (at most one branch a group, 400 renamed and 400
-       issued per 100 cycles), ``test=decode_groups`` (two branches a group,
-       recorded as ``two_branch_renamed_per_100_cycles``, 200 in the last
-       run). No fault, because the fix restates the target and leaves the
-       RTL as it was.
+     - A rename group ends only before a second branch, or before a packet
+       or reserved kind that follows its branch. The checkpoint holds the
+       map, the free-list head with its lap bit and P as they stand after the
+       branch's slot, and the slots after the branch take the new checkpoint
+       as their epoch with the speculative bit set. A group with one branch
+       in any slot renames in one cycle. A group with k branches renames in
+       k cycles, since one checkpoint write a cycle stays, and the throughput
+       target is stated for groups with at most one branch.
+     - ``test=workload`` (a branch in half of the groups, in any slot, 400
+       renamed and 400 issued per 100 cycles), ``test=decode_groups`` (a
+       branch in slot 0, 1 or 2 of every group, recorded as
+       ``branch_group_renamed_per_100_cycles`` and
+       ``branch_group_issued_per_100_cycles``; two branches at each pair of
+       slots in two rename cycles; ``two_branch_renamed_per_100_cycles``),
+       faults ``rename_cut_after_branch.patch``,
+       ``checkpoint_whole_group.patch`` and ``packet_after_branch.patch``
    * - R7
      - With a registered ``dec_ready`` a group accepted in the first cycle in
        which the registered reset acts was dropped by the reset.
