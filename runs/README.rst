@@ -339,3 +339,33 @@ Area is the placed standard-cell and macro area.
      - 0 (36,764 stock markers not judged)
      - 9,628 (flow), 8,336 um2 of cells (sign-off)
      - s13_release.rst
+   * - R3
+     - f3280db
+     - final layout of release 1.5's RTL with release 1.4's flow, slack check of isu_900
+     - +106.3 (isu_900)
+     - 0
+     - +7.4 (func and shift, FF, on an input)
+     - rerouted in the ECO, 0 after
+     - router 0
+     - 9,708 (flow)
+     - r3_release_1.5.rst
+   * - H3
+     - f3280db
+     - hold trial: the ECO's input hold margin of 10 ps, slack check of isu_900
+     - +68.7 (isu_900)
+     - 0
+     - +14.2 (func and shift, FF)
+     - rerouted in the ECO, 0 after
+     - router 0
+     - 9,724 (flow)
+     - r3_release_1.5.rst
+   * - H4
+     - b202b4d
+     - release 1.5's layout: H3 with the ECO's setup floor at 90 ps, slack checks and figures of record at both levels
+     - +106.0 (isu_900)
+     - 0
+     - +14.2 (func and shift, FF)
+     - rerouted in the ECO, 0 after
+     - router 0
+     - 9,724 (flow), 8,432 um2 of cells (sign-off)
+     - r3_release_1.5.rst

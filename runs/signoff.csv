@@ -1,42 +1,46 @@
 name,figure,value
+isu,bench_branch_group_issued_per_100_cycles,400
+isu,bench_branch_group_renamed_per_100_cycles,400
 isu,bench_decode_to_issue_cycles,4
 isu,bench_dependent_issue_gap_cycles,1
 isu,bench_issued_per_100_cycles,400
 isu,bench_mispredict_to_rename_cycles,3
 isu,bench_renamed_per_100_cycles,400
 isu,bench_two_branch_renamed_per_100_cycles,200
-isu,cell_area_um2,8335.71
+isu,cell_area_um2,8431.7
 isu,core_area_um2,19315.6
 isu,die_area_um2,20612.6
 isu,die_aspect_ratio,2
 isu,excepted_endpoints,0
 isu,exceptions,1
-isu,hold_slack_ns,0.013894
+isu,hold_slack_ns,0.014199
 isu,period_ns,1.25
-isu,power_mw,32.9555
-isu,setup_slack_ns,0.200914
-isu,synth_cells,48024
+isu,power_mw,33.3026
+isu,setup_slack_ns,0.188402
+isu,synth_cells,48834
 isu,timed_endpoints,40714
-isu,wire_length_um,519594
+isu,wire_length_um,521142
+isu_900,bench_branch_group_issued_per_100_cycles,400
+isu_900,bench_branch_group_renamed_per_100_cycles,400
 isu_900,bench_decode_to_issue_cycles,4
 isu_900,bench_dependent_issue_gap_cycles,1
 isu_900,bench_issued_per_100_cycles,400
 isu_900,bench_mispredict_to_rename_cycles,3
 isu_900,bench_renamed_per_100_cycles,400
 isu_900,bench_two_branch_renamed_per_100_cycles,200
-isu_900,cell_area_um2,8335.71
+isu_900,cell_area_um2,8431.7
 isu_900,core_area_um2,19315.6
 isu_900,die_area_um2,20612.6
 isu_900,die_aspect_ratio,2
 isu_900,excepted_endpoints,0
 isu_900,exceptions,1
-isu_900,hold_slack_ns,0.013894
+isu_900,hold_slack_ns,0.014199
 isu_900,period_ns,1.111
-isu_900,power_mw,37.0477
-isu_900,setup_slack_ns,0.122755
-isu_900,synth_cells,48024
+isu_900,power_mw,37.4376
+isu_900,setup_slack_ns,0.106035
+isu_900,synth_cells,48834
 isu_900,timed_endpoints,40714
-isu_900,wire_length_um,519594
+isu_900,wire_length_um,521142
 isu_900_eco,bench_decode_to_issue_cycles,4
 isu_900_eco,bench_dependent_issue_gap_cycles,1
 isu_900_eco,bench_issued_per_100_cycles,400
