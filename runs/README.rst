@@ -369,3 +369,13 @@ Area is the placed standard-cell and macro area.
      - router 0
      - 9,724 (flow), 8,432 um2 of cells (sign-off)
      - r3_release_1.5.rst
+   * - S14
+     - e09e50e
+     - release run of release 1.5 from a clean clone, SIGNOFF PASS at both levels
+     - +188.4 (isu), +106.0 (isu_900)
+     - 0
+     - +14.2 (func and shift, FF)
+     - not read
+     - 0 (36,653 stock markers not judged)
+     - 9,724 (flow), 8,432 um2 of cells (sign-off)
+     - s14_release.rst
