@@ -8,13 +8,15 @@ need to place, connect and time it.
 
 The block comes in two speed grades on one layout: ``isu`` with
 ``clk_core`` at 800 MHz and ``isu_900`` at 900 MHz. Both are signed off on the
-same GDS, and every view below serves both. Release 1.4 is the current
-release. It carries the error mask of release 1.3 in its base layers and is
-pin-compatible with releases 1.2 and 1.3: the outline, the pins, their shapes
-and their order are the same, so it replaces either in the chip without a
-change to the chip's routing. Run figures are named by their run in runs/.
-S13 is the release run of release 1.4 at both levels (its layout is R2's, bit
-for bit), S10 the release run of release 1.2 and S9 that of release 1.1. Geometry comes from flow/settings.tcl
+same GDS, and every view below serves both. Release 1.5 is the current
+release. It renames a decode group with one branch in any slot in one cycle,
+carries the error mask of release 1.3 in its base layers, and is
+pin-compatible with releases 1.2 to 1.4: the outline, the pins, their shapes
+and their order are the same, so it replaces any of them in the chip without
+a change to the chip's routing. Run figures are named by their run in runs/.
+S14 is the release run of release 1.5 at both levels (its layout is H4's, bit
+for bit), S13 that of release 1.4, S10 that of release 1.2 and S9 that of
+release 1.1. Geometry comes from flow/settings.tcl
 and from the final layout through the pin order table.
 
 Hand-off views
@@ -263,41 +265,40 @@ of 3% leaves the chip the rest.
      - 900 MHz
      - Run
    * - workload power at TT, one instance
-     - 33.0 mW (18.8 mW in the cells, 14.2 mW in the SRAMs)
-     - 37.0 mW (21.1 mW in the cells, 15.9 mW in the SRAMs)
-     - R2
+     - 33.3 mW (19.1 mW in the cells, 14.2 mW in the SRAMs)
+     - 37.4 mW
+     - S14
    * - current in each rail, one instance
-     - 47.1 mA
-     - 52.9 mA
-     - from R2
+     - 47.6 mA
+     - 53.5 mA
+     - from S14
    * - workload power at TT, eight instances on the same workload
-     - 263.6 mW
-     - 296.4 mW
-     - from R2
+     - 266.4 mW
+     - 299.5 mW
+     - from S14
    * - workload power at SS (0.63 V), one instance
-     - 30.1 mW: 16.1 mW in the cells, of which 0.73 mW leakage, and the
+     - 30.4 mW: 16.4 mW in the cells, of which 0.75 mW leakage, and the
        SRAMs at 1 mW each
-     - 33.7 mW: 18.0 mW in the cells, of which 0.73 mW leakage, and the
+     - 34.1 mW: 18.3 mW in the cells, of which 0.75 mW leakage, and the
        SRAMs at 1.125 mW each
-     - ``make power-ss`` on S13
+     - ``make power-ss`` on S14
    * - static drop with ideal supply at the pins, VDD and VSS
-     - 2.49% (17.4 mV) and 2.28% (16.0 mV)
-     - 2.80% (19.6 mV) and 2.56% (17.9 mV)
-     - S13
+     - 2.50% (17.5 mV) and 2.33% (16.3 mV)
+     - 2.81% (19.7 mV) and 2.62% (18.3 mV)
+     - S14
    * - share of the 3% limit that the block uses, VDD and VSS
-     - 83% and 76%
-     - 93% and 85%
+     - 83% and 78%
+     - 94% and 87%
      - from the drop
    * - left to the chip's grid down to the pins, VDD and VSS
-     - 0.51 and 0.72 points (3.6 and 5.0 mV)
-     - 0.20 and 0.44 points (1.4 and 3.1 mV)
+     - 0.50 and 0.67 points (3.5 and 4.7 mV)
+     - 0.19 and 0.38 points (1.3 and 2.7 mV)
      - from the drop
 
-The worst point of the drop on VSS lies at the read clock gate of a payload
-SRAM of queue 1 at both grades, and on VDD at a repair buffer beside it at
-800 MHz and at that SRAM's write clock gate at 900 MHz, all near the centre
-of the die (S13), away from the pins. The maps are
-runs/release_1.4/isu/ir_drop.png and runs/release_1.4/isu_900/ir_drop.png.
+The worst point of the drop on both rails lies at the root buffer of the
+clock tree, ``clkbuf_0_clk_core``, near the centre of the die at both grades
+(S14), away from the pins. The maps are runs/release_1.5/isu/ir_drop.png and
+runs/release_1.5/isu_900/ir_drop.png.
 
 Clock and reset
 ---------------
@@ -352,15 +353,15 @@ Hold is timed with a minimum input delay of 0 on every input, against the
 same mean clock arrival at the block's registers (constraints/func.sdc, and
 constraints/shift.sdc in shift mode). The block thus assumes that no input
 changes before the clock edge has reached its registers on average, which is
-its mean insertion delay after the edge at ``clk_core``. In release 1.4 the
-insertion of its registers is 202 to 227 ps at SS (mean 214 ps) and 117 to
-133 ps at FF (mean 124 ps), and that of the SRAM clock pins 163 to 187 ps at
-SS and 96 to 108 ps at FF, since the SRAMs are clocked early (``make
-clock-report`` on the final layout; release 1.2: mean 206 and 120 ps).
+its mean insertion delay after the edge at ``clk_core``. In release 1.5 the
+insertion of its registers is 187 to 213 ps at SS (mean 200 ps) and 107 to
+125 ps at FF (mean 116 ps), and that of the SRAM clock pins 133 to 172 ps at
+SS and 73 to 104 ps at FF, since the SRAMs are clocked early (``make
+clock-report`` on the final layout; release 1.4: mean 214 and 124 ps).
 When the core balances its tree against the mean, as the clock section asks,
 a spine output path of zero delay or more meets the assumption. Every hold
 path of the block, those from the inputs included, was timed this way, and
-the worst hold slack is +13.9 ps at FF at both grades (S13).
+the worst hold slack is +14.2 ps at FF at both grades (S14).
 
 Timing views against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,9 +372,8 @@ own on-chip derates (5% on cells and nets, 10% on the SRAMs), so the chip
 must not derate the ISU instance again. ``make view-check`` times the SS view
 alone for setup and the FF view for hold, with the sign-off's port delays,
 drivers and reference clock arrivals, and sets each port group's worst slack
-beside the flat sign-off's (release 1.4, ``isu_900``, func mode, on the
-sign-off of the release run S13; the figures equal those of R2's run on the
-same layout):
+beside the flat sign-off's (release 1.5, ``isu_900``, func mode, on the
+sign-off of the release run S14):
 
 .. list-table::
    :header-rows: 1
@@ -384,38 +384,38 @@ same layout):
      - View, hold FF
      - Sign-off, hold FF
    * - ``dec*`` inputs
-     - +180.3 ps
-     - +186.2 ps
-     - +16.4 ps
-     - +17.2 ps
+     - +172.5 ps
+     - +171.6 ps
+     - +17.6 ps
+     - +18.1 ps
    * - ``res*`` inputs
-     - +294.8 ps
-     - +292.9 ps
-     - +18.5 ps
-     - +19.4 ps
+     - +301.8 ps
+     - +300.4 ps
+     - +21.6 ps
+     - +22.2 ps
    * - ``ret*`` inputs
-     - +400.6 ps
-     - +398.7 ps
-     - +20.2 ps
-     - +21.1 ps
+     - +350.2 ps
+     - +348.7 ps
+     - +22.1 ps
+     - +22.7 ps
    * - ``br*`` inputs
-     - +125.7 ps
-     - +124.2 ps
-     - +28.6 ps
-     - +29.1 ps
+     - +108.1 ps
+     - +111.7 ps
+     - +33.7 ps
+     - +33.7 ps
    * - ``iss*`` outputs
-     - +259.1 ps
-     - +260.9 ps
-     - +47.4 ps
-     - +45.9 ps
+     - +262.4 ps
+     - +264.3 ps
+     - +49.4 ps
+     - +48.4 ps
    * - ``dec_ready``
-     - +368.5 ps
-     - +369.2 ps
-     - +77.9 ps
-     - +76.7 ps
+     - +398.8 ps
+     - +399.3 ps
+     - +69.4 ps
+     - +68.4 ps
 
-The views agree with flat timing within 2.0 ps at SS setup and 1.5 ps at FF
-hold in every port group, or read worse (release 1.2: 1.7 and 1.1 ps). Before release 1.1 they were up to 35 ps optimistic at SS setup and
+The views agree with flat timing within 1.5 ps at SS setup and 1.0 ps at FF
+hold in every port group, or read worse (release 1.4: 2.0 and 1.5 ps). Before release 1.1 they were up to 35 ps optimistic at SS setup and
 18 ps at FF hold, because the writer left the derates off the clock-to-output
 arcs, missed one kind of cell arc and took the router's extraction, and
 because the check itself had no port drivers (run V1). A chip that times the
@@ -468,7 +468,7 @@ from ``scan_in[i]``.
        ``scan_out[i]`` complemented when it is 1.
 
 The flip-flop at place p of a chain (0 at ``scan_in``) holds the shifted bit
-inverted p times. In release 1.4 every chain holds 465 flip-flops, 7,440 in
+inverted p times. From release 1.4 every chain holds 465 flip-flops, 7,440 in
 all, so every chain inverts, but the test program must still take
 ``inverted`` from the file, since in release 1.2 the chains held 464 or 465. ``make check-scan`` shifts through every chain of
 the netlist in simulation with the order and inversions of the file, and
@@ -512,8 +512,8 @@ block unchanged. Every island holds the same 35 LVT cells.
 
 The islands lie on a grid of 8 columns and 4 rows. Each is 4.8 um wide and
 four rows (1.08 um) tall, and the table gives their lower edges, from the
-final layouts of releases 1.2 and 1.4, which place every spare at the same
-site (flow/spares.tcl writes them to
+final layouts of releases 1.2, 1.4 and 1.5, which place every spare at the
+same site (flow/spares.tcl writes them to
 reports/spares_islands.txt). Columns 2, 5, 6 and 7 of the north row are up
 to 1.1 um off their column's x or wider by up to 0.7 um, where they skip a
 tap cell.
@@ -537,15 +537,15 @@ tap cell.
      - the same, but 60.80 for column 2 and 137.48 for column 5
      - 86.67, but 84.78 for columns 3 and 4, below the checkpoint SRAMs
 
-No flip-flop of the design is farther than 15.0 um from an island, and no
+No flip-flop of the design is farther than 15.9 um from an island, and no
 cell farther than 16.4 um (``make check-floorplan`` on the final layout of
-release 1.4; 15.2 and 16.4 um in release 1.2).
+release 1.5; 15.2 and 16.4 um in release 1.2).
 The spare inputs are tied low, their outputs are open, and the spare
 flip-flops are off the scan chains. ``make check-floorplan`` holds a layout
 to all of this.
 
 An ECO is a change list in eco/, taken by ``make metal-eco ECO=NAME`` onto
-the released layout (build/flow for release 1.4, build/flow_1.2 with
+the released layout (build/flow for release 1.5, build/flow_1.2 with
 ``RELEASE=1.3``) and written to build/eco_NAME. Each gate of
 the list goes to the nearest free spare of its kind, gates joined by new nets
 go to one island together, and the stage routes only the nets whose pins
@@ -667,8 +667,31 @@ Its function at the ports is release 1.3's. For the chip:
   was.
 * The mask register is placed with the rest of the error report, and its
   eight flip-flops are on the scan chains, 465 flip-flops on each of the 16.
-* The timing views in views/ are release 1.4's. Release 1.3's stay in
-  views/error_mask/ for a chip that keeps 1.3.
+* Release 1.3's timing views stay in views/error_mask/ for a chip that
+  keeps 1.3.
+
+Release 1.5: rename groups
+--------------------------
+
+Release 1.5 is built again from the RTL on release 1.2's floorplan. It cuts a
+decode group into rename groups only before a second branch, or before a
+packet or reserved kind that follows a branch, where release 1.4 cut after
+each branch. A decode group with one branch in any slot is therefore renamed
+in one cycle, and 400 operations are renamed and 400 issued per 100 cycles
+when every group has a branch in slot 0, 1 or 2 (release 1.4: 200). For the
+chip and the spine:
+
+* The operations after the branch in its rename group leave on ``iss*`` with
+  the branch's own checkpoint as their epoch and the speculative bit set, as
+  those of the next rename group did before. A mispredict of the branch kills
+  them by the same rule, so the spine's kill and release logic is unchanged.
+* A packet after a branch in one decode group waits until the branch's
+  checkpoint is released, as before.
+* The outline, every pin, its shape and its place in the order are release
+  1.2's, and views/isu.lef is unchanged; the frozen table against release
+  1.2's DEF passes at both levels. All 1,120 spares are free at the same
+  sites.
+* The timing views in views/ are release 1.5's.
 
 Errors
 ------

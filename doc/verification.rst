@@ -527,12 +527,13 @@ gap above 1.
 Mutants and coverage
 --------------------
 
-On the current RTL the twelve runs cover all 494 lines and all 111 branches
-of the RTL in the sign-off's coverage check. With the cases ``age_pairs`` and
-``entry_lanes`` the sign-off's default draw of mutants was caught 29 of 30
-over all modules and 20 of 20 in control logic, and the draw with
-``--seed 3`` 27 of 30 and 20 of 20 (runs M1 and M2 in runs/README.rst).
-Before these cases the figures were 27 of 30 and 26 of 30.
+On the current RTL the twelve runs cover all 513 lines and all 118 branches
+of the RTL in the sign-off's coverage check, and the sign-off's default draw
+of mutants is caught 28 of 30 over all modules and 20 of 20 in control logic
+(CI's function step at commit e09e50e). On the RTL before the rename cut
+before a second branch, the cases ``age_pairs`` and ``entry_lanes`` took the
+default draw from 27 to 29 of 30 and the draw with ``--seed 3`` to 27 of 30,
+with 20 of 20 in control logic (runs M1 and M2 in runs/README.rst).
 
 Two hand-made mutants of the checkpoint are caught in decode_groups (case
 ``restore_after_branch``), mispredicts, epochs, workload and both random
@@ -557,7 +558,7 @@ result_bus run. In the seed 3 draw one more mutant, the test enable of an
 age-matrix row's clock gate stuck at 1, was proved to change no output and
 was replaced.
 
-The survivors of both draws change nothing that doc/interface.rst defines:
+The survivors change nothing that doc/interface.rst defines:
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +571,12 @@ The survivors of both draws change nothing that doc/interface.rst defines:
      - both
      - it only adds or removes read clock edges of a payload SRAM while its
        read enable is low, when the SRAM does not read
+   * - the registered reset in front of ``iss_valid`` (rtl/isu_issue_port.sv),
+       stuck inactive
+     - default, current RTL
+     - the raw ``rst_n`` already holds ``iss_valid`` low in reset, and in the
+       first cycle after it, when only the registered reset is still active,
+       every queue is empty and selects nothing
    * - the reset term of the issue registers' clock-gate enable
        (rtl/isu_issue_port.sv), stuck at 0
      - seed 3
