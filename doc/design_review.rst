@@ -96,14 +96,15 @@ reason.
        Groups with two branches need two checkpoint writes, and the
        checkpoint SRAMs take one a cycle.
      - serious
-     - A rename group ends only before a second branch, or before a packet
-       or reserved kind that follows its branch. The checkpoint holds the
-       map, the free-list head with its lap bit and P as they stand after the
-       branch's slot, and the slots after the branch take the new checkpoint
-       as their epoch with the speculative bit set. A group with one branch
-       in any slot renames in one cycle. A group with k branches renames in
-       k cycles, since one checkpoint write a cycle stays, and the throughput
-       target is stated for groups with at most one branch.
+     - A rename group ends only before a second branch, or before a packet or
+       reserved kind that follows the branch of its rename group. The
+       checkpoint holds the map, the free-list head with its lap bit and P as
+       they stand after the branch's slot, and the slots after the branch take
+       the new checkpoint as their epoch with the speculative bit set. A
+       decode group of operations with one branch in any slot renames in one
+       cycle. One with k branches renames in k cycles, since one checkpoint
+       write a cycle stays, and the throughput target is stated for groups
+       with at most one branch.
      - ``test=workload`` (a branch in half of the groups, in any slot, 400
        renamed and 400 issued per 100 cycles), ``test=decode_groups`` (a
        branch in slot 0, 1 or 2 of every group, recorded as

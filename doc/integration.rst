@@ -9,11 +9,11 @@ need to place, connect and time it.
 The block comes in two speed grades on one layout: ``isu`` with
 ``clk_core`` at 800 MHz and ``isu_900`` at 900 MHz. Both are signed off on the
 same GDS, and every view below serves both. Release 1.5 is the current
-release. It renames a decode group with one branch in any slot in one cycle,
-carries the error mask of release 1.3 in its base layers, and is
+release. It renames a decode group of operations with one branch in any slot
+in one cycle, carries the error mask of release 1.3 in its base layers, and is
 pin-compatible with releases 1.2 to 1.4: the outline, the pins, their shapes
-and their order are the same, so it replaces any of them in the chip without
-a change to the chip's routing. Run figures are named by their run in runs/.
+and their order are the same, so it replaces any of them in the chip without a
+change to the chip's routing. Run figures are named by their run in runs/.
 S14 is the release run of release 1.5 at both levels (its layout is H4's, bit
 for bit), S13 that of release 1.4, S10 that of release 1.2 and S9 that of
 release 1.1. Geometry comes from flow/settings.tcl
@@ -673,20 +673,21 @@ Its function at the ports is release 1.3's. For the chip:
 Release 1.5: rename groups
 --------------------------
 
-Release 1.5 is built again from the RTL on release 1.2's floorplan. It cuts a
-decode group into rename groups only before a second branch, or before a
-packet or reserved kind that follows a branch, where release 1.4 cut after
-each branch. A decode group with one branch in any slot is therefore renamed
-in one cycle, and 400 operations are renamed and 400 issued per 100 cycles
-when every group has a branch in slot 0, 1 or 2 (release 1.4: 200). For the
-chip and the spine:
+Release 1.5 is built again from the RTL on release 1.2's floorplan. A rename
+group ends only before a second branch, or before a packet or reserved kind
+that follows the branch of its rename group (the interface's rule, Rename
+groups), where release 1.4 cut after each branch. A decode group of operations
+with one branch in any slot is therefore renamed in one cycle, and 400
+operations are renamed and 400 issued per 100 cycles when every group has a
+branch in slot 0, 1 or 2 (release 1.4: 200). For the chip and the spine:
 
 * The operations after the branch in its rename group leave on ``iss*`` with
   the branch's own checkpoint as their epoch and the speculative bit set, as
   those of the next rename group did before. A mispredict of the branch kills
   them by the same rule, so the spine's kill and release logic is unchanged.
-* A packet after a branch in one decode group waits until the branch's
-  checkpoint is released, as before.
+* A packet that follows the branch of its rename group starts the next
+  rename group, which waits until the branch's checkpoint is released, as
+  before.
 * The outline, every pin, its shape and its place in the order are release
   1.2's, and views/isu.lef is unchanged; the frozen table against release
   1.2's DEF passes at both levels. All 1,120 spares are free at the same

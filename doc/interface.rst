@@ -156,18 +156,16 @@ Rename groups
 
 The oldest accepted group with slots left is renamed in rename groups. A
 branch is an operation (kind 0) with the branch flag; the branch flag of a
-packet or a reserved kind is ignored. A rename group is the remaining slots
-of that decode group up to, not including, the first remaining slot that
-follows a remaining branch and is itself a branch, a configuration packet or
-a reserved kind; it is all remaining slots when there is no such slot. A
-rename group therefore holds at most one branch, and no packet or reserved
-kind after its branch. A decode group of operations with k branches is
-renamed as one rename group when k is 0 or 1 and as k rename groups
-otherwise; each packet or reserved kind that follows a branch of its decode
-group starts one more. The rename groups of a decode group are renamed in
-consecutive cycles when nothing stalls. A rename group is renamed in one
-cycle R, at the earliest the cycle after its decode group was accepted
-(R = A + 1).
+packet or a reserved kind is ignored. A rename group is the remaining slots of
+that decode group up to, not including, the first remaining slot that follows
+a remaining branch and is itself a branch, a configuration packet or a
+reserved kind; it is all remaining slots when there is no such slot. A rename
+group therefore holds at most one branch, and no packet or reserved kind after
+its branch. A decode group of operations with k branches is renamed as one
+rename group when k is 0 or 1 and as k rename groups otherwise. The rename
+groups of a decode group are renamed in consecutive cycles when nothing
+stalls. A rename group is renamed in one cycle R, at the earliest the cycle
+after its decode group was accepted (R = A + 1).
 
 A rename group is renamed in cycle R only if all of these hold at the start of
 cycle R:
@@ -664,9 +662,9 @@ Where requests meet
      - A packet before the branch is in the branch's rename group, which
        waits until no checkpoint is in use and is then renamed in one cycle.
        The packet takes effect at the end of that cycle, so the operations of
-       the group are dispatched under the new setting. A packet after the
-       branch starts the next rename group, which waits until no checkpoint
-       is in use, the branch's included.
+       the group are dispatched under the new setting. A packet that follows
+       the branch of its rename group starts the next rename group, which
+       waits until no checkpoint is in use, the branch's included.
    * - Two packets of one group that set the same register
      - The higher slot wins.
    * - An error event and a clear of the error report in one cycle

@@ -32,9 +32,8 @@ Units
    * - decode input
      - ``isu_decode_in``
      - two-group input buffer, ``dec_ready`` register, cut of a decode group
-       into rename groups before each second branch and each packet after a
-       branch, packet recognition, compares of register numbers inside the
-       group
+       into rename groups (the interface's rule, Rename groups), packet
+       recognition, compares of register numbers inside the group
      - 2 x 4 x 112 bits
    * - rename
      - ``isu_rename``
@@ -129,18 +128,19 @@ Cycle A is the cycle in which a decode group is accepted.
      - ``iss{q}_op`` from the payload SRAM read port, the other fields from the
        issue registers
 
-Decode to issue takes four cycles against the limit of seven. The three
-spare cycles cover a decode group that is renamed in several rename groups
-(up to four branches) and a group whose four operations steer to one queue,
-both of which leave by A+7. A rename group holds at most one branch, because
-the checkpoint SRAMs are single-port and take one write a cycle, so a decode
-group is cut only before a second branch (and before a packet that follows
-a branch, which must wait for the branch's checkpoint to be released). The
-checkpoint of a branch holds the map, the free-list head with its lap bit and
-P as they stand just after the branch's slot, and the slots after the branch
-take the new checkpoint as their epoch with the speculative bit set. A decode
-group with one branch in any slot is therefore renamed in one cycle, and one
-with k branches (k of 2 to 4) in k cycles. The throughput target of four
+Decode to issue takes four cycles against the limit of seven. The three spare
+cycles cover a decode group that is renamed in several rename groups (up to
+four branches) and a group whose four operations steer to one queue, both of
+which leave by A+7. A rename group holds at most one branch, because the
+checkpoint SRAMs are single-port and take one write a cycle, so a rename group
+ends before a second branch, and before a packet or reserved kind that follows
+the branch of its rename group, which must wait for the branch's checkpoint to
+be released (the interface's rule, Rename groups). The checkpoint of a branch
+holds the map, the free-list head with its lap bit and P as they stand just
+after the branch's slot, and the slots after the branch take the new
+checkpoint as their epoch with the speculative bit set. A decode group of
+operations with one branch in any slot is therefore renamed in one cycle, and
+one with k branches (k of 2 to 4) in k cycles. The throughput target of four
 renamed and four issued a cycle holds for decode groups of operations with at
 most one branch, in any slot, that spread across the four queues.
 

@@ -112,8 +112,7 @@ mispredict. It then checks:
 * every bit of ``err_report`` is 0 unless a run injected its error, and then
   rises in exactly the cycle that the interface document gives;
 * the slots that the model renames in a cycle are the rename group that the
-  interface gives for the slots left: up to, not including, the first slot
-  after a branch that is itself a branch, a packet or a reserved kind.
+  interface's rule (Rename groups) gives for the slots left.
 
 Runs
 ----

@@ -15,10 +15,10 @@ the workload's branch drawn from all four slots, release 1.4's RTL gave:
 
 (four-state simulator, release 1.4's RTL and bench with the new workload, run
 again here). A rename group now ends only before a second branch, or before a
-packet or reserved kind that follows its branch. The checkpoint is staged from
-the map, the free-list head with its lap bit and P as they stand after the
-branch's slot, and the slots after the branch take the branch's checkpoint as
-their epoch with the speculative bit set.
+packet or reserved kind that follows the branch of its rename group. The
+checkpoint is staged from the map, the free-list head with its lap bit and P
+as they stand after the branch's slot, and the slots after the branch take the
+branch's checkpoint as their epoch with the speculative bit set.
 
 Bench
 -----

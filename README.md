@@ -11,8 +11,8 @@ to M7, closed at SS, 0.63 V, 100 C in two speed grades on one layout:
 places eight of them, one in each core. It carries 1,120 spare cells in 32
 islands, so that a late fix can be made in metal alone, and a scripted
 metal-only ECO stage that maps a change list onto them. Release 1.5, the
-current one, renames a decode group with one branch in any slot in one
-cycle, and is pin-compatible with releases 1.2 to 1.4.
+current one, renames a decode group of operations with one branch in any
+slot in one cycle, and is pin-compatible with releases 1.2 to 1.4.
 
 ![Floorplan: registers and SRAMs by unit, M7 straps, pin groups on the south edge](doc/images/isu_floorplan.png)
 
@@ -27,11 +27,12 @@ are recorded in [runs/](runs/README.rst). The routed layout is in
 
 ## Targets and results
 
-Release 1.5 is built from the RTL, which now cuts a decode group into rename
-groups only before a second branch (interface, "Rename groups"), on release
-1.2's floorplan: the same outline, pins and pin order (the sign-off's frozen
-table against release 1.2's DEF), the same SRAM places, grid and spare
-islands, with all 1,120 spares free. Its layout is run H4's
+Release 1.5 is built from the RTL, which now ends a rename group only before a
+second branch, or before a packet or reserved kind that follows the branch of
+its rename group (interface, "Rename groups"), on release 1.2's floorplan: the
+same outline, pins and pin order (the sign-off's frozen table against release
+1.2's DEF), the same SRAM places, grid and spare islands, with all 1,120
+spares free. Its layout is run H4's
 ([runs/r3_release_1.5.rst](runs/r3_release_1.5.rst)), whose routed hold ECO
 gives the inputs 10 ps more hold margin and keeps 90 ps of setup. The 1.5
 figures below are those of the release run S14
@@ -107,12 +108,13 @@ in run Q1 on this tree's sources before release 1.5.
 
 What 1.5 changes:
 
-- A decode group is cut into rename groups only before a second branch, or
-  before a packet or reserved kind that follows a branch, so a group with one
-  branch in any slot renames in one cycle. The checkpoint holds the map, the
-  free-list head with its lap bit and P as they stand after the branch's
-  slot, and the slots after the branch take the branch's checkpoint as their
-  epoch with the speculative bit set. The sustained workload draws its branch
+- A rename group ends only before a second branch, or before a packet or
+  reserved kind that follows the branch of its rename group (interface,
+  "Rename groups"), so a decode group of operations with one branch in any
+  slot renames in one cycle. The checkpoint holds the map, the free-list head
+  with its lap bit and P as they stand after the branch's slot, and the slots
+  after the branch take the branch's checkpoint as their epoch with the
+  speculative bit set. The sustained workload draws its branch
   from all four slots, and the bench checks the cut, the rates with a branch
   in slot 0, 1 or 2 of every group, and two-branch groups at each pair of
   slots.
