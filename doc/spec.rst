@@ -729,6 +729,12 @@ named nets, or moves a load pin to another net:
    gate drill_buffer buf A=net_in Y=net_out
    move u_unit.u_cell/A net_out
 
+A change list names the nets and instances of one release's netlist, so it
+runs only on the layout that it was written for: make binds each change list
+to one release (the drill to release 1.2's layout, the error mask to release
+1.3, which starts from release 1.2's), and the stage stops before it maps
+anything when a moved pin's instance or pin is not in the layout.
+
 Every pin of a gate but a flip-flop's clock must be named, and ``0`` and ``1``
 name the island's tie-low and tie-high nets, so that no input stays tied by
 omission. A net that does not exist yet is created. Gates that share a new net

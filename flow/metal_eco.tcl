@@ -150,6 +150,15 @@ foreach gate $gates {
     }
 }
 
+# a change list names one netlist's instances: a moved pin that this layout lacks stops the ECO here
+foreach move $moves {
+    lassign $move name load target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $load] eq "NULL"} {
+        error "eco: no pin $name/$load in this layout; the change list names another netlist's instances"
+    }
+}
+
 # a group takes one island: the change list's groups, or else the gates joined by new nets
 set existing [dict create]
 foreach gate $gates {

@@ -257,11 +257,12 @@ ECO_BUILD ?= build/eco_$(ECO)
 # a change list names nets of one release's netlist, so an ECO that makes a release runs only on
 # that release's base layout; on another netlist its net names would match unrelated nets
 ECO_RELEASE_error_mask = 1.3
+ECO_RELEASE_drill = 1.2
 ECO_RELEASE = $(ECO_RELEASE_$(ECO))
 .PHONY: eco-release-check
 eco-release-check:
 	@if [ -n "$(ECO_RELEASE)" ] && [ "$(ECO_RELEASE)" != "$(RELEASE)" ]; then \
-	    echo "eco/$(ECO) makes release $(ECO_RELEASE) from its base layout: run it with RELEASE=$(ECO_RELEASE), not $(RELEASE)"; \
+	    echo "eco/$(ECO) names nets of the layout that RELEASE=$(ECO_RELEASE) starts from: run it with RELEASE=$(ECO_RELEASE), not $(RELEASE)"; \
 	    exit 1; \
 	fi
 .PHONY: metal-eco
