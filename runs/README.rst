@@ -319,6 +319,16 @@ Area is the placed standard-cell and macro area.
      - not run
      - unchanged
      - q1_tool_rows.rst
+   * - Q2
+     - 42ec3d3 and the drill's guard
+     - release 1.3 rebuilt (DEF bit for bit); its two tool rows (equiv) tried again: the same 8 undecided registers, eco-cones 8 of 8 and its bad copy failing; the drill tied to release 1.2's layout, since its names are 1.2's netlist's
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - unchanged
+     - q2_tool_rows.rst
    * - H2
      - 355ce18
      - hold trial, part of no release: the routed ECO's hold aim at 18 ps (flow/trial_hold.tcl), slack checks of both levels

@@ -104,7 +104,8 @@ does release 1.2 (commit d012c8e, S10). Release 1.3 (S11) stays not signed
 off on its equivalence rows, which the command leaves undecided. Releases 1.4
 and 1.2 rebuild bit for bit from this tree (`make final RELEASE=1.4` gives
 09fb945f and `RELEASE=1.2` gives a00afa28); releases 1.1, 1.0 and 1.3 did so
-in run Q1 on this tree's sources before release 1.5.
+in run Q1 on this tree's sources before release 1.5, and release 1.3 again
+in run Q2 ([runs/q2_tool_rows.rst](runs/q2_tool_rows.rst)).
 
 What 1.5 changes:
 
@@ -146,6 +147,7 @@ Open points and known weaknesses:
   keep their rows in signoff/pending (the sign-off's equivalence check leaves
   8 register next states undecided between the ECO's netlist and the patched
   RTL synthesised again, a fault of the command; `make eco-cones` stands in).
+  Run Q2 tried both rows again with signoff 1.6d: the same 8.
 - The faults check of `isu` compiles one bench copy per fault at about 5 GB,
   so `make signoff` runs that level at 6 jobs at most on a 47 GB machine.
 - The size is above the planned 50,000 cells: the result lanes and the age
@@ -220,8 +222,10 @@ signed off at their own commits, and `make signoff` refuses them. `make
 release-patches` writes releases/1.5/'s patches again from the committed
 rtl/ and tb/.
 
-A metal-only ECO is a change list in eco/ (eco/drill.eco is the drill's,
-eco/error_mask/ holds release 1.3's with its patches). `make metal-eco
+A metal-only ECO is a change list in eco/ (eco/drill.eco is the drill's, on
+release 1.2's layout with `RELEASE=1.2`; eco/error_mask/ holds release 1.3's
+with its patches). A change list names one netlist's nets, so make runs it
+only with the release that it was written for. `make metal-eco
 ECO=NAME` maps it onto the spares of the release's layout and writes
 build/eco_NAME, `make eco-source` and `make eco-synth` make its patched copy
 of the design and the netlist synthesised from it, `make eco-signoff
