@@ -188,9 +188,9 @@ copies that must fail), that release 1.3's patched copy equals release 1.4's
 sources, and that the ECO refuses any release but 1.3. The function checks,
 which spend most of their time compiling the bench, run beside the flow
 steps. It closes with a line of passed and failed steps. `.ci/run` on a
-clean clone of commit e09e50e, with a bare environment and an empty HOME,
-passed 10 of 10 steps in 15.8 minutes; the commits after it change documents,
-pictures and run records only.
+clean clone of commit 5e8e16f, with a bare environment and an empty HOME,
+passed 10 of 10 steps in 14.4 minutes; the commit after it changes this
+README only.
 
 `make signoff` builds release 1.5 from a clean checkout to the GDS with the
 hold ECO stage and its hand-off views, builds release 1.2 beside it in
